@@ -1,0 +1,417 @@
+Bartin-LDE interface
+====================
+
+Bartin-LDE takes one 128 x 128 image of 8-bit marking response at a time, scores every straight
+candidate path through it, refines the best two candidates of each image half with a family of
+parabolas, and sends a header beat and up to four lane boundaries for every image. This note gives
+everything that is seen at the ports and registers, so that a bench can be written from it. The
+frame-store bus passes through the block on its own clock and has no logical connection to the
+engine.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``clk``
+     - in
+     - core clock, 133 MHz (7.518 ns), SDC clock ``core_clk``
+   * - ``axi_phase``
+     - in
+     - high in every core cycle that ends on an AXI clock edge, driven by the chip's clock
+       controller from the divider that clocks the AXI master; timed on ``core_clk``
+   * - ``rst_n``
+     - in
+     - asynchronous active-low reset of the core and AXI logic
+   * - ``fs_clk``
+     - in
+     - frame-store clock, 100 MHz (10.0 ns), asynchronous to ``clk``
+   * - ``fs_rst_n``
+     - in
+     - asynchronous active-low reset of the frame-store stages
+   * - ``test_mode``, ``scan_en``
+     - in
+     - held at 0 in functional operation
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - scan chains; ``scan_out`` is 0 in functional operation
+
+The AXI clock ``axi_clk`` is ``clk`` gated by ``axi_phase`` inside the block, so its rising edges
+are the rising edges of ``clk`` at the end of each cycle in which ``axi_phase`` was high. In normal
+operation ``axi_phase`` alternates 1, 0, 1, 0 and ``axi_clk`` runs at 66.5 MHz, in phase with the
+master. Every AXI input is sampled, and every AXI output changes, only on ``axi_clk`` edges. The
+master is clocked on the same edges.
+
+Both resets are asserted asynchronously and released through a two-stage synchronizer of their own
+clock. While ``rst_n`` is low and for two ``clk`` cycles after it rises, ``img_ready``,
+``res_valid``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and ``axi_rvalid``
+are 0. While ``fs_rst_n`` is low and for two ``fs_clk`` cycles after it rises, ``fs_in_ready`` and
+``fs_out_valid`` are 0. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it clears
+     - what keeps running
+   * - ``rst_n``
+     - 4 ``clk`` cycles, with ``clk`` running
+     - the image, the sweep, the results in flight, the register file (reset values below),
+       the image counter and status
+     - the frame-store stages
+   * - ``fs_rst_n``
+     - 2 ``fs_clk`` cycles, with ``fs_clk`` running
+     - both frame-store stages; beats held in them are lost
+     - the engine and the register file
+
+The minimum for ``rst_n`` covers two ``axi_clk`` edges in either phase of ``axi_phase``, so that the
+AXI side of the register file and its command and status handshakes with the core are cleared in
+the same reset, and the release through two synchronizer stages lands on a known ``clk`` edge
+whatever the state before. The frame-store stages hold no handshake with another clock, so two
+``fs_clk`` edges are enough. A shorter pulse is outside the specification. The chip's AXI master
+must be reset together with ``rst_n`` (a transfer that is open when ``rst_n`` falls is lost), and
+the frame-store bus owner must drop its transfer when ``fs_rst_n`` falls.
+
+Image input
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``img_data[63:0]``
+     - in
+     - eight pixels, pixel ``x0 + b`` in bits ``8b+7:8b``
+   * - ``img_valid``, ``img_ready``
+     - in, out
+     - a beat is accepted on a ``clk`` edge where both are high
+   * - ``img_last``
+     - in
+     - marks the last beat of an image
+
+An image is 2048 beats in raster order. Beat ``w`` (counted from 0 in the image) holds row
+``r = w / 16`` and pixels ``x = 8 (w mod 16)`` to ``8 (w mod 16) + 7``. Only beat 2047 carries
+``img_last`` in a correct image. ``img_data`` and ``img_last`` are read only in cycles where a beat
+is accepted, and ``img_valid`` may fall at any time.
+
+``img_ready`` is high only while the engine is idle with ``ENABLE`` set, or loading an image. It is
+low from the cycle after the last beat of an image is accepted until the cycle after the last result
+beat of that image is accepted. Beats offered during a sweep or while results are waiting therefore
+stay with the sender. While ``ENABLE`` is 0 and no image is loading, ``img_ready`` is low. Clearing
+``ENABLE`` while an image loads does not stop that image.
+
+Frame errors
+~~~~~~~~~~~~
+
+* Short frame: ``img_last`` on beat ``n`` with ``n < 2047``. The image ends with that beat. The
+  engine sends only the header beat, with the short-frame flag set and a boundary count of 0,
+  and runs no sweep. The image memory then holds a mix of two images, which no later result
+  depends on, because every image is written whole before its sweep.
+* Long frame: beat 2047 arrives without ``img_last``. The first 2048 beats form the image. Further
+  beats are accepted and dropped up to and including the next beat with ``img_last``, and only
+  then does the sweep start. The header carries the long-frame flag, and the boundaries are those
+  of the first 2048 beats.
+
+Both set ``FRAME_ERROR`` in ``STATUS``.
+
+Result output
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``res_data[63:0]``
+     - out
+     - header or boundary beat
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - a beat is accepted on a ``clk`` edge where both are high
+   * - ``res_last``
+     - out
+     - high on the last beat of an image's results
+
+Once ``res_valid`` is high, it stays high and ``res_data`` and ``res_last`` stay unchanged until the
+beat is accepted. Every image sends one header beat, then its boundaries, with ``res_last`` on the
+last beat of the two. An image without boundaries (a blank image, a threshold above every score, or
+a short frame) therefore sends exactly one beat, the header, with ``res_last`` high.
+
+Header beat
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - image number: 0 for the first image after reset or after ``CLEAR_IMAGE_COUNT``, then
+       incremented by one for each image (wraps at 65536)
+   * - 18:16
+     - number of boundary beats that follow, 0 to 4
+   * - 19
+     - 0
+   * - 20
+     - short frame
+   * - 21
+     - long frame
+   * - 59:22
+     - 0
+   * - 63:60
+     - type, ``4'h1``
+
+Boundary beat
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 19:0
+     - score of the refined path
+   * - 28:20
+     - coarse offset index ``k`` of its peak, 0 to 511
+   * - 34:29
+     - coarse slope index ``m`` of its peak, 0 to 63
+   * - 37:35
+     - refinement offset step ``i``, two's complement, -2 to 2
+   * - 40:38
+     - refinement slope step ``j``, two's complement, -2 to 2
+   * - 44:41
+     - curvature step ``c``, two's complement, -4 to 4
+   * - 59:45
+     - 0
+   * - 63:60
+     - type, ``4'h2``
+
+Boundaries leave in ascending order of ``k``.
+
+Function
+--------
+
+Pixel ``p(x, r)`` is the pixel in column ``x`` of row ``r`` of the image, for ``0 <= x, r <= 127``,
+and 0 for any other ``x``.
+
+Paths and scores
+~~~~~~~~~~~~~~~~
+
+Positions are integers in units of 2^-16 pixel. A path has an offset ``o``, a slope ``s`` and a
+curvature ``q`` and lies at
+
+    ``X(r) = o + s r + q r^2``,  for ``r = 0 .. 127``.
+
+At row ``r`` the path is sampled between pixels ``xi = floor(X(r) / 65536)`` and ``xi + 1`` with the
+weight ``w = (X(r) >> 12) & 15``, the first four fraction bits:
+
+    ``sample(r) = p(xi, r) (16 - w) + p(xi + 1, r) w``.
+
+The score is the sum of the 128 samples. It is at most 255 x 16 x 128 = 522,240 and fits in 20
+bits. The arithmetic is exact for every register value in the map below.
+
+Coarse sweep
+~~~~~~~~~~~~
+
+The coarse sweep scores 32,768 straight candidates. Candidate ``n = 512 m + k`` (``m`` the slope
+index 0 to 63, ``k`` the offset index 0 to 511) has
+
+    ``o = 16384 k`` (a quarter pixel per step),  ``s = SLOPE_START + m SLOPE_STEP``,  ``q = 0``.
+
+Peak selection
+~~~~~~~~~~~~~~
+
+The offset index gives each candidate a position bin ``b = k / 8`` (64 bins of two pixels) and an
+image half: left for bins 0 to 31, right for bins 32 to 63. The best candidate of a bin is its
+candidate with the highest score, and of equal scores the one with the lowest ``n``. A bin's score
+is that of its best candidate.
+
+Up to four peaks are then picked one after another. Each pick takes, among the eligible bins, the
+one with the highest score, and of equal scores the lowest bin. A bin is eligible when it has not
+been picked, fewer than two bins of its half have been picked, and its distance ``|b - b'|`` to
+every picked bin ``b'`` is at least ``MIN_SEPARATION``. Picking stops after four peaks or when no
+bin is eligible. The separation also holds across the centre between bins 31 and 32, so a marking
+on the centre line yields one peak. With ``MIN_SEPARATION`` at 17 or more at most one peak per half
+is found, and with 33 or more only one peak in all. A peak's candidate is the best candidate of its
+bin, with indices ``k`` and ``m``.
+
+Refinement
+~~~~~~~~~~
+
+Each peak gets a family of 225 members, for ``i`` and ``j`` from -2 to 2 and ``c`` from -4 to 4:
+
+    ``o = 16384 k + i REFINE_OFFSET_STEP``
+    ``s = SLOPE_START + m SLOPE_STEP + j REFINE_SLOPE_STEP``
+    ``q = c CURVE_STEP``
+
+The member index is ``25 (c + 4) + 5 (j + 2) + (i + 2)``. The family's best member is the one with
+the highest score, and of equal scores the lowest member index. The member with ``i = j = c = 0`` is
+the peak's own candidate, so refinement never lowers a score.
+
+A peak becomes a boundary when its best member's score is at least ``THRESHOLD``. The boundary beat
+carries the peak's ``k`` and ``m``, the best member's ``i``, ``j`` and ``c``, and its score.
+
+Timing of an image
+~~~~~~~~~~~~~~~~~~
+
+The result beats of an image depend only on its pixels and on the register values copied at its
+start, never on how lanes met at the banks, on input gaps or on result backpressure. The image time
+is counted from the cycle in which its first beat is accepted to the cycle in which its last result
+beat is accepted. At ``LANES`` lanes it is about 2,048 + 4,309,504 / (0.9 x ``LANES``) cycles with
+``img_valid`` and ``res_ready`` held high, and the specification's limit is 738,888 cycles.
+
+Register file
+-------------
+
+The register file is an AXI4-Lite slave on ``axi_clk`` with 32-bit data and an 8-bit byte address.
+Registers are 32 bits wide at word addresses. Unused bits read 0 and ignore writes. ``WSTRB``
+selects the bytes written. Reset values hold after ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4C44_0001
+     - block identifier
+   * - 0x04
+     - ``CONTROL``
+     - RW
+     - 0x0000_0001
+     - bit 0 ``ENABLE``: accept new images
+   * - 0x08
+     - ``STATUS``
+     - RO, W1C
+     - 0x0000_0000
+     - bit 0 ``IMAGE_DONE`` (sticky, set when the last result beat of an image is accepted),
+       bit 1 ``FRAME_ERROR`` (sticky, set by a short or long frame), bit 8 ``BUSY`` (RO, high
+       from the first accepted beat of an image until its last result beat is accepted)
+   * - 0x0C
+     - ``COMMAND``
+     - WO, reads 0
+     - 0
+     - bit 0 ``CLEAR_IMAGE_COUNT``: the next header carries image number 0
+   * - 0x10
+     - ``IMAGE_COUNT``
+     - RO
+     - 0
+     - bits 15:0, the image number that the next header will carry
+   * - 0x14
+     - ``CYCLES``
+     - RO
+     - 0
+     - the image time of the last finished image in ``clk`` cycles, 32 bits, saturating
+   * - 0x20
+     - ``SLOPE_START``
+     - RW
+     - 0x000F_0000
+     - bits 19:0, two's complement, 2^-16 pixel per row (reset -1.0)
+   * - 0x24
+     - ``SLOPE_STEP``
+     - RW
+     - 0x0000_0800
+     - bits 11:0, unsigned, 2^-16 pixel per row (reset 1/32)
+   * - 0x28
+     - ``REFINE_OFFSET_STEP``
+     - RW
+     - 0x0000_2000
+     - bits 15:0, unsigned, 2^-16 pixel (reset 1/8)
+   * - 0x2C
+     - ``REFINE_SLOPE_STEP``
+     - RW
+     - 0x0000_0200
+     - bits 11:0, unsigned, 2^-16 pixel per row (reset 1/128)
+   * - 0x30
+     - ``CURVE_STEP``
+     - RW
+     - 0x0000_0004
+     - bits 7:0, unsigned, 2^-16 pixel per row squared
+   * - 0x34
+     - ``MIN_SEPARATION``
+     - RW
+     - 0x0000_0004
+     - bits 5:0, in bins
+   * - 0x38
+     - ``THRESHOLD``
+     - RW
+     - 0x0001_0000
+     - bits 19:0, lowest score that is reported
+
+An access to any other address of the 256 is unmapped. Its read returns 0 with ``RRESP = SLVERR``
+(``2'b10``), and its write changes nothing and returns ``BRESP = SLVERR``. Every mapped access
+returns ``OKAY``, and a write to a read-only register or field changes nothing.
+
+``SLOPE_START`` to ``THRESHOLD`` are copied into the engine in the cycle in which the first beat of
+an image is accepted, and the whole image uses the copies. A write during a load, sweep or result
+transfer therefore takes effect from the next image. ``ENABLE`` acts at once, between images.
+
+Handshakes
+~~~~~~~~~~
+
+The slave follows the AXI4-Lite rules: a master may raise ``AWVALID`` and ``WVALID`` in either
+order, holds each until its ready, and may hold ``BREADY`` and ``RREADY`` low. The slave takes
+a write only with both its address and data, and answers each write with one response and each
+read with one data beat, in order. It takes at most one outstanding write and one outstanding
+read. Ready and valid outputs change only on ``axi_clk`` edges. With ``BREADY`` and ``RREADY`` high,
+a write completes within 3 and a read within 3 ``axi_clk`` cycles of its valid signals.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+* A read and a write accepted in the same ``axi_clk`` cycle proceed together. The read returns the
+  value from before the write, whatever the addresses.
+* A ``STATUS`` write of 1 to a bit and an event that sets that bit in the same ``clk`` cycle leave the
+  bit set: the event wins.
+* ``CLEAR_IMAGE_COUNT`` in the same ``clk`` cycle as a header acceptance: the header carries the old
+  number, and the next header carries 0.
+* A register write during an image is seen from the next image (above).
+* The lanes that need one bank in one cycle are served in the order of a priority that rotates every
+  cycle. This order is invisible at the ports: every result beat is the same whatever the order.
+* Image beats offered during a sweep wait (``img_ready`` low), as above.
+* Result backpressure holds the engine at its last beat. The engine does not start the next image
+  until the results of the current one are accepted.
+* A transfer on the frame-store bus and any engine activity never interact.
+
+Frame-store bus
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``fs_in_data[127:0]``, ``fs_in_be[15:0]``, ``fs_in_valid``, ``fs_in_last``
+     - in
+     - beat from the west
+   * - ``fs_in_ready``
+     - out
+     - the block takes a beat on an ``fs_clk`` edge where ``fs_in_valid`` and ``fs_in_ready`` are high
+   * - ``fs_out_data[127:0]``, ``fs_out_be[15:0]``, ``fs_out_valid``, ``fs_out_last``
+     - out
+     - beat to the east
+   * - ``fs_out_ready``
+     - in
+     - the east side takes a beat on an ``fs_clk`` edge where ``fs_out_valid`` and ``fs_out_ready``
+       are high
+
+Beats leave in the order in which they entered, unchanged (data, byte enables and ``last``), none
+lost or repeated. With ``fs_out_ready`` held high the bus passes one beat per ``fs_clk`` cycle, and a
+beat taken from the west at edge ``t`` can be taken at the east side at edge ``t + 2`` at the earliest,
+so the latency is two cycles. ``fs_in_ready`` is a
+register output and never depends on ``fs_out_ready`` in the same cycle. The stages hold at most
+four beats, and ``fs_in_ready`` falls only when they are full.
