@@ -414,4 +414,4 @@ lost or repeated. With ``fs_out_ready`` held high the bus passes one beat per ``
 beat taken from the west at edge ``t`` can be taken at the east side at edge ``t + 2`` at the earliest,
 so the latency is two cycles. ``fs_in_ready`` is a
 register output and never depends on ``fs_out_ready`` in the same cycle. The stages hold at most
-four beats, and ``fs_in_ready`` falls only when they are full.
+four beats. With ``fs_out_ready`` held high, ``fs_in_ready`` stays high.

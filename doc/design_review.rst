@@ -1,0 +1,98 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases
+through it. Each finding below has its fix in the specification and a test or run that covers it.
+"Open" in the last column means that the run has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - An AXI divider reset by ``rst_n`` starts on an even or odd core edge; against a master on
+       the other phase an input launched at 7.518 ns with 7.5 ns of delay meets 15.036 ns less
+       0.451 ns of uncertainty: -0.43 ns before any wire, and ``awvalid`` can be missed.
+     - serious
+     - ``axi_phase`` input enables the AXI clock gate, so the phase is the master's.
+     - bench run ``test=phase`` (release in each core phase, master on ``axi_phase``); sign-off
+       timing of the AXI ports on ``axi_clk``
+   * - R2
+     - With one round-robin pointer per bank, lanes at rows 40 and 41 near x = 31.3 to 31.6 each
+       need banks 3 and 4 at different addresses, win one bank each and swap forever.
+     - serious
+     - One lane priority for all banks, rotated every cycle; no request for outside pixels.
+     - bench run ``test=directed``; RTL assertion that no lane waits more than ``LANES`` cycles,
+       live in every run
+   * - R3
+     - A marking of 255 over x = 40 to 42 gives nine equal scores of 522,240; best-two keeps offsets
+       160 and 161 (one marking twice) and loses a weaker marking; a centre marking shows in both
+       halves.
+     - serious
+     - Best candidate per position bin, then greedy picks at least ``MIN_SEPARATION`` bins apart,
+       across the centre too.
+     - bench run ``test=directed`` (plateau, two markings in a half, marking on x = 63 to 65)
+   * - R4
+     - An image without boundaries sends nothing, so the tracker files later results under the
+       wrong image.
+     - serious
+     - A header beat for every image, ``res_last`` on the last beat.
+     - bench run ``test=directed`` (blank image, threshold above 522,240) and ``test=frames``
+   * - R5
+     - 14 lanes, the arbiter and the 512-flop source register in 0.8 x 0.7 mm are 85 to 106% dense;
+       a corner lane is 0.75 mm from the centre; the cell table missed ties and fanout buffers.
+     - serious
+     - About 1.0 mm2 for the lane array at 60%, loop re-derived at about 0.7 mm out and back, cell
+       table corrected.
+     - placed density map and the arbitration loop's worst path after placement (runs records)
+   * - R6
+     - An AXI write strobe lasts two core cycles and acts twice; a one-cycle core event can fall
+       between AXI edges; ranges written during a sweep change the candidate set halfway.
+     - moderate
+     - Single core-cycle command pulses, sticky status, shadows loaded at image start.
+     - bench runs ``test=phase`` and ``test=regs``
+   * - R7
+     - The kit's slow Liberty asks 0.85 to 1.36 ns of hold on ``A_ADDR`` and about 1.1 ns on
+       ``A_DIN``, so SRAM inputs driven from registers miss hold at the slow corner; pin slew limits
+       are 0.595 ns at slow and 0.38 ns at fast.
+     - moderate
+     - Slow named as the binding SRAM hold corner, delay cells or an early SRAM clock, about
+       0.2 ns of slew at the SRAM clock pins.
+     - SRAM input hold at both corners after placement and after the tree; sign-off electrical
+   * - R8
+     - Eight curvature values cannot be centred on zero, so a straight marking has no straight
+       family member.
+     - moderate
+     - Nine curvatures, -4 to +4 steps.
+     - bench run ``test=directed`` (straight marking refines to curvature 0)
+   * - R9
+     - At the smallest outline the side gaps are 85 to 108 um, and a frame-store stage fills them
+       to 66 to 84% before wiring.
+     - moderate
+     - Stages at the ends of the centre band, gaps sized from their contents, outline checked at
+       the frozen lane count.
+     - floorplan and global route at the frozen outline
+   * - R10
+     - Metal5 runs the same way as the Metal1 rails, so Metal5 straps across the rows cannot be
+       built.
+     - minor
+     - Rails reach TopMetal1 by stacked vias; Metal5 straps only for the ring and the macros.
+     - sign-off grid and IR drop
+   * - R11
+     - A lane at x = 127.5 asks bank 7 only, but its second pixel decodes to bank 0 and takes
+       whatever word bank 0 last read.
+     - minor
+     - An inside bit per pixel in the tag; no request for outside pixels.
+     - bench run ``test=directed`` (path along the last column while other lanes read bank 0)
+   * - R12
+     - About 600 SRAM inputs and thousands of scan hops end near zero hold slack; moving from 40 to
+       60 ps of uncertainty reopens most of them, against about 1,400 allowed ECO changes.
+     - moderate
+     - A stated hold and slew repair margin in the base flow; hold-slack and slew histograms in
+       every base run.
+     - histograms in the runs records from the first routed run (open)

@@ -1,0 +1,254 @@
+Bartin-LDE specification
+========================
+
+Bartin-LDE is the slope-sweep lane detection engine of the lane-departure camera processor. It
+takes a 128 x 128 bird's-eye image of 8-bit marking response from the warp block, scores every
+straight candidate path through it, keeps the best two separated candidates of each image half,
+refines each with a family of parabolas, and sends a header and up to four lane boundaries to the
+lane tracker. It is one flat block in IHP SG13G2, closed at 133 MHz, with eight single-port 256x64
+SRAMs. The block also carries the chip's frame-store write bus from its west edge to its east edge
+through two register stages, with no logical link to the engine.
+
+What is seen at the ports and registers, with the exact scoring and selection rules, is in the
+interface note (Bartin-LDE interface). This note covers the implementation plan.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - registers
+   * - ``core_clk``
+     - port ``clk``
+     - 7.518 ns
+     - engine, banks, lanes, status and shadows
+   * - ``axi_clk``
+     - ``core_clk`` through the clock gate ``u_axi_clock_gate``, enabled by ``axi_phase``
+     - 15.036 ns
+     - AXI side of the register file
+   * - ``fs_clk``
+     - port ``fs_clk``, asynchronous
+     - 10.0 ns
+     - frame-store stages
+   * - all, ``shift`` mode
+     - ports ``clk`` and ``fs_clk``
+     - 40 ns
+     - scan chains
+
+The period of ``core_clk`` follows from the image rate: three cameras at 60 frames per second at
+133 MHz leave 133e6 / 180 = 738,888 cycles per image.
+
+We take the AXI clock phase from the chip's clock controller instead of dividing inside the block.
+A divider of our own would leave reset on an even or an odd core edge, depending on how the reset
+synchronizer resolves, and a master on the other phase would then see its inputs at the wrong
+edge. With ``axi_phase`` enabling the gate, the block's AXI edges are the master's. Paths between
+``core_clk`` and ``axi_clk`` are single-cycle synchronous paths at the core period, with no
+multicycle exception. Because an AXI write is visible for two core cycles and a core event can last
+one, every command crosses as a single core-cycle pulse, every status bit is sticky in the core
+domain until cleared, and ranges and thresholds are copied into shadow registers at image start.
+
+``fs_clk`` shares no path with the core. Each reset is released through a two-stage synchronizer
+of its own domain (``lde_reset_sync``) with a ``test_mode`` bypass. In ``shift`` mode ``test_mode``
+and ``scan_en`` are 1, every clock gate is held open by its test enable, and both clocks come from
+their pins at 25 MHz. We plan seven ``core_clk`` chains and one ``fs_clk`` chain, never mixed.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - image writer
+     - ``lde_image_writer``
+     - accepts 2048 beats, writes word w to bank w mod 8 at address w / 8, checks ``img_last``
+   * - bank interface (x8)
+     - ``lde_bank``
+     - SRAM wrapper, input registers, read-data register at the macro pins
+   * - bank arbiter
+     - ``lde_bank_arbiter``
+     - grants one address per bank per cycle under one rotating lane priority
+   * - gather lane (x ``LANES``)
+     - ``lde_gather_lane``
+     - steps one candidate path row by row, requests, interpolates, accumulates
+   * - sweep sequencer
+     - ``lde_sweep_sequencer``
+     - issues coarse waves, then refinement families, to the lanes
+   * - peak finder
+     - ``lde_peak_finder``
+     - keeps the best candidate of each position bin, then picks up to four peaks
+   * - result sender
+     - ``lde_result_sender``
+     - header beat and boundaries for every image
+   * - register file
+     - ``lde_axi_regs``
+     - AXI4-Lite slave, shadows, sticky status, commands, cycle counter
+   * - frame-store stages (x2)
+     - ``lde_fs_stage``
+     - register stages of the frame-store bus
+   * - wrappers
+     - ``lde_sram_256x64``, ``lde_clock_gate``, ``lde_reset_sync``
+     - the only places where kit cells and macros are named
+
+The eight banks hold the image interleaved by 8-pixel word, so pixel x of row r lies in bank
+x[5:3], at address {r, x[6]}, byte x[2:0]. A lane advances its position by a velocity register and
+the velocity by twice the curvature, so no multiplier is needed. A sample needs one word, or two
+words in neighbouring banks when floor(x)[2:0] is 7. A lane requests no word for a pixel outside
+the image, and the sample's tag carries an inside bit per pixel so that the lane zeroes it whatever
+the bank register holds.
+
+Arbitration
+~~~~~~~~~~~
+
+A lane advances only when every word it needs is granted in the same cycle. Each bank is granted
+to one address per cycle, and the word is broadcast to every lane that asked for that address. A
+losing lane keeps its request and retries in the next cycle. All eight banks use one lane priority
+order, which rotates by one lane every cycle. The lane on top therefore wins every bank it needs,
+so every waiting lane advances within ``LANES`` cycles. An assertion in the arbiter checks this in
+every simulation. Separate priorities per bank would let two lanes that each need the same two
+banks win one bank each and hold forever.
+
+Sample pipeline
+~~~~~~~~~~~~~~~
+
+A conflict-free sample reaches its sum at most seven cycles after its request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - E0
+     - request register in the lane (current row, next row precomputed)
+   * - E1
+     - arbitration, grant address and lane hits registered, lane advances or holds
+   * - E2
+     - SRAM samples the grant address
+   * - E3
+     - read data captured in the register at the macro pins
+   * - E4
+     - read data registered again beside the lane array (crossbar source)
+   * - E5
+     - each lane's pixel pair selected
+   * - E6
+     - interpolated sample
+   * - E7
+     - sample added to the 20-bit sum
+
+The fixed points are the one-cycle arbitration loop, SRAM inputs driven straight from registers,
+and read data captured with no logic in front of the register, because the SRAM's clock-to-output
+is 5.22 ns at the slow corner (5.5 ns with the 5% derate) and leaves about 1.4 to 1.8 ns.
+
+Throughput
+~~~~~~~~~~
+
+The coarse sweep is 512 quarter-pixel offsets by 64 slopes, 32,768 candidates of 128 rows, or
+4,194,304 samples. Refinement adds four families of 5 x 5 x 9 = 225 candidates, 115,200 samples.
+The sequencer starts all lanes of a wave in the same cycle on consecutive offsets at one slope. A
+wave of 14 lanes spans 3.25 pixels, at most two words in two banks, so coarse waves never
+conflict and reach nearly one sample per lane and cycle. At 14 lanes and a pessimistic 0.6 samples
+per lane and cycle the sweep takes 513,000 cycles (598,500 at 12 lanes), and the image load adds
+2,048, against the 738,888-cycle budget. The measured figure is in the README.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned cells
+   * - 14 gather lanes with crossbar slices
+     - 23,800
+   * - bank arbiter
+     - 1,500
+   * - bank interfaces, read registers, crossbar source, ties
+     - 3,600
+   * - sequencer, peak finder, result sender, image writer
+     - 2,300
+   * - register file, synchronizers
+     - 1,000
+   * - frame-store stages
+     - 1,200
+
+The plan totals about 33,400 cells before hold cells and the clock tree, all estimates. The first
+synthesis counts the cells at 14 lanes and ``LANES`` is then set within 12 to 16 to come nearest
+31,000. The count and the choice are recorded in the runs table.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 times as wide as tall at 46% starting utilization (cells and macros
+over the core area). With 0.745 mm2 of macros and 0.75 to 0.9 mm2 of cells the core is 3.2 to
+3.6 mm2, about 2.15 x 1.55 mm. The outline is fixed at RTL freeze from the synthesized area.
+
+::
+
+                 north edge: img_* over the middle gap
+  +-------------------------------------------------------------------+
+  | fs stage 1 | [ bank 0  R0 ]   middle   [ bank 1  R0 ] | fs stage 2 |  fs bus on Metal5
+  |            |    north channel: bank 0 and 1 registers            |
+  |            | [ bank 2  R0 ]     gap    [ bank 3  R0 ]            |
+  |                                                                   |
+  |   writer, sequencer    [  lane array, arbiter, crossbar  ]  peaks |
+  |   register file        [  source register in the middle  ]        |
+  |                                                                   |
+  |            | [ bank 6  MX ]   middle   [ bank 7  MX ]            |
+  |            |    south channel: bank 4 and 5 registers            |
+  |            | [ bank 4  MX ]     gap    [ bank 5  MX ]            |
+  +-------------------------------------------------------------------+
+        south edge: res_*, clk, rst_n over the middle gap; axi_*, scan over the west side
+
+* Two macro bands of four, with every macro's pins facing the centre band. The outer rows' pins
+  face channels of about 70 um, which escape to the centre through the middle and side gaps.
+* Vertical wires cannot cross a macro, since Metal5 runs horizontally and TopMetal1 carries the
+  grid. Only the gaps and channels carry them, and the pins stand over those.
+* The lane array takes about 1.0 mm2 at 60% density in the middle of the centre band, so the
+  arbitration loop spans about 0.7 mm out and back, about 1.3 ns of buffered wire, against about
+  3 ns of logic.
+* The frame-store bus enters on the west edge and leaves on the east edge at the same heights, bit
+  0 southmost, and runs on Metal5 over the outer macro row. Each stage is about 0.022 mm2 and
+  stands at its end of the centre band or in a side gap.
+* Signals route on Metal1 to Metal5. The grid uses Metal5 and TopMetal1. TopMetal2 is the chip's.
+
+The script derives the die, the gaps and the channels from the synthesized area, and the numbers it
+prints are copied into the runs records.
+
+Power grid
+----------
+
+A core ring on Metal5 and TopMetal1, TopMetal1 straps upright over the whole die, and Metal1 rails
+that reach TopMetal1 through stacked vias where the straps cross them. Metal5 runs the same way as
+the rails, so horizontal Metal5 straps serve only the ring and the macros. Over each macro, Metal5
+stripes cross its upright Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and meet the TopMetal1
+straps, at a pitch that leaves most Metal5 tracks for signals. Supply pins for the chip are on
+TopMetal1. Static drop is at most 2% on each rail at the workload's power.
+
+Clock tree
+----------
+
+One ``core_clk`` tree from ``clk``, rooted near the die centre, with the eight SRAM clock pins on
+it. Clock gates sit at each lane, at each bank's read registers, at the crossbar source register and
+at each frame-store stage, and the ``axi_phase`` gate feeds the AXI registers. Slew on every clock
+pin is at most 0.6 ns at the slow corner (about 0.2 ns at the SRAMs, whose pins allow 0.595 ns at
+slow and 0.38 ns at fast), and fanout is at most 8, as the kit's Liberty sets. The ``fs_clk`` tree
+is small and enters from the west edge.
+
+SRAM input hold binds at the slow corner, where the kit's Liberty asks 0.85 to 1.36 ns on
+``A_ADDR`` and about 1.1 ns on ``A_DIN``. The roughly 600 timed SRAM inputs therefore need delay
+cells at the pins, or an SRAM clock that arrives early on purpose, which also helps the read path.
+
+Revision B
+----------
+
+The B stepping is an ECO script on the signed-off routed database, with macros, pins, grid and
+clock tree frozen, for hold uncertainty 60 ps and maximum transition 0.9 ns, with hold buffers under
+8% of cell area and at most 4% of instances changed. The base flow keeps a stated hold and slew
+repair margin, and every base run records its hold-slack and slew histograms, so that the ECO's
+size is known before it is written.
