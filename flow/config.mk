@@ -1,0 +1,57 @@
+# DESIGN
+export DESIGN_NAME = bartin_lde
+export DESIGN_NICKNAME = bartin_lde
+export PLATFORM = ihp-sg13g2
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export NUM_CORES = 8
+
+# MACROS
+export SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export CORNERS = slow fast
+
+# FLOORPLAN
+export BLOCK_UTILIZATION = 0.46
+export BLOCK_ASPECT = 1.4
+export BLOCK_MARGIN = 20
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export REMOVE_ABC_BUFFERS = 1
+export TIE_SEPARATION = 5
+export MACRO_HALO_X = 10
+export MACRO_HALO_Y = 3.78
+export MACRO_CHANNEL = 70
+export MACRO_PLACE_HALO = $(MACRO_HALO_X) $(MACRO_HALO_Y)
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export SRAM_STRIPE_WIDTH = 2.0
+export SRAM_STRIPE_SPACING = 2.0
+export SRAM_STRIPE_PITCH = 28.0
+export SRAM_STRIPE_OFFSET = 6.0
+export POST_PDN_TCL = $(FLOW_DIR)/pins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export FS_STAGE_REACH = 120
+export BANK_REGION_DEPTH = 40
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_settings.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SKIP_REPORT_METRICS = 1
+
+# TIMING REPAIR
+# Hold is repaired with a margin, which leaves room for the SRAM inputs and for a later rise of
+# the hold uncertainty.
+export HOLD_SLACK_MARGIN = 0.1

@@ -1,0 +1,10 @@
+# SIGNAL LAYERS
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# GLOBAL ROUTING CAPACITY
+# Crowded Metal2 and Metal3 slow the detailed router most, so the global router keeps more of
+# their tracks free.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
