@@ -24,7 +24,7 @@ EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
 KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 
-define EQCHECK_RUN
+define EQUIV_RUN
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	LAYOUT_ODB=$(1) LAYOUT_NETLIST=$(EQCHECK_DIR)/in/layout.v $(PNR_RUN) flow/write_netlist.tcl > $(EQCHECK_DIR)/netlist.log
 	python3 tools/eqcheck_netlist.py $(EQCHECK_DIR)/in/layout.v $(EQCHECK_DIR)/in/net.v scan_out
