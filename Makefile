@@ -14,7 +14,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) $(FLOW_TOOLS) \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place ci-flow eqcheck early clean-flow
+.PHONY: synth floorplan place ci-flow equiv early clean-flow
 
 # SYNTHESIS
 # A new netlist restarts the layout from its first stage.
@@ -55,9 +55,9 @@ ci-flow: synth
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_3_place_gp.def --netlist $(SYNTH_NETLIST) \
 	    --config flow/config.mk
 
-eqcheck:
+equiv:
 	test -f $(RESULTS)/3_3_place_gp.odb || (echo "no global placement: run make ci-flow first"; exit 1)
-	$(call EQCHECK_RUN,$(RESULTS)/3_3_place_gp.odb)
+	$(call EQUIV_RUN,$(RESULTS)/3_3_place_gp.odb)
 
 early:
 	timeout 1800 signoff run signoff/bartin_lde.toml --early $(RESULTS)/3_place.def
