@@ -264,8 +264,8 @@ Timing of an image
 
 The result beats of an image depend only on its pixels and on the register values copied at its
 start, never on how lanes met at the banks, on input gaps or on result backpressure. The image time
-is counted from the cycle in which its first beat is accepted to the cycle in which its last result
-beat is accepted. At ``LANES`` lanes it is about 2,048 + 4,309,504 / (0.9 x ``LANES``) cycles with
+is the number of ``clk`` cycles from the cycle in which its first beat is accepted to the cycle in
+which its last result beat is accepted, both counted. At ``LANES`` lanes it is about 2,048 + 4,309,504 / (0.9 x ``LANES``) cycles with
 ``img_valid`` and ``res_ready`` held high, and the specification's limit is 738,888 cycles.
 
 Register file
@@ -309,7 +309,8 @@ selects the bytes written. Reset values hold after ``rst_n``.
      - ``IMAGE_COUNT``
      - RO
      - 0
-     - bits 15:0, the image number that the next header will carry
+     - bits 15:0, the image number of the next header to be built; a header already offered on
+       ``res_data`` keeps its number
    * - 0x14
      - ``CYCLES``
      - RO

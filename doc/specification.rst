@@ -117,7 +117,8 @@ banks win one bank each and hold forever.
 Sample pipeline
 ~~~~~~~~~~~~~~~
 
-A conflict-free sample reaches its sum at most seven cycles after its request.
+A conflict-free sample reaches its sum six cycles after its request, one inside the limit of seven,
+since interpolation and accumulation share one stage.
 
 .. list-table::
    :header-rows: 1
@@ -133,13 +134,12 @@ A conflict-free sample reaches its sum at most seven cycles after its request.
    * - E3
      - read data captured in the register at the macro pins
    * - E4
-     - read data registered again beside the lane array (crossbar source)
+     - read data registered again beside the lane array (crossbar source, ``read_data`` of each
+       bank, placed next to the lanes)
    * - E5
      - each lane's pixel pair selected
    * - E6
-     - interpolated sample
-   * - E7
-     - sample added to the 20-bit sum
+     - interpolated sample added to the 20-bit sum
 
 The fixed points are the one-cycle arbitration loop, SRAM inputs driven straight from registers,
 and read data captured with no logic in front of the register, because the SRAM's clock-to-output
