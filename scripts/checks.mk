@@ -1,0 +1,96 @@
+# OWN CHECKS
+# Checks of the final layout that sign-off does not make. Each reads the flow's files, writes
+# under build/checks and fails on a miss or on anything it cannot read.
+CHECKS ?= build/checks
+CHECK_LAYOUT ?= build/flow/results/ihp-sg13g2/bartin_lde/base
+CHECK_NETLIST ?= $(CHECK_LAYOUT)/6_final.v
+CHECK_PLACED ?= $(CHECK_LAYOUT)/3_place.odb
+CHECK_DEF ?= $(CHECK_LAYOUT)/6_final.def
+CHECK_GDS ?= $(CHECK_LAYOUT)/6_final.gds
+CHECK_SYNTH ?= build/flow/synth/bartin_lde.v
+CHECK_SDC_DIR ?= constraints
+CHECK_CONFIG ?= flow/config.mk
+CHECK_RTL ?= rtl/lde_pkg.sv $(filter-out rtl/lde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHECK_THREADS ?= 3
+CHECK_OPENROAD = timeout 1200 openroad -no_init -exit -threads $(CHECK_THREADS)
+export CHECK_THREADS
+
+OWN_CHECKS = scan-shift reset-x clock-slew topmetal2-spacing layout-figures
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Every check runs, one after another, and the list of those that failed ends the run.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
+
+# SCAN SHIFT
+# The routed netlist is shifted once it exists, the placed one before.
+scan-shift:
+	mkdir -p $(CHECKS)/scan_shift
+	set -e; \
+	if [ -s $(CHECK_NETLIST) ]; then \
+	    netlist=$(CHECK_NETLIST); \
+	else \
+	    test -s $(CHECK_PLACED) || (echo "SCAN SHIFT FAIL: neither $(CHECK_NETLIST) nor $(CHECK_PLACED)"; exit 1); \
+	    netlist=$(CHECKS)/scan_shift/placed.v; \
+	    LAYOUT_ODB=$(CHECK_PLACED) LAYOUT_NETLIST=$$netlist timeout 600 $(PNR) -exit -no_init \
+	        -threads $(CHECK_THREADS) flow/write_netlist.tcl > $(CHECKS)/scan_shift/placed.log; \
+	fi; \
+	echo "SCAN SHIFT netlist $$netlist"; \
+	tools/scan_shift.sh $$netlist $(CHECKS)/scan_shift
+
+# UNKNOWN OUTPUTS AFTER RESET
+reset-x:
+	status=0; \
+	tools/reset_x.sh $(CHECKS)/reset_x/rtl $(CHECK_RTL) || status=1; \
+	if [ -s $(CHECK_SYNTH) ]; then \
+	    tools/reset_x.sh $(CHECKS)/reset_x/netlist $(CHECK_SYNTH) || status=1; \
+	else \
+	    echo "RESET X FAIL: no netlist $(CHECK_SYNTH)"; \
+	    status=1; \
+	fi; \
+	exit $$status
+
+# PARASITICS
+# Both checks of the clock tree read the same extraction of each corner.
+$(CHECKS)/parasitics/%.spef: $(CHECK_DEF) scripts/extract_parasitics.tcl
+	mkdir -p $(@D)
+	CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=$* CHECK_SPEF=$@.partial \
+	    $(CHECK_OPENROAD) scripts/extract_parasitics.tcl > $(@D)/$*.log || (tail -3 $(@D)/$*.log; exit 1)
+	grep '^EXTRACT' $(@D)/$*.log
+	mv $@.partial $@
+
+# CLOCK-PATH SLEW
+clock-slew: $(CHECKS)/parasitics/slow.spef $(CHECKS)/parasitics/fast.spef
+	mkdir -p $(CHECKS)/clock_slew
+	status=0; \
+	for corner in slow fast; do \
+	    for mode in func shift; do \
+	        CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$(CHECK_SDC_DIR)/$$mode.sdc \
+	            CHECK_SPEF=$(CHECKS)/parasitics/$$corner.spef \
+	            $(CHECK_OPENROAD) scripts/clock_slew.tcl > $(CHECKS)/clock_slew/$${corner}_$$mode.log || status=1; \
+	        grep '^CLOCK SLEW' $(CHECKS)/clock_slew/$${corner}_$$mode.log \
+	            || (tail -3 $(CHECKS)/clock_slew/$${corner}_$$mode.log; exit 1) || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+# TOPMETAL2 SPACING
+topmetal2-spacing:
+	mkdir -p $(CHECKS)/topmetal2
+	timeout 600 $(PYTHON_EXE) scripts/topmetal2_spacing.py $(CHECK_GDS) --report $(CHECKS)/topmetal2/tm2_br.lyrdb
+
+# UTILIZATION, SKEW AND INSERTION
+layout-figures: $(CHECKS)/parasitics/slow.spef
+	mkdir -p $(CHECKS)/figures
+	CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=slow CHECK_MODE=func CHECK_SDC=$(CHECK_SDC_DIR)/func.sdc \
+	    CHECK_SPEF=$(CHECKS)/parasitics/slow.spef CHECK_CONFIG=$(CHECK_CONFIG) \
+	    $(CHECK_OPENROAD) scripts/layout_figures.tcl > $(CHECKS)/figures/figures.log \
+	    || (grep '^FIGURES' $(CHECKS)/figures/figures.log || tail -3 $(CHECKS)/figures/figures.log; exit 1)
+	grep '^FIGURE' $(CHECKS)/figures/figures.log
+	test $$(grep -c '^FIGURE ' $(CHECKS)/figures/figures.log) -eq 3
