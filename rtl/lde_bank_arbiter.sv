@@ -88,10 +88,14 @@ module lde_bank_arbiter
   end
 
   // WAIT BOUND
-  // A waiting lane reaches the top of the order within LANES - 1 cycles and then wins every bank.
+  // A waiting lane reaches the top of the order within LANES - 1 cycles and then wins every bank,
+  // so the check fires when a count steps from LANES - 1 to LANES. It waits for the first reset,
+  // because the state before it is whatever the simulator chose. The flag is a bit, which starts
+  // at 0 even from a random start.
   localparam int WAIT_WIDTH = $clog2(LANES) + 1;
 
   logic [LANES-1:0][WAIT_WIDTH-1:0] wait_cycles;
+  bit                               reset_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,8 +112,16 @@ module lde_bank_arbiter
   end
 
   /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_wait_bound
-    assert property (@(posedge clk) disable iff (!rst_n) wait_cycles[lane] < WAIT_WIDTH'(LANES));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+                     wait_cycles[lane] == WAIT_WIDTH'(LANES - 1) && |request[lane]
+                     |-> advance[lane]);
   end
   /* verilator lint_on SYNCASYNCNET */
 

@@ -47,7 +47,13 @@ module lde_fs_stage #(
   // The skid register takes the input at every gated edge because it is only read once it is full.
   always_ff @(posedge data_clk) begin
     skid_data <= in_data;
-    if (out_load) begin
+  end
+
+  // The output register is reset so that no sideband bit at the port is unknown after reset.
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else if (out_load) begin
       out_data <= skid_full ? skid_data : in_data;
     end
   end

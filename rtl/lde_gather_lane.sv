@@ -229,23 +229,30 @@ module lde_gather_lane
   logic signed [8:0]      difference;
   logic signed [13:0]     weighted;
   logic [11:0]            sample;
+  logic                   restart;   // the next pixel opens a candidate
   logic [SCORE_WIDTH-1:0] sum;
   logic [SCORE_WIDTH-1:0] total;
 
   assign difference = $signed({1'b0, pixel_second}) - $signed({1'b0, pixel_first});
   assign weighted = difference * $signed({1'b0, pixel_weight});
   assign sample = 12'($signed({2'b00, pixel_first, 4'd0}) + weighted);
-  assign total = sum + SCORE_WIDTH'(sample);
+  assign total = (restart ? '0 : sum) + SCORE_WIDTH'(sample);
 
-  always_ff @(posedge sample_clk or negedge rst_n) begin
+  // The restart flag runs on the free clock and the sum has no reset. The sample clock can be
+  // stopped for the whole reset, and a simulation whose reset line starts low then never resets
+  // the registers on that clock.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum <= '0;
+      restart <= 1'b1;
     end else if (pixel_valid) begin
-      sum <= pixel_last ? '0 : total;
+      restart <= pixel_last;
     end
   end
 
   always_ff @(posedge sample_clk) begin
+    if (pixel_valid) begin
+      sum <= total;
+    end
     if (pixel_valid && pixel_last) begin
       result_score <= total;
     end
@@ -264,11 +271,22 @@ module lde_gather_lane
 
   assign pending = busy | (|tag_valid) | pixel_valid | result_valid;
 
+  // CHECKS
+  // The checks wait for the first reset, since the state before it is whatever the simulator
+  // chose. The flag is a bit, which starts at 0 even from a random start.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A candidate takes at least 128 cycles and the peak finder takes a result every cycle, so the
   // previous result has always left before the last row of the next one is issued.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                   !(issue && last_row && result_valid && !result_taken));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                   !(load && (prime || running)));
 
 endmodule

@@ -19,6 +19,14 @@ module lde_reset_sync (
     end
   end
 
-  assign rst_n_sync = test_mode ? rst_n_async : second_stage;
+  // SCAN BYPASS
+  // The bypass is a mux cell of the kit, since one built of gates can glitch on the reset nets when
+  // the select and an input change together.
+  sg13g2_mux2_1 u_bypass (
+    .X(rst_n_sync),
+    .A0(second_stage),
+    .A1(rst_n_async),
+    .S(test_mode)
+  );
 
 endmodule
