@@ -11,7 +11,13 @@ $(SYNTH_NETLIST): $(RTL) constraints/func.sdc tools/synth.tcl
 # PLACE AND ROUTE
 PNR = /usr/local/bin/laypnr
 PNR_RUN = timeout 3600 $(PNR) -exit -no_init -threads 8
-FLOW_TOOLS = OPENROAD_EXE=$(PNR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
+FLOW_TOOLS = OPENROAD_EXE=$(PNR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) 'CTS_ARGS=$(CTS_ARGS)'
+
+# CLOCK TREE
+# CTS_ARGS replaces the flow's own tree settings, so the leaf fanout of 8 is given again. laypnr
+# spends skew on data paths unless -max_skew bounds it, and builds the SRAM clock pins' latency
+# (flow/cts.tcl) as skew only with -latency_as_skew.
+CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -latency_as_skew
 
 # PICTURES
 # laypnr draws no picture and OpenROAD can't read its database, so OpenROAD draws from the DEF.
