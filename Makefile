@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 
-LANES ?= 14
+LANES ?= 12
 BUILD = build/flow
 RTL = rtl/lde_pkg.sv $(filter-out rtl/lde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/bartin_lde/base
@@ -9,20 +9,30 @@ LOGS = $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/bartin_lde/base
 REPORTS = $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/base
 
 include tools/tools.mk
+include scripts/checks.mk
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) $(FLOW_TOOLS) \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place ci-flow equiv early clean-flow
+.PHONY: synth floorplan place cts route final gds views ci-flow equiv early clean-flow bench ci signoff
+
+# SRAM VIEWS
+# The flow reads copies of the SRAM's Liberty in which A_DOUT may drive the range of its tables.
+KIT_LIBS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(BUILD)/kit/$(SRAM)_$(corner).lib)
+
+$(BUILD)/kit/%.lib: $(KIT)/lib/%.lib
+	mkdir -p $(@D)
+	sed '/bus(A_DOUT)/,/pin(A_DOUT/ s/max_capacitance *: *"6.4e-14"/max_capacitance : "0.064"/' $< > $@
+	grep -q 'max_capacitance : "0.064"' $@
 
 # SYNTHESIS
 # A new netlist restarts the layout from its first stage.
-synth: $(RESULTS)/1_2_yosys.v
+synth: $(RESULTS)/1_2_yosys.v $(KIT_LIBS)
 
 $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
+	rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 
@@ -44,6 +54,69 @@ place: floorplan
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --netlist $(SYNTH_NETLIST) \
 	    --config flow/config.mk --legal
 
+CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func.sdc LAYOUT_ODB=$(RESULTS)/$(1).odb SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
+
+# CLOCK TREE
+# The tree is reported one corner a session, as sign-off reads it.
+cts: place
+	$(FLOW) cts
+	LAYOUT_ODB=$(RESULTS)/4_cts.odb LAYOUT_DEF=$(RESULTS)/4_cts.def $(PNR_RUN) flow/write_def.tcl > /dev/null
+	for corner in slow fast typ; do \
+	    $(call CORNER_REPORT,4_cts) LAYOUT_CORNER=$$corner $(PNR_RUN) flow/report_tree.tcl > $(REPORTS)/cts_tree_$$corner.rpt; \
+	done
+	grep -h '^TREE' $(REPORTS)/cts_tree_*.rpt
+	grep -A3 '^tns' $(LOGS)/4_1_cts.log
+
+# ROUTING
+# Global route is judged from its congestion table, timing and picture before detailed routing.
+route: cts
+	$(FLOW) $(RESULTS)/5_1_grt.odb
+	LAYOUT_ODB=$(RESULTS)/5_1_grt.odb LAYOUT_DEF=$(RESULTS)/5_1_grt.def $(PNR_RUN) flow/write_def.tcl > /dev/null
+	LAYOUT_DEF=$(RESULTS)/5_1_grt.def LAYOUT_PICTURE=$(REPORTS)/global_route.png \
+	    DENSITY_PICTURE=$(REPORTS)/global_route_density.png CONGESTION_PICTURE=$(REPORTS)/global_route_congestion.png \
+	    $(VIEWER) flow/picture.tcl > $(LOGS)/global_route_picture.log
+	grep -A9 'Final congestion report' $(LOGS)/5_1_grt.log
+	grep -A5 '^wns' $(LOGS)/5_1_grt.log
+	$(FLOW) route
+
+# FINAL
+# Timing, the tree and the hold and slew histograms are read one corner a session from the
+# extracted parasitics.
+final: route
+	$(FLOW) finish
+	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PICTURE=$(REPORTS)/final.png \
+	    DENSITY_PICTURE=$(REPORTS)/final_density.png $(VIEWER) flow/picture.tcl > $(LOGS)/final_picture.log
+	for corner in slow fast typ; do \
+	    for report in report_timing report_tree histograms; do \
+	        $(call CORNER_REPORT,6_final) LAYOUT_SPEF=$(RESULTS)/6_final.spef LAYOUT_CORNER=$$corner \
+	            $(PNR_RUN) flow/$$report.tcl > $(REPORTS)/final_$${report#report_}_$$corner.rpt; \
+	    done; \
+	done
+	grep -h -A5 '^TIMING' $(REPORTS)/final_timing_*.rpt
+	grep -h '^TREE' $(REPORTS)/final_tree_*.rpt
+	grep -h '^FINAL' $(LOGS)/6_report.log
+
+gds: final
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, from constraints without the
+# driving cell, which the model would otherwise count into every arc.
+VIEWS = $(BUILD)/views
+
+views: final
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/bartin_lde.sdc
+	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(RESULTS)/6_final_model.sdc
+	for corner in slow fast typ; do \
+	    LAYOUT_SDC=$(RESULTS)/6_final_model.sdc LAYOUT_ODB=$(RESULTS)/6_final.odb SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit \
+	        LAYOUT_SPEF=$(RESULTS)/6_final.spef LAYOUT_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEWS) \
+	        $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$$corner.log; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/bartin_lde.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/bartin_lde.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/bartin_lde.spef
+	ls -l $(VIEWS)
+
 # CHECKS
 # The CI flow stops after global placement and holds it to its constraints, macros, supplies,
 # floorplan and scan targets.
@@ -64,3 +137,26 @@ early:
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
+
+# TESTBENCH
+# Every run of design.json in the project's own simulator, four-state.
+bench:
+	tools/run_bench.sh build/bench_runs
+
+# CONTINUOUS INTEGRATION
+# The function checks of sign-off, then the flow through global placement, the equivalence of its
+# netlist with the RTL and the early sign-off of its constraints on the placed DEF.
+SIGNOFF = timeout 5400 signoff run signoff/bartin_lde.toml
+
+ci:
+	$(SIGNOFF) --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+	$(MAKE) ci-flow
+	$(MAKE) equiv
+	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.def
+
+# SIGN-OFF
+# The whole layout from the committed files, the sign-off command on it, then the own checks.
+signoff:
+	$(MAKE) views
+	$(SIGNOFF) -j 8
+	$(MAKE) own-checks

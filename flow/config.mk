@@ -10,9 +10,12 @@ export NUM_CORES = 8
 # MACROS
 export SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
-export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+# The kit's SRAM Liberty limits A_DOUT to 6.4e-14 pF, below any wire, where its tables reach
+# 0.064 pF, so the flow reads copies that give the tables' range. The Makefile writes them.
+export SRAM_LIB_DIR = $(WORK_HOME)/kit
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 export CORNERS = slow fast
 
@@ -47,6 +50,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export FS_STAGE_REACH = 120
 export BANK_REGION_DEPTH = 40
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_blockages.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_settings.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
@@ -55,3 +59,39 @@ export SKIP_REPORT_METRICS = 1
 # Hold is repaired with a margin, which leaves room for the SRAM inputs and for a later rise of
 # the hold uncertainty.
 export HOLD_SLACK_MARGIN = 0.1
+# Slews are held 25% under their limits, so that signal nets stay under 0.9 ns.
+export SLEW_MARGIN = 25
+
+# CLOCK TREE
+# Leaves drive at most 8 pins, the kit's fanout limit. The SRAM clocks arrive early on purpose,
+# which meets most of their input hold without delay cells and gives the read path the same time.
+export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export SRAM_CLOCK_LEAD = 0.8
+
+# POST-TREE REPAIR
+# The tree moves the mean clock arrival, which the port budgets count from, so the constraints
+# are read again before timing repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export LAYOUT_SDC = $(PROJECT_DIR)/constraints/func.sdc
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# ANTENNAS
+# Diodes go in after global routing and again after detailed routing, and none may be left.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# POST-ROUTE REPAIR
+# Slew is repaired once more on extracted wires; the antenna check follows it.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+
+# FILL
+# Plain fill cells only: the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export POST_FILLCELL_TCL = $(FLOW_DIR)/fill.tcl
+
+# FINAL
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

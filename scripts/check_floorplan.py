@@ -20,7 +20,7 @@ SUPPLY_PIN_LAYER = "TopMetal1"
 SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 FLOPS = ("sg13g2_dfrbp", "sg13g2_dfrbpq")
 SCAN_FLOPS = ("sg13g2_sdfrbp", "sg13g2_sdfrbpq")
-BUFFERS = r"sg13g2_(buf|dlygate|dlyb)"
+BUFFERS = r"sg13g2_(buf|dlygate|dlyb|and2)"
 CHAINS = 8
 FS_CHAIN = 7
 
@@ -316,7 +316,8 @@ def check_scan(design):
         return
     passed(f"{len(scan)} scan flops; only the reset synchronizer stages are plain")
 
-    # A chain may pass buffers and delay cells that the flow adds on the way.
+    # A chain may pass buffers and delay cells that the flow adds on the way, and ends in the AND
+    # gate that holds scan_out at 0 in functional operation.
     pins_of = {}
     for name, net in design["nets"].items():
         for component, pin in net["terms"]:

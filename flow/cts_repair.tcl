@@ -1,0 +1,14 @@
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean clock arrival, which the tree has just set.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min

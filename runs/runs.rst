@@ -1,0 +1,128 @@
+Runs
+====
+
+Each row is one run of the layout flow to the stage named. Slack is the sign-off's
+(``signoff run --only timing,layout``), setup at the slow corner and hold at its worst corner,
+which was the fast one in every run. Overflow is the global route's excess over the routing
+capacity that the flow leaves the router, in tracks, and in brackets the gcell edges that still
+carried more wires than they had tracks after the repairs. Router DRC is the count that the
+detailed router left. Cell area excludes macros and fill. The netlist is named by its lane count and the cell count
+that synthesis gave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - router DRC
+     - cell area (um2)
+     - record
+   * - 1
+     - 14 lanes, 39,250 cells
+     - GDS
+     - +0.429
+     - 0
+     - +0.065
+     - 4,733 (39)
+     - 0
+     - 960,008
+     - `First pass at 14 lanes <first_pass_14_lanes.rst>`_
+   * - 1a
+     - 14 lanes, no SRAM clock lead
+     - GDS
+     - +0.484
+     - 0
+     - +0.012
+     - 1,846 (13)
+     - 0
+     - 945,116
+     - `SRAM clock lead <sram_clock_lead.rst>`_
+   * - 1b
+     - 14 lanes, lead 0.4 ns
+     - global route
+     - +0.69 (estimated)
+     - 0
+     - +0.21 (slow, estimated)
+     - 2,851 (30)
+     - not run
+     - 953,188
+     - `SRAM clock lead <sram_clock_lead.rst>`_
+   * - 2
+     - 12 lanes, 35,207 cells
+     - GDS
+     - +0.584
+     - 0
+     - +0.069
+     - 4,338 (31)
+     - 0
+     - 878,190
+     - `Scan ports <scan_ports.rst>`_
+   * - 3
+     - 12 lanes, 35,207 cells
+     - GDS
+     - +0.723
+     - 0
+     - +0.049
+     - 4,375 (39)
+     - 0
+     - 875,850
+     - `Scan ports <scan_ports.rst>`_
+   * - 4
+     - 12 lanes, 35,580 cells
+     - GDS
+     - +0.518
+     - 0
+     - +0.059
+     - 4,484 (50)
+     - 0
+     - 873,811
+     - `Slew after detailed routing <post_route_slew.rst>`_
+   * - 5
+     - 12 lanes, 35,580 cells
+     - GDS and views
+     - +0.518
+     - 0
+     - +0.059
+     - 4,484 (50)
+     - 0
+     - 873,840
+     - `First GDS at 12 lanes <first_gds_12_lanes.rst>`_
+   * - 6
+     - 12 lanes, 35,525 cells
+     - detailed route, failed
+     - not reached
+     - not reached
+     - not reached
+     - 4,989 (245)
+     - 907
+     - not reached
+     - `Channel mouths <channel_mouths.rst>`_
+   * - 7
+     - 12 lanes, 35,525 cells
+     - GDS and views
+     - +0.484
+     - 0
+     - +0.087
+     - 3,754 (57)
+     - 0
+     - 888,158
+     - `Channel mouths <channel_mouths.rst>`_
+   * - 5a
+     - as run 5, no SRAM clock lead
+     - GDS
+     - +0.551
+     - 0
+     - +0.055
+     - 4,181 (60)
+     - 0
+     - 875,706
+     - `SRAM clock lead <sram_clock_lead.rst>`_
+
+Every run routed with global route overflow; `North channel congestion
+<north_channel_congestion.rst>`_ gives its cause, which lies in the placement of the frame-store
+stages. Run 7 is the base layout.
