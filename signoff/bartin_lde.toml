@@ -71,3 +71,8 @@ output_ns = [0.0, 4.5]
 [[timing.macro_pin]]
 name = ["u_bank*u_macro/A_DOUT*"]
 reason = "The kit's SRAM Liberty limits A_DOUT to 6.4e-14 pF, below the pin of any cell, while its delay tables reach 0.064 pF. Each read-data bit drives one register at the macro's pins, and the SDC's slew limit holds the net."
+
+# The kit's extra rules run on one core and take over an hour at this size; a release leaves
+# them out above 10,000 cells as well.
+[decks]
+extra_rules = false
