@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases
 through it. Each finding below has its fix in the specification and a test or run that covers it.
-"Open" in the last column means that the run has not been made yet.
+The last column says what was run and what is still open.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,9 @@ through it. Each finding below has its fix in the specification and a test or ru
      - serious
      - One lane priority for all banks, rotated every cycle; no request for outside pixels.
      - bench run ``test=directed``; RTL assertion that no lane waits more than ``LANES`` cycles,
-       live in every run
+       live in every run. Open: the bench runs never make two lanes meet on one bank (lanes of a
+       wave stay on one row), so the assertion has only been seen to fire in a unit harness on an
+       arbiter whose priority does not rotate
    * - R3
      - A marking of 255 over x = 40 to 42 gives nine equal scores of 522,240; best-two keeps offsets
        160 and 161 (one marking twice) and loses a weaker marking; a centre marking shows in both
@@ -49,7 +51,8 @@ through it. Each finding below has its fix in the specification and a test or ru
      - serious
      - About 1.0 mm2 for the lane array at 60%, loop re-derived at about 0.7 mm out and back, cell
        table corrected.
-     - placed density map and the arbitration loop's worst path after placement (runs records)
+     - placed density map and the arbitration loop's worst path after placement: +0.56 to
+       +0.79 ns of slack at the slow corner (runs records, first pass)
    * - R6
      - An AXI write strobe lasts two core cycles and acts twice; a one-cycle core event can fall
        between AXI edges; ranges written during a sweep change the candidate set halfway.
@@ -63,7 +66,9 @@ through it. Each finding below has its fix in the specification and a test or ru
      - moderate
      - Slow named as the binding SRAM hold corner, delay cells or an early SRAM clock, about
        0.2 ns of slew at the SRAM clock pins.
-     - SRAM input hold at both corners after placement and after the tree; sign-off electrical
+     - at placement 147 of 608 SRAM inputs missed hold at the slow corner by up to 0.39 ns; with the
+       SRAM clocks 0.8 ns early none misses at either corner after routing (runs records, SRAM clock
+       lead); sign-off electrical passes
    * - R8
      - Eight curvature values cannot be centred on zero, so a straight marking has no straight
        family member.
@@ -76,13 +81,14 @@ through it. Each finding below has its fix in the specification and a test or ru
      - moderate
      - Stages at the ends of the centre band, gaps sized from their contents, outline checked at
        the frozen lane count.
-     - floorplan and global route at the frozen outline
+     - floorplan at 12 lanes: side gaps 158.9 um against 145.6 um needed; global route still
+       overflows in the north channel (runs records, north channel congestion)
    * - R10
      - Metal5 runs the same way as the Metal1 rails, so Metal5 straps across the rows cannot be
        built.
      - minor
      - Rails reach TopMetal1 by stacked vias; Metal5 straps only for the ring and the macros.
-     - sign-off grid and IR drop
+     - sign-off grid and IR drop pass, 0.20% drop (run 7)
    * - R11
      - A lane at x = 127.5 asks bank 7 only, but its second pixel decodes to bank 0 and takes
        whatever word bank 0 last read.
@@ -95,4 +101,4 @@ through it. Each finding below has its fix in the specification and a test or ru
      - moderate
      - A stated hold and slew repair margin in the base flow; hold-slack and slew histograms in
        every base run.
-     - histograms in the runs records from the first routed run (open)
+     - histograms in the runs records from the first routed run; the ECO is not written yet

@@ -69,6 +69,11 @@ are 0. While ``fs_rst_n`` is low and for two ``fs_clk`` cycles after it rises, `
      - both frame-store stages; beats held in them are lost
      - the engine and the register file
 
+With ``test_mode`` high, each reset bypasses its synchronizer, so its logic leaves reset in the
+cycle in which the reset input rises, two cycles earlier than in functional operation (the scan
+tester controls the reset directly). The clock gates stay under their functional enables while
+``scan_en`` is low.
+
 The minimum for ``rst_n`` covers two ``axi_clk`` edges in either phase of ``axi_phase``, so that the
 AXI side of the register file and its command and status handshakes with the core are cleared in
 the same reset, and the release through two synchronizer stages lands on a known ``clk`` edge

@@ -1,0 +1,51 @@
+# Bartin-LDE
+
+Bartin-LDE is the slope-sweep lane detection engine of the lane-departure camera processor. It
+takes a 128 x 128 bird's-eye image of 8-bit marking response on a 64-bit stream, scores all 32,768
+straight candidate paths through it with 12 gather lanes reading eight interleaved 256x64 SRAMs,
+keeps the best two separated candidates of each image half, refines each with 225 parabolas, and
+sends a header and up to four lane boundaries per image. It is one flat block in IHP SG13G2 at
+133 MHz, and it also carries the chip's frame-store write bus from west to east through two
+register stages.
+
+![Layout of the base database](doc/layout.png)
+
+The design is **not signed off** yet. The table gives the sign-off targets against the figures of
+the last run of each kind; `signoff/pending` lists every open item with its figure.
+
+| target | limit | measured | from |
+|---|---|---|---|
+| image time, workload run | at most 738,888 cycles | 373,775 cycles | bench, commit e2dea84 |
+| setup, slow corner, 5% OCV, 3% uncertainty | 0 ns | see below | |
+| hold, slow and fast, 40 ps uncertainty | 0 ns | see below | |
+| maximum transition, signals | 1.2 ns | see below | |
+| clock-pin slew, slow corner | 0.6 ns | see below | |
+| static IR drop | 2% a rail | see below | |
+| hold buffers (revision B) | under 8% of cell area | not built | |
+
+Documents: [specification](doc/specification.rst), [interface](doc/interface.rst),
+[design review](doc/design_review.rst), [integration notes](doc/integration.rst), and the
+[runs](runs/runs.rst).
+
+## Building and testing
+
+The test command, which CI runs from a clean checkout, is
+
+    make ci
+
+It runs the sign-off command's function checks (lock, design, bench and mutants), synthesis and
+the flow through global placement with its checks, the equivalence of the placed netlist with the
+RTL, and the early sign-off of the constraints on the placed DEF. Other targets:
+
+| target | result |
+|---|---|
+| `make bench` | every testbench run in the project's simulator, four-state |
+| `make place`, `make cts`, `make route`, `make final` | the layout up to that stage, in `build/flow` |
+| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/flow/views` |
+| `make own-checks` | scan shift through every chain, reset X check, clock-path slew, TopMetal2 spacing, figures |
+| `make signoff` | the whole layout from a clean checkout, the sign-off command and the own checks |
+
+The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts in
+`$FLOW_HOME`, OpenROAD, Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. The synthesis,
+layout, simulation and equivalence tools and which step each runs are listed in
+[tools/README.rst](tools/README.rst). `build/` is a scratch folder and may be a link.
