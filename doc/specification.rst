@@ -178,8 +178,11 @@ Size
      - 1,200
 
 The plan totals about 33,400 cells before hold cells and the clock tree, all estimates. The first
-synthesis counts the cells at 14 lanes and ``LANES`` is then set within 12 to 16 to come nearest
-31,000. The count and the choice are recorded in the runs table.
+synthesis of the full RTL (slow corner, register names kept, buffers included) counted 39,250 cells
+at 14 lanes and 35,207 at 12. Twelve lanes come nearest to the planned 31,000, so ``LANES`` is 12.
+The block stays about 14% above the plan because the peak finder's 64 bins, the arbiter's
+address compares and the read-data fanout buffers were larger than estimated. At 12 lanes the
+workload run measures 373,775 cycles per image, half of the budget.
 
 Floorplan
 ---------
