@@ -61,7 +61,8 @@
       "+test=fs +seed=4",
       "+test=directed",
       "+test=phase",
-      "+test=start +seed=6"
+      "+test=start +seed=6",
+      "+test=engine"
     ]
   },
   "spec": "doc/interface.rst",
