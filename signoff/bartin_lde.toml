@@ -1,6 +1,11 @@
 include = "signoff/bartin_lde.limits.toml"
 design = "design.json"
 
+# The locked planned size (62,000 cells) is twice the specification's 31,000, so the size bar is
+# tightened here to 1.5 times 31,000 (46,500 cells).
+[limits]
+size_ratio = 0.75
+
 [files]
 synth = "build/flow/synth/bartin_lde.v"
 def = "build/flow/results/ihp-sg13g2/bartin_lde/base/6_final.def"
@@ -76,3 +81,36 @@ reason = "The kit's SRAM Liberty limits A_DOUT to 6.4e-14 pF, below the pin of a
 # them out above 10,000 cells as well.
 [decks]
 extra_rules = false
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR only, so bit 0 of every response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "no register field reaches above bit 19, so the top write-data bits and their byte strobe are ignored"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the core reset is released through its two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fs_rst_n"]
+to = ["u_fs_reset_sync.first_stage", "u_fs_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the frame-store reset is released through its two-stage synchronizer on fs_clk"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the RTL and the synthesized netlist have the scan ports unconnected"
