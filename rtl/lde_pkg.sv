@@ -14,7 +14,7 @@ package lde_pkg;
   localparam int SLOPE_WIDTH = 21;
   localparam int CURVE_WIDTH = 11;
   localparam int CURVE2_WIDTH = 12;
-  localparam int OFFSET_WIDTH = 24;
+  localparam int OFFSET_WIDTH = 25;   // 511 x 2^14 + 2 x 65535 lies just above 2^23
 
   // SCORES AND CANDIDATES
   localparam int SCORE_WIDTH = 20;
