@@ -21,16 +21,17 @@ The last column says what was run and what is still open.
      - serious
      - ``axi_phase`` input enables the AXI clock gate, so the phase is the master's.
      - bench run ``test=phase`` (release in each core phase, master on ``axi_phase``); sign-off
-       timing of the AXI ports on ``axi_clk``
+       timing of the AXI ports on ``axi_clk`` passes
    * - R2
      - With one round-robin pointer per bank, lanes at rows 40 and 41 near x = 31.3 to 31.6 each
        need banks 3 and 4 at different addresses, win one bank each and swap forever.
      - serious
      - One lane priority for all banks, rotated every cycle; no request for outside pixels.
      - bench run ``test=directed``; RTL assertion that no lane waits more than ``LANES`` cycles,
-       live in every run. Open: the bench runs never make two lanes meet on one bank (lanes of a
-       wave stay on one row), so the assertion has only been seen to fire in a unit harness on an
-       arbiter whose priority does not rotate
+       live in every run. Lanes of a wave stay on one row, so only the ``test=engine`` run makes
+       lanes lose a bank (curved refinement members about 60 px apart in their last rows); the
+       assertion has been seen to fire only in a unit harness, on an arbiter whose priority does
+       not rotate
    * - R3
      - A marking of 255 over x = 40 to 42 gives nine equal scores of 522,240; best-two keeps offsets
        160 and 161 (one marking twice) and loses a weaker marking; a centre marking shows in both
