@@ -102,6 +102,16 @@ that synthesis gave.
      - 907
      - not reached
      - `Channel mouths <channel_mouths.rst>`_
+   * - 8
+     - 12 lanes, 25-bit refinement offset
+     - GDS and views, whole sign-off
+     - +0.671
+     - 0
+     - +0.074
+     - 2,869 (270)
+     - 0
+     - 875,448
+     - `Whole sign-off of run 8 <run8_signoff.rst>`_
    * - 7
      - 12 lanes, 35,525 cells
      - GDS and views
@@ -125,4 +135,4 @@ that synthesis gave.
 
 Every run routed with global route overflow; `North channel congestion
 <north_channel_congestion.rst>`_ gives its cause, which lies in the placement of the frame-store
-stages. Run 7 is the base layout.
+stages. Run 8 is the base layout.

@@ -10,18 +10,25 @@ register stages.
 
 ![Layout of the base database](doc/layout.png)
 
-The design is **not signed off** yet. The table gives the sign-off targets against the figures of
-the last run of each kind; `signoff/pending` lists every open item with its figure.
+The design is **not signed off**: the last whole sign-off run (run 8) failed one gate-level item,
+which was a testbench fault (it judged `scan_out` while `test_mode` was high) and has been
+mended, and the revision B ECO is not written. The figures come from that run unless marked.
 
-| target | limit | measured | from |
-|---|---|---|---|
-| image time, workload run | at most 738,888 cycles | 373,775 cycles | bench, commit e2dea84 |
-| setup, slow corner, 5% OCV, 3% uncertainty | 0 ns | see below | |
-| hold, slow and fast, 40 ps uncertainty | 0 ns | see below | |
-| maximum transition, signals | 1.2 ns | see below | |
-| clock-pin slew, slow corner | 0.6 ns | see below | |
-| static IR drop | 2% a rail | see below | |
-| hold buffers (revision B) | under 8% of cell area | not built | |
+| target | limit | measured (run 8) |
+|---|---|---|
+| image time, workload run | at most 738,888 cycles | 373,775 cycles |
+| setup, slow corner, 5% OCV, 3% uncertainty | slack at least 0 | +0.671 ns |
+| hold, slow and fast, 40 ps uncertainty | slack at least 0 | +0.266 ns slow, +0.074 ns fast |
+| maximum transition, signals | 1.2 ns | met; no pin at 0.9 ns or more (flow histogram) |
+| maximum transition, clock paths | 0.6 ns | 0.34 ns at the slow corner, 0.11 ns at the SRAM clock pins (own check) |
+| static IR drop | 2% a rail | 0.19% |
+| DRC, LVS | no marker | 0, clean |
+| cells | about 31,000 | 35,545 synthesized at 12 lanes |
+| hold buffers, revision B | under 8% of cell area | ECO not written; 0.50% in the base |
+
+Coverage is 99.8% of lines and 99.3% of branches, and 26 of 30 mutants (20 of 20 in control
+logic) are caught. The locked planned size of 62,000 cells is twice the specification's 31,000,
+so the configuration tightens the size bar to 1.5 times 31,000.
 
 Documents: [specification](doc/specification.rst), [interface](doc/interface.rst),
 [design review](doc/design_review.rst), [integration notes](doc/integration.rst), and the
