@@ -144,12 +144,13 @@ bench:
 	tools/run_bench.sh build/bench_runs
 
 # CONTINUOUS INTEGRATION
-# The function checks of sign-off, then the flow through global placement, the equivalence of its
-# netlist with the RTL and the early sign-off of its constraints on the placed DEF.
+# The function checks of sign-off (with coverage since the RTL freeze), then the flow through
+# global placement, the equivalence of its netlist with the RTL and the early sign-off of its
+# constraints on the placed DEF.
 SIGNOFF = timeout 5400 signoff run signoff/bartin_lde.toml
 
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.def

@@ -184,6 +184,13 @@ The block stays about 14% above the plan because the peak finder's 64 bins, the 
 address compares and the read-data fanout buffers were larger than estimated. At 12 lanes the
 workload run measures 373,775 cycles per image, half of the budget.
 
+RTL freeze
+----------
+
+The RTL is frozen with the 25-bit refinement offset (run 8): every bench run passes on it and on
+its netlists, coverage is 99.8% of lines and 99.3% of branches, and 26 of 30 mutants are caught.
+From here on a functional change is an ECO patch, and CI checks coverage at every landing.
+
 Floorplan
 ---------
 

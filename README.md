@@ -40,7 +40,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench and mutants), synthesis and
+It runs the sign-off command's function checks (lock, design, bench, coverage and mutants), synthesis and
 the flow through global placement with its checks, the equivalence of the placed netlist with the
 RTL, and the early sign-off of the constraints on the placed DEF. Other targets:
 
