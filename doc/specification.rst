@@ -227,8 +227,35 @@ over the core area). With 0.745 mm2 of macros and 0.75 to 0.9 mm2 of cells the c
   stands at its end of the centre band or in a side gap.
 * Signals route on Metal1 to Metal5. The grid uses Metal5 and TopMetal1. TopMetal2 is the chip's.
 
-The script derives the die, the gaps and the channels from the synthesized area, and the numbers it
-prints are copied into the runs records.
+The floorplan script derives the die, the gaps and the channels from the synthesized area. At 12
+lanes it gives the following (run 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derived from
+   * - core
+     - 2048.64 x 1466.64 um (aspect 1.397)
+     - cells and macros at 45.9% starting utilization
+   * - die
+     - 2088.96 x 1512.00 um
+     - core plus the ring margin
+   * - middle gap
+     - 160 um
+     - 343 upright wires at 2.5 usable tracks per um, plus the macro halos
+   * - side gaps
+     - 159.8 um west, 159.7 um east
+     - 141.5 um needed by the frame-store stages and their wires
+   * - channels
+     - 70.22 um north and south
+     - the outer rows' pin escape and the bank registers
+   * - centre band
+     - 848.9 um high
+     - the lane array at about 60% density
+
+Utilization after the tree, repair and fill cells' exclusion is 53.9%.
 
 Power grid
 ----------
