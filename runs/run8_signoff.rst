@@ -22,7 +22,10 @@ The gate-level failure was the testbench's. Its reset run had gained a section w
 high, and in the routed netlist each chain reaches ``scan_out`` through a gate that ``test_mode``
 opens, so the chains' contents showed there. The specification asks for ``scan_out`` to be 0 in
 functional operation only, so the bench now judges it only while ``test_mode`` is low. The gate
-level runs were repeated on their own after that fix (see the runs table note below).
+level runs were then repeated on their own (``--only gatesim,bench``, 15 minutes)::
+
+    PASS  bench        14 of 14 items passed, 23 s
+    PASS  gatesim      20 of 20 items passed, 910 s
 
 .. list-table::
    :header-rows: 1
@@ -62,3 +65,9 @@ so the revision B figures of 60 ps and 0.9 ns would reopen about 28 ends. The EC
 
 Not run: the kit's extra DRC rules and its density rules (left out as a release does at this
 size), and DRC of the stricter antenna deck from the closing notes.
+
+A second whole run on the same layout, after the bench fix, gave the verdict (20 minutes, 14
+cores)::
+
+    PASS  gatesim      20 of 20 items passed, 1186 s
+    SIGNOFF PASS bartin_lde: 29 passed; not applicable: frozen, rebuilt, levels, faults, record

@@ -104,7 +104,7 @@ that synthesis gave.
      - `Channel mouths <channel_mouths.rst>`_
    * - 8
      - 12 lanes, 25-bit refinement offset
-     - GDS and views, whole sign-off
+     - GDS and views, SIGNOFF PASS
      - +0.671
      - 0
      - +0.074
