@@ -124,7 +124,8 @@ Frame errors
   then does the sweep start. The header carries the long-frame flag, and the boundaries are those
   of the first 2048 beats.
 
-Both set ``FRAME_ERROR`` in ``STATUS``.
+Both set ``FRAME_ERROR`` in ``STATUS``. Either way the next image starts with the beat after the
+one that carried ``img_last``, so a frame with a lost or an extra beat costs only its own results.
 
 Result output
 -------------
@@ -185,9 +186,9 @@ Boundary beat
    * - 19:0
      - score of the refined path
    * - 28:20
-     - coarse offset index ``k`` of its peak, 0 to 511
+     - offset index ``kp`` of its peak, 0 to 511
    * - 34:29
-     - coarse slope index ``m`` of its peak, 0 to 63
+     - slope index ``mp`` of its peak, 0 to 63
    * - 37:35
      - refinement offset step ``i``, two's complement, -2 to 2
    * - 40:38
@@ -199,7 +200,7 @@ Boundary beat
    * - 63:60
      - type, ``4'h2``
 
-Boundaries leave in ascending order of ``k``.
+Boundaries leave in ascending order of ``kp``.
 
 Function
 --------
@@ -226,49 +227,78 @@ bits. The arithmetic is exact for every register value in the map below.
 Coarse sweep
 ~~~~~~~~~~~~
 
-The coarse sweep scores 32,768 straight candidates. Candidate ``n = 512 m + k`` (``m`` the slope
-index 0 to 63, ``k`` the offset index 0 to 511) has
+The coarse sweep scores 32,768 straight candidates. The candidate with slope index ``m`` (0 to 63)
+and offset index ``k`` (0 to 511) has
 
     ``o = 16384 k`` (a quarter pixel per step),  ``s = SLOPE_START + m SLOPE_STEP``,  ``q = 0``.
+
+The image half of an offset is left for ``k`` from 0 to 255 and right for 256 to 511.
+
+Offset winners
+~~~~~~~~~~~~~~
+
+Each offset ``k`` gets one winner over the 64 slopes. Its score ``S(k)`` is the highest score at
+that offset. The slopes that reach ``S(k)`` may form several runs of consecutive indices. The
+winner's slope ``M(k)`` is the middle of the lowest such run, ``floor((m1 + m2) / 2)`` for the run
+from ``m1`` to ``m2``. So a marking that several slopes follow equally well gets the slope in the
+middle of them, and ``(k, M(k))`` always scores ``S(k)``.
+
+Local peaks
+~~~~~~~~~~~
+
+The offsets are then taken in ascending order and divided into runs of consecutive offsets with
+equal ``S``. A run from ``a`` to ``b`` with score ``v`` is a local peak when the run before it and the
+run after it both score below ``v``. The image ends count as lower, so a run that starts at 0 or
+ends at 511 needs only its other neighbour to be lower. The peak's offset is the middle of the
+run, ``kp = floor((a + b) / 2)``, but never more than 63 offsets before its end, so
+``kp = max(floor((a + b) / 2), b - 63)``. Its slope is ``M(kp)`` and its score ``v``. The half of a
+peak is the half of ``kp``.
+
+A plateau of equal scores across a wide marking is therefore one peak at its centre, and the
+shoulder of a marking, which falls away from the marking's own peak, is never a peak.
+
+The engine keeps the 16 best local peaks of each half: of more than 16, the highest scores, and of
+equal scores the lower ``kp``. A half with more than 16 local peaks is a noisy image, and a peak that
+is dropped there may be missing from the picks below.
 
 Peak selection
 ~~~~~~~~~~~~~~
 
-The offset index gives each candidate a position bin ``b = k / 8`` (64 bins of two pixels) and an
-image half: left for bins 0 to 31, right for bins 32 to 63. The best candidate of a bin is its
-candidate with the highest score, and of equal scores the one with the lowest ``n``. A bin's score
-is that of its best candidate.
+Up to four peaks are picked from the kept local peaks, one after another. Each pick takes, among
+the eligible peaks, the one with the highest score, and of equal scores the lowest ``kp``. A peak
+is eligible when it has not been picked, fewer than two peaks of its half have been picked, and
+``|kp - kp'| >= MIN_SEPARATION`` for every picked peak ``kp'``. Picking stops after four peaks or
+when no peak is eligible. The separation is counted in offset steps (a quarter pixel) and also
+holds across the centre, so a marking on the centre line yields one peak.
 
-Up to four peaks are then picked one after another. Each pick takes, among the eligible bins, the
-one with the highest score, and of equal scores the lowest bin. A bin is eligible when it has not
-been picked, fewer than two bins of its half have been picked, and its distance ``|b - b'|`` to
-every picked bin ``b'`` is at least ``MIN_SEPARATION``. Picking stops after four peaks or when no
-bin is eligible. The separation also holds across the centre between bins 31 and 32, so a marking
-on the centre line yields one peak. With ``MIN_SEPARATION`` at 17 or more at most one peak per half
-is found, and with 33 or more only one peak in all. A peak's candidate is the best candidate of its
-bin, with indices ``k`` and ``m``.
+Take a marking A with its peak at offset 79 (19.75 pixels, score 400,000), whose shoulder at
+offset 80 still scores 380,000, and a marking B at offset 95 (23.75 pixels, 300,000), with
+``MIN_SEPARATION`` at 16. Both A and B are local peaks and the shoulder is not. A is picked first,
+and B is eligible at a distance of 16, so B is picked second.
 
 Refinement
 ~~~~~~~~~~
 
-Each peak gets a family of 225 members, for ``i`` and ``j`` from -2 to 2 and ``c`` from -4 to 4:
+Each picked peak gets a family of 225 members, for ``i`` and ``j`` from -2 to 2 and ``c`` from -4 to 4:
 
-    ``o = 16384 k + i REFINE_OFFSET_STEP``
-    ``s = SLOPE_START + m SLOPE_STEP + j REFINE_SLOPE_STEP``
+    ``o = 16384 kp + i REFINE_OFFSET_STEP``
+    ``s = SLOPE_START + mp SLOPE_STEP + j REFINE_SLOPE_STEP``
     ``q = c CURVE_STEP``
 
-The member index is ``25 (c + 4) + 5 (j + 2) + (i + 2)``. The family's best member is the one with
-the highest score, and of equal scores the lowest member index. The member with ``i = j = c = 0`` is
-the peak's own candidate, so refinement never lowers a score.
+where ``mp`` is the peak's slope index. The member index is ``25 (c + 4) + 5 (j + 2) + (i + 2)``.
+The family's best member is the one with the highest score. Of equal scores it is the one with
+the smallest ``|c|``, then the smallest ``|j|``, then the smallest ``|i|``, and then the lowest
+member index. The member with ``i = j = c = 0`` is the peak's own candidate, so refinement never
+lowers a score, and a marking that many members follow equally well is reported straight and
+centred.
 
 A peak becomes a boundary when its best member's score is at least ``THRESHOLD``. The boundary beat
-carries the peak's ``k`` and ``m``, the best member's ``i``, ``j`` and ``c``, and its score.
+carries the peak's ``kp`` and ``mp``, the best member's ``i``, ``j`` and ``c``, and its score.
 
 Timing of an image
 ~~~~~~~~~~~~~~~~~~
 
-The result beats of an image depend only on its pixels and on the register values copied at its
-start, never on how lanes met at the banks, on input gaps or on result backpressure. The image time
+The result beats of an image depend only on its pixels and on the settings that it started with, never on how lanes met at the banks, on input gaps or on result backpressure. The image time
 is the number of ``clk`` cycles from the cycle in which its first beat is accepted to the cycle in
 which its last result beat is accepted, both counted. At ``LANES`` lanes it is about 2,048 + 4,309,504 / (0.9 x ``LANES``) cycles with
 ``img_valid`` and ``res_ready`` held high, and the specification's limit is 738,888 cycles.
@@ -309,7 +339,8 @@ selects the bytes written. Reset values hold after ``rst_n``.
      - ``COMMAND``
      - WO, reads 0
      - 0
-     - bit 0 ``CLEAR_IMAGE_COUNT``: the next header carries image number 0
+     - bit 0 ``CLEAR_IMAGE_COUNT``: the next header carries image number 0; bit 1 ``COMMIT``:
+       the next image uses the settings as they are now
    * - 0x10
      - ``IMAGE_COUNT``
      - RO
@@ -349,8 +380,8 @@ selects the bytes written. Reset values hold after ``rst_n``.
    * - 0x34
      - ``MIN_SEPARATION``
      - RW
-     - 0x0000_0004
-     - bits 5:0, in bins
+     - 0x0000_0020
+     - bits 8:0, in offset steps (a quarter pixel, reset 8 pixels)
    * - 0x38
      - ``THRESHOLD``
      - RW
@@ -361,9 +392,14 @@ An access to any other address of the 256 is unmapped. Its read returns 0 with `
 (``2'b10``), and its write changes nothing and returns ``BRESP = SLVERR``. Every mapped access
 returns ``OKAY``, and a write to a read-only register or field changes nothing.
 
-``SLOPE_START`` to ``THRESHOLD`` are copied into the engine in the cycle in which the first beat of
-an image is accepted, and the whole image uses the copies. A write during a load, sweep or result
-transfer therefore takes effect from the next image. ``ENABLE`` acts at once, between images.
+The settings ``SLOPE_START`` to ``THRESHOLD`` take effect together, and only through ``COMMIT``.
+A write to a setting changes what the register reads back, but no image uses it until a
+``COMMIT`` follows. ``COMMIT`` copies all seven settings at once into the committed set, and every
+image uses the committed set as it stands in the cycle in which its first beat is accepted. An
+update that takes several writes can therefore never reach an image half done, whatever the
+timing of the images. After reset the committed set holds the reset values. A write or a
+``COMMIT`` during a load, sweep or result transfer takes effect from the next image. ``ENABLE``
+acts at once, between images.
 
 Handshakes
 ~~~~~~~~~~
@@ -385,6 +421,10 @@ Where requests meet
 * ``CLEAR_IMAGE_COUNT`` in the same ``clk`` cycle as a header acceptance: the header carries the old
   number, and the next header carries 0.
 * A register write during an image is seen from the next image (above).
+* A ``COMMIT`` in the same ``clk`` cycle as the acceptance of an image's first beat: that image
+  uses the settings committed before, and the next image uses the new ones.
+* A settings write and a ``COMMIT`` in one ``axi_clk`` cycle cannot occur, because the slave takes
+  one write at a time. A ``COMMIT`` commits the writes that completed before it.
 * The lanes that need one bank in one cycle are served in the order of a priority that rotates every
   cycle. This order is invisible at the ports: every result beat is the same whatever the order.
 * Image beats offered during a sweep wait (``img_ready`` low), as above.
