@@ -96,7 +96,7 @@ module bartin_lde
   logic [15:0] refine_offset_step;
   logic [11:0] refine_slope_step;
   logic [7:0]  curve_step;
-  logic [5:0]  min_separation;
+  logic [8:0]  min_separation;
   logic [19:0] threshold;
   logic        clear_image_count;
   logic        image_start;
@@ -255,9 +255,11 @@ module bartin_lde
   // SEQUENCER AND PEAKS
   logic                                     sweep_done;
   logic                                     peaks_clear;
+  logic                                     group_done;
   logic                                     peaks_pick;
   logic                                     refining;
   logic                                     intake_idle;
+  logic                                     stream_idle;
   logic                                     pick_done;
   logic [2:0]                               peak_count;
   logic [PEAKS-1:0][OFFSET_INDEX_WIDTH-1:0] peak_offset_index;
@@ -288,9 +290,11 @@ module bartin_lde
     .lane_busy(lane_busy),
     .lane_pending(lane_pending),
     .peaks_clear(peaks_clear),
+    .group_done(group_done),
     .peaks_pick(peaks_pick),
     .refining(refining),
     .intake_idle(intake_idle),
+    .stream_idle(stream_idle),
     .pick_done(pick_done),
     .peak_count(peak_count),
     .peak_offset_index(peak_offset_index),
@@ -308,10 +312,12 @@ module bartin_lde
     .result_candidate(result_candidate),
     .result_taken(result_taken),
     .clear(peaks_clear),
+    .group_done(group_done),
     .pick(peaks_pick),
     .refining(refining),
     .min_separation(min_separation),
     .intake_idle(intake_idle),
+    .stream_idle(stream_idle),
     .pick_done(pick_done),
     .peak_count(peak_count),
     .peak_offset_index(peak_offset_index),

@@ -1,4 +1,4 @@
-// AXI4-Lite register file with sticky status, command pulses and per-image shadows.
+// AXI4-Lite register file with sticky status, command pulses, committed settings and per-image shadows.
 module lde_axi_regs (
   input  logic        core_clk,
   input  logic        axi_clk,
@@ -27,7 +27,7 @@ module lde_axi_regs (
   output logic [15:0] refine_offset_step,
   output logic [11:0] refine_slope_step,
   output logic [7:0]  curve_step,
-  output logic [5:0]  min_separation,
+  output logic [8:0]  min_separation,
   output logic [19:0] threshold,
   output logic        clear_image_count,
   input  logic        image_done,
@@ -89,8 +89,17 @@ module lde_axi_regs (
   logic [15:0] refine_offset_step_setting;
   logic [11:0] refine_slope_step_setting;
   logic [7:0]  curve_step_setting;
-  logic [5:0]  min_separation_setting;
+  logic [8:0]  min_separation_setting;
   logic [19:0] threshold_setting;
+
+  logic [19:0] slope_start_committed;
+  logic [11:0] slope_step_committed;
+  logic [15:0] refine_offset_step_committed;
+  logic [11:0] refine_slope_step_committed;
+  logic [7:0]  curve_step_committed;
+  logic [8:0]  min_separation_committed;
+  logic [19:0] threshold_committed;
+  logic        commit;
 
   logic        command_toggle;
   logic        command_seen;
@@ -136,7 +145,7 @@ module lde_axi_regs (
       refine_offset_step_setting <= 16'h2000;
       refine_slope_step_setting <= 12'h200;
       curve_step_setting <= 8'h04;
-      min_separation_setting <= 6'h04;
+      min_separation_setting <= 9'h020;
       threshold_setting <= 20'h1_0000;
     end else if (write_fire) begin
       case (axi_awaddr)
@@ -150,10 +159,34 @@ module lde_axi_regs (
         ADDRESS_REFINE_OFFSET_STEP: refine_offset_step_setting <= (refine_offset_step_setting & ~write_mask[15:0]) | write_bits[15:0];
         ADDRESS_REFINE_SLOPE_STEP: refine_slope_step_setting <= (refine_slope_step_setting & ~write_mask[11:0]) | write_bits[11:0];
         ADDRESS_CURVE_STEP: curve_step_setting <= (curve_step_setting & ~write_mask[7:0]) | write_bits[7:0];
-        ADDRESS_MIN_SEPARATION: min_separation_setting <= (min_separation_setting & ~write_mask[5:0]) | write_bits[5:0];
+        ADDRESS_MIN_SEPARATION: min_separation_setting <= (min_separation_setting & ~write_mask[8:0]) | write_bits[8:0];
         ADDRESS_THRESHOLD: threshold_setting <= (threshold_setting & ~write_mask[19:0]) | write_bits[19:0];
         default: ;
       endcase
+    end
+  end
+
+  // COMMITTED SETTINGS
+  // A commit copies every setting in one edge, so an image never sees half of a multi-write update.
+  assign commit = write_fire & (axi_awaddr == ADDRESS_COMMAND) & axi_wstrb[0] & axi_wdata[1];
+
+  always_ff @(posedge axi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slope_start_committed <= 20'hF_0000;
+      slope_step_committed <= 12'h800;
+      refine_offset_step_committed <= 16'h2000;
+      refine_slope_step_committed <= 12'h200;
+      curve_step_committed <= 8'h04;
+      min_separation_committed <= 9'h020;
+      threshold_committed <= 20'h1_0000;
+    end else if (commit) begin
+      slope_start_committed <= slope_start_setting;
+      slope_step_committed <= slope_step_setting;
+      refine_offset_step_committed <= refine_offset_step_setting;
+      refine_slope_step_committed <= refine_slope_step_setting;
+      curve_step_committed <= curve_step_setting;
+      min_separation_committed <= min_separation_setting;
+      threshold_committed <= threshold_setting;
     end
   end
 
@@ -193,21 +226,21 @@ module lde_axi_regs (
   // SHADOWS
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slope_start <= '0;
-      slope_step <= '0;
-      refine_offset_step <= '0;
-      refine_slope_step <= '0;
-      curve_step <= '0;
-      min_separation <= '0;
-      threshold <= '0;
+      slope_start <= 20'hF_0000;
+      slope_step <= 12'h800;
+      refine_offset_step <= 16'h2000;
+      refine_slope_step <= 12'h200;
+      curve_step <= 8'h04;
+      min_separation <= 9'h020;
+      threshold <= 20'h1_0000;
     end else if (image_start) begin
-      slope_start <= slope_start_setting;
-      slope_step <= slope_step_setting;
-      refine_offset_step <= refine_offset_step_setting;
-      refine_slope_step <= refine_slope_step_setting;
-      curve_step <= curve_step_setting;
-      min_separation <= min_separation_setting;
-      threshold <= threshold_setting;
+      slope_start <= slope_start_committed;
+      slope_step <= slope_step_committed;
+      refine_offset_step <= refine_offset_step_committed;
+      refine_slope_step <= refine_slope_step_committed;
+      curve_step <= curve_step_committed;
+      min_separation <= min_separation_committed;
+      threshold <= threshold_committed;
     end
   end
 
@@ -227,7 +260,7 @@ module lde_axi_regs (
       ADDRESS_REFINE_OFFSET_STEP: read_value = {16'd0, refine_offset_step_setting};
       ADDRESS_REFINE_SLOPE_STEP: read_value = {20'd0, refine_slope_step_setting};
       ADDRESS_CURVE_STEP: read_value = {24'd0, curve_step_setting};
-      ADDRESS_MIN_SEPARATION: read_value = {26'd0, min_separation_setting};
+      ADDRESS_MIN_SEPARATION: read_value = {23'd0, min_separation_setting};
       ADDRESS_THRESHOLD: read_value = {12'd0, threshold_setting};
       default: read_value = 32'd0;
     endcase

@@ -22,7 +22,7 @@ package lde_pkg;
   localparam int MEMBER_WIDTH = 10;     // {c + 4, j + 2, i + 2}, ordered like the member index
   localparam int OFFSET_INDEX_WIDTH = 9;
   localparam int SLOPE_INDEX_WIDTH = 6;
-  localparam int BIN_WIDTH = 6;
+  localparam int LIST_PER_HALF = 16;   // local peaks kept in each image half
   localparam int PEAKS = 4;
 
   // SAMPLE TAG

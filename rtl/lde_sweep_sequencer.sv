@@ -32,9 +32,11 @@ module lde_sweep_sequencer
 
   // peak finder
   output logic                                        peaks_clear,
+  output logic                                        group_done,
   output logic                                        peaks_pick,
   output logic                                        refining,
   input  logic                                        intake_idle,
+  input  logic                                        stream_idle,
   input  logic                                        pick_done,
   input  logic [2:0]                                  peak_count,
   input  logic [PEAKS-1:0][OFFSET_INDEX_WIDTH-1:0]    peak_offset_index,
@@ -47,7 +49,8 @@ module lde_sweep_sequencer
     IDLE,
     COARSE_WAIT,
     COARSE_ISSUE,
-    COARSE_DRAIN,
+    GROUP_DRAIN,
+    GROUP_STREAM,
     PICK,
     REFINE_SETUP,
     REFINE_SLOPE,
@@ -64,15 +67,17 @@ module lde_sweep_sequencer
   assign lanes_quiet = ~|lane_pending & intake_idle;
 
   // COARSE WAVE ORDER
-  // A wave is LANES consecutive offsets at one slope, and lane l takes offset k + l.
+  // A group is LANES consecutive offsets, and lane l takes offset g + l. The group's waves run
+  // through all 64 slopes, so that each offset's winner is complete when the group ends and the
+  // winners reach the peak finder in offset order.
   logic [OFFSET_INDEX_WIDTH-1:0] coarse_offset;
   logic [SLOPE_INDEX_WIDTH-1:0]  coarse_slope_index;
-  logic                          slope_last_wave;
-  logic                          coarse_last_wave;
+  logic                          group_last_wave;
+  logic                          coarse_last_group;
   logic [LANES-1:0]              coarse_lanes;
 
-  assign slope_last_wave = (10'(coarse_offset) + 10'(LANES)) >= 10'd512;
-  assign coarse_last_wave = slope_last_wave && (&coarse_slope_index);
+  assign group_last_wave = &coarse_slope_index;
+  assign coarse_last_group = (10'(coarse_offset) + 10'(LANES)) >= 10'd512;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -134,6 +139,7 @@ module lde_sweep_sequencer
       state <= IDLE;
       sweep_done <= 1'b0;
       peaks_clear <= 1'b0;
+      group_done <= 1'b0;
       peaks_pick <= 1'b0;
       refining <= 1'b0;
       coarse_offset <= '0;
@@ -146,6 +152,7 @@ module lde_sweep_sequencer
     end else begin
       sweep_done <= 1'b0;
       peaks_clear <= 1'b0;
+      group_done <= 1'b0;
       peaks_pick <= 1'b0;
 
       case (state)
@@ -166,19 +173,27 @@ module lde_sweep_sequencer
         end
 
         COARSE_ISSUE: begin
-          if (slope_last_wave) begin
-            coarse_offset <= '0;
-            coarse_slope_index <= coarse_slope_index + 1'b1;
-          end else begin
-            coarse_offset <= coarse_offset + OFFSET_INDEX_WIDTH'(LANES);
-          end
-          state <= coarse_last_wave ? COARSE_DRAIN : COARSE_WAIT;
+          coarse_slope_index <= coarse_slope_index + 1'b1;
+          state <= group_last_wave ? GROUP_DRAIN : COARSE_WAIT;
         end
 
-        COARSE_DRAIN: begin
+        GROUP_DRAIN: begin
           if (lanes_idle && lanes_quiet) begin
-            peaks_pick <= 1'b1;
-            state <= PICK;
+            group_done <= 1'b1;
+            state <= GROUP_STREAM;
+          end
+        end
+
+        // The finder's stream_idle falls the cycle after group_done.
+        GROUP_STREAM: begin
+          if (!group_done && stream_idle) begin
+            if (coarse_last_group) begin
+              peaks_pick <= 1'b1;
+              state <= PICK;
+            end else begin
+              coarse_offset <= coarse_offset + OFFSET_INDEX_WIDTH'(LANES);
+              state <= COARSE_WAIT;
+            end
           end
         end
 
@@ -257,7 +272,10 @@ module lde_sweep_sequencer
       end
 
       COARSE_ISSUE: begin
-        if (slope_last_wave) begin
+        if (group_last_wave) begin
+          slope <= SLOPE_WIDTH'($signed(slope_start));
+          member_slope <= SLOPE_WIDTH'($signed(slope_start));
+        end else begin
           slope <= next_slope;
           member_slope <= next_slope;
         end
