@@ -103,3 +103,50 @@ The last column says what was run and what is still open.
      - A stated hold and slew repair margin in the base flow; hold-slack and slew histograms in
        every base run.
      - histograms in the runs records from the first routed run; the ECO is not written yet
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, without running anything, raised four more
+cases. Each was worked through the design as built, and each now has a directed check in the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R13
+     - An image of 2,047 beats with ``img_last`` on its last beat: a writer that waits for 2,048
+       beats takes the next image's first beat as word 2047, and every later image is shifted by
+       one beat. An extra beat does the same the other way.
+     - serious
+     - None needed: ``img_last`` already ends a short image (header only), and a long image drops
+       beats up to the next ``img_last``, so only the bad image is lost.
+     - bench run ``test=frames``: a short and a long frame, each followed by correct images whose
+       boundaries are checked
+   * - R14
+     - Two-pixel bins: a marking's shoulder at offset 80 (380,000) takes the bin next to its peak
+       at 79 (400,000). Bins measured against bins then lose a weaker marking 4 pixels away, or
+       report the first marking twice.
+     - serious
+     - Sweep all slopes of each group of offsets, keep each offset's winner, take local peaks of
+       the winners (a shoulder is never one) and pick from those, separated in offset steps.
+     - bench run ``test=directed`` (strong marking, shoulder above a weaker marking 4 pixels away,
+       both reported)
+   * - R15
+     - Columns 40 to 47 at 255: every path inside scores 522,240, and with ties to the lower index
+       the slope -1/32 path from offset 44 wins, a line leaning 4 pixels across a straight marking.
+     - serious
+     - Middle of the lowest run of tied slopes, middle of a run of tied offsets; in refinement the
+       smallest ``|c|``, ``|j|`` and ``|i|`` win ties.
+     - bench run ``test=directed`` (one boundary at offset 174, slope index 32, i = j = c = 0)
+   * - R16
+     - Shadows copied at every image start: an image whose first beat falls between two writes of
+       one update runs with half the new settings and reports nothing wrong.
+     - moderate
+     - ``COMMIT`` copies all settings together into a committed set, and images copy only that set.
+     - bench run ``test=regs`` (image between two writes, ``COMMIT`` in the cycle of a first beat)

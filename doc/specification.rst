@@ -50,6 +50,9 @@ edge. With ``axi_phase`` enabling the gate, the block's AXI edges are the master
 multicycle exception. Because an AXI write is visible for two core cycles and a core event can last
 one, every command crosses as a single core-cycle pulse, every status bit is sticky in the core
 domain until cleared, and ranges and thresholds are copied into shadow registers at image start.
+Software writes the settings and then ``COMMIT``, which copies all of them in one ``axi_clk`` edge
+into a committed set, and each image copies the committed set when its first beat is accepted. An
+update that takes several writes can therefore never reach an image half done.
 
 ``fs_clk`` shares no path with the core. Each reset is released through a two-stage synchronizer
 of its own domain (``lde_reset_sync``) with a ``test_mode`` bypass. In ``shift`` mode ``test_mode``
@@ -79,10 +82,11 @@ Data flow
      - steps one candidate path row by row, requests, interpolates, accumulates
    * - sweep sequencer
      - ``lde_sweep_sequencer``
-     - issues coarse waves, then refinement families, to the lanes
+     - issues coarse groups (all 64 slopes of ``LANES`` offsets), then refinement families
    * - peak finder
      - ``lde_peak_finder``
-     - keeps the best candidate of each position bin, then picks up to four peaks
+     - keeps each offset's winner and the best local peaks of each half, picks up to four peaks,
+       keeps each family's best member
    * - result sender
      - ``lde_result_sender``
      - header beat and boundaries for every image
@@ -145,6 +149,31 @@ The fixed points are the one-cycle arbitration loop, SRAM inputs driven straight
 and read data captured with no logic in front of the register, because the SRAM's clock-to-output
 is 5.22 ns at the slow corner (5.5 ns with the 5% derate) and leaves about 1.4 to 1.8 ns.
 
+Candidate order and peaks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coarse sweep runs in groups of ``LANES`` consecutive offsets. Lane l takes offset g + l of
+group g for all 64 slopes, one wave per slope, so the peak finder can keep one winner per lane (best
+score and the lowest run of slopes that reach it) and has each offset's winner complete when the
+group ends. The sequencer then waits for the lanes to drain and the finder passes the group's
+winners in offset order, one a cycle, through its peak stage.
+
+The peak stage follows runs of equal winner scores. When a run ends below the run before it, and
+the next run is lower, the run is a local peak, taken at its middle. A 64-entry line of the last
+winners' slopes gives the slope there, which is why the middle is never more than 63 offsets back
+from the run's end. Local peaks go into a ring of 32 entries (16 per half) that is read only at its
+head. An insertion takes one turn to find a free entry or the half's weakest peak, and part of a
+second turn to replace it, so it costs at most 64 cycles, against about 8,600 cycles per group.
+After the last group four more turns of the ring pick the peaks.
+
+We moved to this order after a second review of the plan found two faults in the first peak
+finder, which kept the best candidate of each two-pixel bin in slope-outer order. A marking's
+shoulder could take the bin of a weaker marking next to it, which was then lost or reported as a
+second copy of the first, and ties went to the lower index, so a wide straight marking came out
+as a line leaning across it. The group order keeps the wave the same (``LANES`` offsets at one
+slope), so it does not change bank conflicts or the number of waves. Refinement breaks ties in
+favour of the member nearest the peak's own path for the same reason.
+
 Throughput
 ~~~~~~~~~~
 
@@ -154,7 +183,8 @@ The sequencer starts all lanes of a wave in the same cycle on consecutive offset
 wave of 14 lanes spans 3.25 pixels, at most two words in two banks, so coarse waves never
 conflict and reach nearly one sample per lane and cycle. At 14 lanes and a pessimistic 0.6 samples
 per lane and cycle the sweep takes 513,000 cycles (598,500 at 12 lanes), and the image load adds
-2,048, against the 738,888-cycle budget. The measured figure is in the README.
+2,048, against the 738,888-cycle budget. Each of the 43 groups adds its drain and its stream, about
+100 cycles, and each local peak up to 64 cycles. The measured figure is in the README.
 
 Size
 ----
