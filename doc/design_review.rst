@@ -27,7 +27,8 @@ The last column says what was run and what is still open.
        need banks 3 and 4 at different addresses, win one bank each and swap forever.
      - serious
      - One lane priority for all banks, rotated every cycle; no request for outside pixels.
-     - bench run ``test=directed``; RTL assertion that no lane waits more than ``LANES`` cycles,
+     - bench run ``test=frames`` (marking over x = 31 to 32); RTL assertion that no lane waits
+       more than ``LANES`` cycles,
        live in every run. Lanes of a wave stay on one row, so only the ``test=engine`` run makes
        lanes lose a bank (curved refinement members about 60 px apart in their last rows); the
        assertion has been seen to fire only in a unit harness, on an arbiter whose priority does
@@ -39,13 +40,14 @@ The last column says what was run and what is still open.
      - serious
      - Best candidate per position bin, then greedy picks at least ``MIN_SEPARATION`` bins apart,
        across the centre too.
-     - bench run ``test=directed`` (plateau, two markings in a half, marking on x = 63 to 65)
+     - bench run ``test=directed`` (plateau, two markings in a half) and ``test=frames`` (marking on
+       x = 63 to 65)
    * - R4
      - An image without boundaries sends nothing, so the tracker files later results under the
        wrong image.
      - serious
      - A header beat for every image, ``res_last`` on the last beat.
-     - bench run ``test=directed`` (blank image, threshold above 522,240) and ``test=frames``
+     - bench run ``test=directed`` (blank image) and ``test=frames`` (short frames)
    * - R5
      - 14 lanes, the arbiter and the 512-flop source register in 0.8 x 0.7 mm are 85 to 106% dense;
        a corner lane is 0.75 mm from the centre; the cell table missed ties and fanout buffers.
@@ -59,7 +61,8 @@ The last column says what was run and what is still open.
        between AXI edges; ranges written during a sweep change the candidate set halfway.
      - moderate
      - Single core-cycle command pulses, sticky status, shadows loaded at image start.
-     - bench runs ``test=phase`` and ``test=regs``
+     - bench runs ``test=phase``, ``test=regs`` and ``test=frames`` (a ``COMMIT`` during a sweep
+       leaves that image on the old settings)
    * - R7
      - The kit's slow Liberty asks 0.85 to 1.36 ns of hold on ``A_ADDR`` and about 1.1 ns on
        ``A_DIN``, so SRAM inputs driven from registers miss hold at the slow corner; pin slew limits
@@ -95,7 +98,7 @@ The last column says what was run and what is still open.
        whatever word bank 0 last read.
      - minor
      - An inside bit per pixel in the tag; no request for outside pixels.
-     - bench run ``test=directed`` (path along the last column while other lanes read bank 0)
+     - bench run ``test=frames`` (path along the last column while bank 0 holds 255 at x = 64)
    * - R12
      - About 600 SRAM inputs and thousands of scan hops end near zero hold slack; moving from 40 to
        60 ps of uncertainty reopens most of them, against about 1,400 allowed ECO changes.
@@ -135,18 +138,20 @@ cases. Each was worked through the design as built, and each now has a directed 
      - serious
      - Sweep all slopes of each group of offsets, keep each offset's winner, take local peaks of
        the winners (a shoulder is never one) and pick from those, separated in offset steps.
-     - bench run ``test=directed`` (strong marking, shoulder above a weaker marking 4 pixels away,
-       both reported)
+     - bench run ``test=frames`` (marking A at offset 80, 399,360, its shoulder at 81, 379,392,
+       and B at 96, 299,008, with ``MIN_SEPARATION`` 16: both reported)
    * - R15
      - Columns 40 to 47 at 255: every path inside scores 522,240, and with ties to the lower index
        the slope -1/32 path from offset 44 wins, a line leaning 4 pixels across a straight marking.
      - serious
      - Middle of the lowest run of tied slopes, middle of a run of tied offsets; in refinement the
        smallest ``|c|``, ``|j|`` and ``|i|`` win ties.
-     - bench run ``test=directed`` (one boundary at offset 174, slope index 32, i = j = c = 0)
+     - bench run ``test=frames`` (one boundary at offset 174, slope index 32, i = j = c = 0, score
+       522,240; with a finer slope step the tied run 15 to 17 gives slope index 16)
    * - R16
      - Shadows copied at every image start: an image whose first beat falls between two writes of
        one update runs with half the new settings and reports nothing wrong.
      - moderate
      - ``COMMIT`` copies all settings together into a committed set, and images copy only that set.
-     - bench run ``test=regs`` (image between two writes, ``COMMIT`` in the cycle of a first beat)
+     - bench runs ``test=frames`` (image between two writes, ``COMMIT`` during a sweep and on the
+       edge of a first beat) and ``test=regs`` (``COMMIT`` changes no register that reads back)
