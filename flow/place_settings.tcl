@@ -109,6 +109,52 @@ while {[llength $frontier]} {
     }
 }
 
+# BUS REPEATERS
+# The bus between the stages is about 1.8 mm long, and its repeaters can stand only in the gaps.
+# Each bit gets one ahead of placement, held in the middle gap level with the north rows, so
+# that both halves run straight over the macros. The repeaters are marked dont_touch, or the
+# timing-driven placement would remove them with the other buffers before it starts.
+set repeater_master [[ord::get_db] findMaster sg13g2_buf_4]
+set repeaters {}
+foreach net [$block getNets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^u_fs_stage([12])\.} [[$iterm getInst] getName] -> stage]} {
+            set driver fs_stage$stage
+        }
+    }
+    if {$driver eq ""} continue
+    set far {}
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[info exists owner($name)] && $owner($name) ne $driver} { lappend far $iterm }
+    }
+    if {![llength $far] || [llength [$net getITerms]] > 32} continue
+    set index [llength $repeaters]
+    set repeater [odb::dbInst_create $block $repeater_master fs_bus_repeater_$index]
+    set far_net [odb::dbNet_create $block fs_bus_far_$index]
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $far_net
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $far_net
+    $repeater setDoNotTouch 1
+    lappend repeaters $repeater
+}
+
+set middle_left [expr {[[bank_box $banks 0] xMax] + $halo}]
+set middle_right [expr {[[bank_box $banks 1] xMin] - $halo}]
+set region [odb::dbRegion_create $block fs_bus]
+$region setRegionType INCLUSIVE
+foreach index {0 2} {
+    odb::dbBox_create $region $middle_left [[bank_box $banks $index] yMin] $middle_right [[bank_box $banks $index] yMax]
+}
+set group [odb::dbGroup_create $region fs_bus]
+foreach repeater $repeaters { $group addInst $repeater }
+puts "PLACE fs_bus: [llength $repeaters] repeaters in the middle gap from [expr {$middle_left / double($dbu)}]\
+    to [expr {$middle_right / double($dbu)}] um"
+
 foreach {name members box} $regions {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
