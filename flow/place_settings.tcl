@@ -38,6 +38,35 @@ dict for {index macro} $banks {
     lappend regions bank$index "^u_bank\\\\?\\\[$index\\\\?\\\]\\." $strip
 }
 
+# FRAME-STORE PORT BUFFERS
+# The stages' port buffers are made here, so that they join the stage regions beside their
+# pins. The flow's own port buffers come after this step and would stand outside the regions,
+# in the channel mouths. dont_touch keeps these through the removal of buffers ahead of
+# timing-driven placement, and the flow's port buffering then passes these ports by with a
+# warning (RSZ-0084) for each output.
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^fs_(in|out)_} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set buffer [odb::dbInst_create $block $port_buffer_master fs_port_buffer_$port_buffers]
+    set inner [odb::dbNet_create $block fs_port_inner_$port_buffers]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+    }
+    $buffer setDoNotTouch 1
+    incr port_buffers
+}
+puts "PLACE frame-store ports: $port_buffers buffers"
+
 # STAGE GATES
 # Synthesis keeps the names of the stage registers only, so their gates are found by the nets. An
 # unnamed cell joins a stage when every named cell and port on its nets belongs to that stage.
