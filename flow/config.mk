@@ -53,7 +53,6 @@ export BANK_REGION_DEPTH = 40
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_blockages.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_settings.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(FLOW_DIR)/place_release.tcl
 export SKIP_REPORT_METRICS = 1
 
 # TIMING REPAIR
