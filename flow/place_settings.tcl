@@ -41,9 +41,8 @@ dict for {index macro} $banks {
 # FRAME-STORE PORT BUFFERS
 # The stages' port buffers are made here, so that they join the stage regions beside their
 # pins. The flow's own port buffers come after this step and would stand outside the regions,
-# in the channel mouths. dont_touch keeps these through the removal of buffers ahead of
-# timing-driven placement, and the flow's port buffering then passes these ports by with a
-# warning (RSZ-0084) for each output.
+# in the channel mouths. These stay dont_touch (see the bus repeaters below), and the flow's
+# port buffering then passes their ports by, with a warning for each output.
 set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -141,8 +140,9 @@ while {[llength $frontier]} {
 # BUS REPEATERS
 # The bus between the stages is about 1.8 mm long, and its repeaters can stand only in the gaps.
 # Each bit gets one ahead of placement, held in the middle gap level with the north rows, so
-# that both halves run straight over the macros. The repeaters are marked dont_touch, or the
-# timing-driven placement would remove them with the other buffers before it starts.
+# that both halves run straight over the macros. The repeaters must stay dont_touch: the removal
+# of buffers ahead of timing-driven placement would take them all, and the repair after the
+# clock tree took 93 of them and buffered those bits through the north channel again.
 set repeater_master [[ord::get_db] findMaster sg13g2_buf_4]
 set repeaters {}
 foreach net [$block getNets] {
