@@ -1,5 +1,6 @@
 # PLACEMENT REGIONS
-# Groups of cells are held in regions near their pins. Other cells may use the same area.
+# Groups of cells are held in regions near their pins. Global placement keeps every other cell out
+# of a region, so only buffers that the later repairs add stand in them besides their members.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
