@@ -112,6 +112,16 @@ that synthesis gave.
      - 0
      - 875,448
      - `Whole sign-off of run 8 <run8_signoff.rst>`_
+   * - 9
+     - 12 lanes, 25-bit refinement offset
+     - GDS
+     - +0.71 (flow extraction)
+     - 0
+     - +0.08 (flow extraction)
+     - 47 (0)
+     - 0
+     - not measured
+     - `North channel overflow <north_channel_overflow.rst>`_
    * - 7
      - 12 lanes, 35,525 cells
      - GDS and views
@@ -133,6 +143,8 @@ that synthesis gave.
      - 875,706
      - `SRAM clock lead <sram_clock_lead.rst>`_
 
-Every run routed with global route overflow; `North channel congestion
-<north_channel_congestion.rst>`_ gives its cause, which lies in the placement of the frame-store
-stages. Run 8 is the base layout.
+Up to run 8 every run routed with global route overflow in the north channel. `North channel
+congestion <north_channel_congestion.rst>`_ and `North channel overflow
+<north_channel_overflow.rst>`_ give its cause, which lies in the placement of the frame-store
+stages. Run 9 clears the channel but has not been through sign-off, so run 8 is still the base
+layout.
