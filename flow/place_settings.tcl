@@ -1,5 +1,6 @@
 # PLACEMENT REGIONS
-# Groups of cells are held in regions near their pins. Other cells may use the same area.
+# Groups of cells are held in regions near their pins. Global placement keeps every other cell out
+# of a region, so only buffers that the later repairs add stand in them besides their members.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -38,6 +39,152 @@ dict for {index macro} $banks {
     lappend regions bank$index "^u_bank\\\\?\\\[$index\\\\?\\\]\\." $strip
 }
 
+# FRAME-STORE PORT BUFFERS
+# The stages' port buffers are made here, so that they join the stage regions beside their
+# pins. The flow's own port buffers come after this step and would stand outside the regions,
+# in the channel mouths. These stay dont_touch (see the bus repeaters below), and the flow's
+# port buffering then passes their ports by, with a warning for each output.
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^fs_(in|out)_} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set buffer [odb::dbInst_create $block $port_buffer_master fs_port_buffer_$port_buffers]
+    set inner [odb::dbNet_create $block fs_port_inner_$port_buffers]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+    }
+    $buffer setDoNotTouch 1
+    incr port_buffers
+}
+puts "PLACE frame-store ports: $port_buffers buffers"
+
+# STAGE GATES
+# Synthesis keeps the names of the stage registers only, so their gates are found by the nets. An
+# unnamed cell joins a stage when every named cell and port on its nets belongs to that stage.
+# Nets of more than 32 pins (clock, reset, scan enable, selects) are not followed, nor the bus
+# between the stages, on which each stage's output register also feeds back to its own gates.
+set stage_ports {fs_stage1 {^fs_in_} fs_stage2 {^fs_out_}}
+
+proc followed {net} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { return 0 }
+    set iterms [$net getITerms]
+    if {[llength $iterms] > 32} { return 0 }
+    set stages {}
+    foreach iterm $iterms {
+        if {[regexp {^u_fs_stage([12])\.} [[$iterm getInst] getName] -> stage]} { lappend stages $stage }
+    }
+    expr {[llength [lsort -unique $stages]] < 2}
+}
+
+array set owner {}
+set frontier {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_fs_stage([12])\.} [$inst getName] -> stage]} {
+        set owner([$inst getName]) fs_stage$stage
+        lappend frontier $inst
+    }
+}
+while {[llength $frontier]} {
+    set candidates {}
+    foreach inst $frontier {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![followed $net]} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                set name [$neighbour getName]
+                if {![info exists owner($name)] && ![regexp {^u_} $name] && ![[$neighbour getMaster] isBlock]} {
+                    dict set candidates $name $neighbour
+                }
+            }
+        }
+    }
+    set frontier {}
+    dict for {name inst} $candidates {
+        set stages {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![followed $net]} continue
+            foreach other [$net getITerms] {
+                set neighbour [[$other getInst] getName]
+                if {[info exists owner($neighbour)]} {
+                    lappend stages $owner($neighbour)
+                } elseif {[regexp {^u_} $neighbour]} {
+                    lappend stages other
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                set port other
+                dict for {stage pattern} $stage_ports {
+                    if {[regexp $pattern [$bterm getName]]} { set port $stage }
+                }
+                lappend stages $port
+            }
+        }
+        set stages [lsort -unique $stages]
+        if {[llength $stages] == 1 && $stages ne "other"} {
+            set owner($name) $stages
+            lappend frontier $inst
+        }
+    }
+}
+
+# BUS REPEATERS
+# The bus between the stages is about 1.8 mm long, and its repeaters can stand only in the gaps.
+# Each bit gets one ahead of placement, held in the middle gap level with the north rows, so
+# that both halves run straight over the macros. The repeaters must stay dont_touch: the removal
+# of buffers ahead of timing-driven placement would take them all, and the repair after the
+# clock tree took 93 of them and buffered those bits through the north channel again.
+set repeater_master [[ord::get_db] findMaster sg13g2_buf_4]
+set repeaters {}
+foreach net [$block getNets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^u_fs_stage([12])\.} [[$iterm getInst] getName] -> stage]} {
+            set driver fs_stage$stage
+        }
+    }
+    if {$driver eq ""} continue
+    set far {}
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[info exists owner($name)] && $owner($name) ne $driver} { lappend far $iterm }
+    }
+    if {![llength $far] || [llength [$net getITerms]] > 32} continue
+    set index [llength $repeaters]
+    set repeater [odb::dbInst_create $block $repeater_master fs_bus_repeater_$index]
+    set far_net [odb::dbNet_create $block fs_bus_far_$index]
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $far_net
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $far_net
+    $repeater setDoNotTouch 1
+    lappend repeaters $repeater
+}
+
+set middle_left [expr {[[bank_box $banks 0] xMax] + $halo}]
+set middle_right [expr {[[bank_box $banks 1] xMin] - $halo}]
+set region [odb::dbRegion_create $block fs_bus]
+$region setRegionType INCLUSIVE
+foreach index {0 2} {
+    odb::dbBox_create $region $middle_left [[bank_box $banks $index] yMin] $middle_right [[bank_box $banks $index] yMax]
+}
+set group [odb::dbGroup_create $region fs_bus]
+foreach repeater $repeaters { $group addInst $repeater }
+puts "PLACE fs_bus: [llength $repeaters] repeaters in the middle gap from [expr {$middle_left / double($dbu)}]\
+    to [expr {$middle_right / double($dbu)}] um"
+
 foreach {name members box} $regions {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
@@ -45,7 +192,9 @@ foreach {name members box} $regions {
     set group [odb::dbGroup_create $region $name]
     set count 0
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock] && [regexp $members [$inst getName]]} {
+        if {[[$inst getMaster] isBlock]} continue
+        set cell [$inst getName]
+        if {[regexp $members $cell] || ([info exists owner($cell)] && $owner($cell) eq $name)} {
             $group addInst $inst
             incr count
         }
