@@ -15,7 +15,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) $(FLOW_TOOLS) \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final gds views ci-flow equiv early clean-flow bench ci signoff
+.PHONY: synth floorplan place cts route final gds views eco eco-views ci-flow equiv early clean-flow bench ci signoff
 
 # SRAM VIEWS
 # The flow reads copies of the SRAM's Liberty in which A_DOUT may drive the range of its tables.
@@ -116,6 +116,74 @@ views: final
 	cp $(RESULTS)/6_final.v $(VIEWS)/bartin_lde.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/bartin_lde.spef
 	ls -l $(VIEWS)
+
+# REVISION B ECO
+# The ECO starts from the base's routed database, which is built first if it is missing, and
+# writes a flow variant of its own. The final report and the GDS are the flow's own steps.
+ECO_RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/bartin_lde/eco
+ECO_LOGS = $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/bartin_lde/eco
+ECO_REPORTS = $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/eco
+ECO_FLOW = $(FLOW) FLOW_VARIANT=eco
+ECO_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_b.sdc LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb \
+    LAYOUT_SPEF=$(ECO_RESULTS)/6_final.spef SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
+
+# Sign-off extracts the slow corner with 11% more resistance and capacitance than the flow, which
+# makes a wire's slew up to 23% longer, so slews are repaired 20% under the 0.9 ns limit. Hold is
+# repaired 20 ps past the revision's uncertainty for the fast corner's smaller RC.
+ECO_SLEW_MARGIN = 20
+ECO_HOLD_MARGIN = 0.02
+
+# Own targets of the revision that sign-off can't state.
+ECO_HOLD_UNCERTAINTY = 0.060
+ECO_MAX_TRANSITION = 0.9
+ECO_CHANGED_PCT = 4
+ECO_HOLD_PCT = 8
+
+$(RESULTS)/6_final.odb:
+	$(MAKE) final
+
+eco: $(RESULTS)/6_final.odb
+	python3 scripts/revision_b_constraints.py --hold $(ECO_HOLD_UNCERTAINTY) --transition $(ECO_MAX_TRANSITION) \
+	    constraints/func.sdc constraints/func_b.sdc constraints/shift.sdc constraints/shift_b.sdc
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	ECO_BASE=$(RESULTS)/6_final.odb ECO_BASE_SPEF=$(RESULTS)/6_final.spef ECO_SDC=$(CURDIR)/constraints/func_b.sdc \
+	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    timeout 3600 $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	timeout 1800 $(ECO_FLOW) do-6_report
+	timeout 1800 $(ECO_FLOW) do-gds
+	LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PICTURE=$(ECO_REPORTS)/final.png \
+	    DENSITY_PICTURE=$(ECO_REPORTS)/final_density.png $(VIEWER) flow/picture.tcl > $(ECO_LOGS)/final_picture.log
+	for corner in slow fast typ; do \
+	    for report in report_timing report_tree histograms; do \
+	        $(ECO_CORNER_REPORT) LAYOUT_CORNER=$$corner \
+	            $(PNR_RUN) flow/$$report.tcl > $(ECO_REPORTS)/final_$${report#report_}_$$corner.rpt; \
+	    done; \
+	done
+	grep -h '^ECO' $(ECO_LOGS)/6_0_eco.log
+	grep -h -A5 '^TIMING' $(ECO_REPORTS)/final_timing_*.rpt
+	grep -h '^FINAL' $(ECO_LOGS)/6_report.log
+	python3 scripts/eco_budget.py --base $(RESULTS)/6_final.def --eco $(ECO_RESULTS)/6_final.def \
+	    --lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef \
+	    --changed-pct $(ECO_CHANGED_PCT) --hold-pct $(ECO_HOLD_PCT)
+
+# Hand-off views of the ECO, made as those of the base.
+ECO_VIEWS = $(BUILD)/views_eco
+
+eco-views: eco
+	mkdir -p $(ECO_VIEWS)
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_VIEWS)/bartin_lde.sdc
+	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_final_model.sdc
+	for corner in slow fast typ; do \
+	    LAYOUT_SDC=$(ECO_RESULTS)/6_final_model.sdc LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit \
+	        LAYOUT_SPEF=$(ECO_RESULTS)/6_final.spef LAYOUT_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(ECO_VIEWS) \
+	        $(PNR_RUN) flow/views.tcl > $(ECO_LOGS)/views_$$corner.log; \
+	done
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/bartin_lde.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_VIEWS)/bartin_lde.v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_VIEWS)/bartin_lde.spef
+	ls -l $(ECO_VIEWS)
 
 # CHECKS
 # The CI flow stops after global placement and holds it to its constraints, macros, supplies,
