@@ -129,9 +129,10 @@ ECO_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_b.sdc LAYOUT_ODB=$(ECO
 
 # Sign-off extracts the slow corner with 11% more resistance and capacitance than the flow, which
 # makes a wire's slew up to 23% longer, so slews are repaired 20% under the 0.9 ns limit. Hold is
-# repaired 20 ps past the revision's uncertainty for the fast corner's smaller RC.
+# repaired with no margin beyond the revision's uncertainty, because the flow times the ends
+# nearest to it 25 ps better to 65 ps worse than sign-off, which reads 54 ps on the base.
 ECO_SLEW_MARGIN = 20
-ECO_HOLD_MARGIN = 0.02
+ECO_HOLD_MARGIN = 0
 
 # Own targets of the revision that sign-off can't state.
 ECO_HOLD_UNCERTAINTY = 0.060
