@@ -127,10 +127,11 @@ ECO_FLOW = $(FLOW) FLOW_VARIANT=eco
 ECO_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_b.sdc LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb \
     LAYOUT_SPEF=$(ECO_RESULTS)/6_final.spef SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
 
-# Sign-off extracts the slow corner with 11% more resistance and capacitance than the flow, which
-# makes a wire's slew up to 23% longer, so slews are repaired 20% under the 0.9 ns limit. Hold is
-# repaired with no margin beyond the revision's uncertainty, because the flow times the ends
-# nearest to it 25 ps better to 65 ps worse than sign-off, which reads 54 ps on the base.
+# Sign-off reads slow-corner slews about 12% longer than the flow's extraction, and a repaired
+# net's routed slew came out up to 9% over the repair's estimate, so slews are repaired 20% under
+# the 0.9 ns limit. Hold is repaired with no margin beyond the revision's uncertainty, because the
+# flow times the ends nearest to it 25 ps better to 65 ps worse than sign-off, which reads 54 ps
+# on the base.
 ECO_SLEW_MARGIN = 20
 ECO_HOLD_MARGIN = 0
 
