@@ -289,3 +289,23 @@ clock tree frozen, for hold uncertainty 60 ps and maximum transition 0.9 ns, wit
 8% of cell area and at most 4% of instances changed. The base flow keeps a stated hold and slew
 repair margin, and every base run records its hold-slack and slew histograms, so that the ECO's
 size is known before it is written.
+
+Revision B has its own constraints, ``constraints/func_b.sdc`` and ``constraints/shift_b.sdc``,
+which differ from the base's only in the hold uncertainty and the signal transition limit.
+``make eco`` checks that, and then changes the base's routed database in a way that keeps every
+frozen item as it is:
+
+- Every base cell is locked and held by ``dont_touch``, so the repair only adds buffers and delay
+  cells. No base cell is resized or moved.
+- Slew is repaired 20% under the 0.9 ns limit, because sign-off reads the slow corner about 12%
+  longer than the flow's extraction and a new net's routed slew can exceed the repair's estimate.
+- Hold is repaired to the revision's uncertainty with no further margin.
+- Only the nets at new cells are routed again, incrementally. The grid, the clock tree and the
+  pins are untouched, and the design is filled again.
+
+The ECO writes a flow variant of its own (``results/.../eco``), from which the flow's final report
+and GDS steps and ``make eco-views`` give the hand-off files. ``signoff/bartin_lde_b.toml`` signs
+it off with the base's locked limits, and its frozen table compares it with the base's DEF.
+``scripts/eco_budget.py`` then holds the change to 4% of the base's instances and the hold cells
+to under 8% of the cell area. Sign-off has no figure for the hold cells, and judges the 4% only as
+a goal of a whole run.

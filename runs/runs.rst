@@ -112,6 +112,16 @@ that synthesis gave.
      - 0
      - 875,448
      - `Whole sign-off of run 8 <run8_signoff.rst>`_
+   * - 8b
+     - run 8, revision B ECO
+     - GDS and views, sign-off of timing, layout, logic and decks
+     - +0.717
+     - 0
+     - +0.054
+     - incremental
+     - 0
+     - 876,341
+     - `Revision B ECO on run 8 <eco_revision_b.rst>`_
    * - 7
      - 12 lanes, 35,525 cells
      - GDS and views
