@@ -24,7 +24,7 @@ The ECO (``eco/eco.tcl``, ``make eco``) reads the base database with the revisio
 and locks every base cell in place. It then repairs slew 20% under the limit and hold to the new
 uncertainty, so it can only add cells. The new cells are legalized, their nets are routed again
 incrementally, and the design is filled. The repair buffered 53 nets. Hold repair found no end
-under the uncertainty, but padded 137 ends that met it narrowly with 60 hold cells, as the router
+under the uncertainty, but padded 137 ends that met it narrowly with 60 hold cells, as the repair
 does by default (``tools/README.rst``). The router added one diode and closed
 with no violation. The ECO step takes one minute, and the whole of ``make eco`` with the final
 report, GDS and per-corner reports two.
