@@ -226,8 +226,14 @@ ci:
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.def
 
 # SIGN-OFF
-# The whole layout from the committed files, the sign-off command on it, then the own checks.
+# Both revisions from the committed files: the base layout and its ECO, the sign-off command on
+# each, then the own checks on each.
+SIGNOFF_B = timeout 5400 signoff run signoff/bartin_lde_b.toml
+
 signoff:
 	$(MAKE) views
+	$(MAKE) eco-views
 	$(SIGNOFF) -j 8
+	$(SIGNOFF_B) -j 8
 	$(MAKE) own-checks
+	$(MAKE) own-checks CHECKS=build/checks_b CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco
