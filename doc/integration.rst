@@ -31,7 +31,9 @@ Hand-off views
 Each timing model is written in a session that has only its own corner loaded, from constraints
 without ``set_driving_cell``, so that the fast model carries the fast clock-to-output and the
 driving cell is not counted into every arc. The revision B database gets the same set from its own
-ECO target.
+ECO target, ``make eco-views``, in ``build/flow/views_eco``. Both revisions have the same outline,
+pins, macros, grid and clock tree, so one floorplan serves both, and revision B's models are timed
+with 60 ps of hold uncertainty and a 0.9 ns transition limit (``constraints/func_b.sdc``).
 
 Clocks
 ------
@@ -74,3 +76,10 @@ Power
 
 The block has one supply pair. Its static drop at the workload's power is in the runs records; the
 IR-drop budget of 2% a rail is shared between the block and the chip's grid, since their drops add.
+
+Software
+--------
+
+Settings take effect only through ``COMMIT`` (bit 1 of ``COMMAND``). Software writes every setting
+that changes and then ``COMMIT``, and the first image that starts after the ``COMMIT`` uses the whole
+new set. ``MIN_SEPARATION`` is counted in offset steps of a quarter pixel (reset 32, eight pixels).

@@ -258,7 +258,7 @@ over the core area). With 0.745 mm2 of macros and 0.75 to 0.9 mm2 of cells the c
 * Signals route on Metal1 to Metal5. The grid uses Metal5 and TopMetal1. TopMetal2 is the chip's.
 
 The floorplan script derives the die, the gaps and the channels from the synthesized area. At 12
-lanes it gives the following (run 8).
+lanes it gives the following (run 9).
 
 .. list-table::
    :header-rows: 1
@@ -267,25 +267,34 @@ lanes it gives the following (run 8).
      - size
      - derived from
    * - core
-     - 2048.64 x 1466.64 um (aspect 1.397)
+     - 2080.32 x 1489.32 um (aspect 1.397)
      - cells and macros at 45.9% starting utilization
    * - die
-     - 2088.96 x 1512.00 um
+     - 2120.64 x 1534.68 um
      - core plus the ring margin
    * - middle gap
      - 160 um
      - 343 upright wires at 2.5 usable tracks per um, plus the macro halos
    * - side gaps
-     - 159.8 um west, 159.7 um east
+     - 175.7 um west, 175.5 um east
      - 141.5 um needed by the frame-store stages and their wires
    * - channels
      - 70.22 um north and south
      - the outer rows' pin escape and the bank registers
    * - centre band
-     - 848.9 um high
+     - 871.6 um high
      - the lane array at about 60% density
 
 Utilization after the tree, repair and fill cells' exclusion is 53.9%.
+
+The frame-store stages need more than a region for their registers. Synthesis keeps only the
+register names, so the placement script gives each stage its gates as well, found through the nets
+(about 1,030 cells a stage), and buffers the stage's ports inside the region. Each of the 145 bus
+bits between the stages gets one repeater, held in the middle gap level with the north rows, so
+that both halves of the bus run over the macros on Metal5 and not along the north channel. The
+middle gap level with the south inner row is kept free of cells, which would otherwise crowd in
+from the centre band. With these, global routing of run 9 leaves 47 tracks of overflow and no gcell
+edge over its tracks after repair, against 2,675 tracks before.
 
 Power grid
 ----------
