@@ -15,7 +15,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) $(FLOW_TOOLS) \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final gds views eco eco-views ci-flow equiv early clean-flow bench ci signoff
+.PHONY: synth floorplan place cts route final gds doc-picture views eco eco-views ci-flow equiv early clean-flow bench ci signoff
 
 # SRAM VIEWS
 # The flow reads copies of the SRAM's Liberty in which A_DOUT may drive the range of its tables.
@@ -97,6 +97,12 @@ final: route
 	grep -h '^FINAL' $(LOGS)/6_report.log
 
 gds: final
+
+# README PICTURE
+# The small layout picture of the README is drawn from the base's final DEF.
+doc-picture: final
+	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PICTURE=$(CURDIR)/doc/layout.png PICTURE_RESOLUTION=3.4 \
+	    DENSITY_PICTURE=$(REPORTS)/doc_density.png $(VIEWER) flow/picture.tcl > $(LOGS)/doc_picture.log
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, from constraints without the
