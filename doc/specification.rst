@@ -210,16 +210,21 @@ Size
 The plan totals about 33,400 cells before hold cells and the clock tree, all estimates. The first
 synthesis of the full RTL (slow corner, register names kept, buffers included) counted 39,250 cells
 at 14 lanes and 35,207 at 12. Twelve lanes come nearest to the planned 31,000, so ``LANES`` is 12.
-The block stays about 14% above the plan because the peak finder's 64 bins, the arbiter's
-address compares and the read-data fanout buffers were larger than estimated. At 12 lanes the
-workload run measures 373,775 cycles per image, half of the budget.
+The block stayed about 14% above the plan because the peak finder's 64 bins, the arbiter's
+address compares and the read-data fanout buffers were larger than estimated. The peak finder of
+the second review (winners of each lane, the slope line, the peak ring and the committed settings)
+adds about 3,500 cells, so the frozen RTL synthesizes to 39,031 cells, 26% above the plan. At 12
+lanes the workload run measures 377,846 cycles per image, half of the budget.
 
 RTL freeze
 ----------
 
-The RTL is frozen with the 25-bit refinement offset (run 8): every bench run passes on it and on
-its netlists, coverage is 99.8% of lines and 99.3% of branches, and 26 of 30 mutants are caught.
-From here on a functional change is an ECO patch, and CI checks coverage at every landing.
+The RTL was first frozen with the 25-bit refinement offset (run 8). The second review of the plan
+then found the faults R14 to R16 (Design review), whose fixes change the candidate order, the peak
+finder, the tie rules and the register file. They went into the base revision, not into an ECO,
+because revision B must stay equivalent to the base's RTL. The RTL is frozen again with them
+(run 9), and the outline was derived again from the new synthesized area (39,031 cells against
+35,553). From here on a functional change is an ECO patch, and CI checks coverage at every landing.
 
 Floorplan
 ---------
