@@ -105,7 +105,9 @@ The last column says what was run and what is still open.
      - moderate
      - A stated hold and slew repair margin in the base flow; hold-slack and slew histograms in
        every base run.
-     - histograms in the runs records from the first routed run; the ECO is not written yet
+     - histograms in the runs records from the first routed run; the revision B ECO on run 9 added
+       25 cells (0.05% of instances) and passed sign-off with 60 ps of hold uncertainty (runs
+       records, whole sign-off of run 9 and revision B)
 
 Second review
 -------------

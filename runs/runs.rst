@@ -122,16 +122,36 @@ that synthesis gave.
      - 0
      - 876,341
      - `Revision B ECO on run 8 <eco_revision_b.rst>`_
-   * - 9
-     - 12 lanes, 25-bit refinement offset
-     - GDS
-     - +0.71 (flow extraction)
+   * - 9a
+     - 12 lanes, group sweep and local peaks, 39,023 cells
+     - GDS and views, sign-off of timing, layout, logic and decks
+     - +0.429
      - 0
-     - +0.08 (flow extraction)
+     - +0.060
+     - 2,675 (22)
+     - 0
+     - 924,364
+     - `Whole sign-off of run 9 <run9_signoff.rst>`_
+   * - 9
+     - as run 9a
+     - GDS and views, whole sign-off
+     - +0.544
+     - 0
+     - +0.033
      - 47 (0)
      - 0
-     - not measured
-     - `North channel overflow <north_channel_overflow.rst>`_
+     - 923,352
+     - `Whole sign-off of run 9 <run9_signoff.rst>`_, `North channel overflow <north_channel_overflow.rst>`_
+   * - 9b
+     - run 9, revision B ECO
+     - GDS and views, whole sign-off
+     - +0.544
+     - 0
+     - +0.013 (60 ps uncertainty)
+     - incremental
+     - 0
+     - 923,544
+     - `Whole sign-off of run 9 <run9_signoff.rst>`_
    * - 7
      - 12 lanes, 35,525 cells
      - GDS and views
@@ -156,5 +176,4 @@ that synthesis gave.
 Up to run 8 every run routed with global route overflow in the north channel. `North channel
 congestion <north_channel_congestion.rst>`_ and `North channel overflow
 <north_channel_overflow.rst>`_ give its cause, which lies in the placement of the frame-store
-stages. Run 9 clears the channel but has not been through sign-off, so run 8 is still the base
-layout.
+stages. Run 9 clears the channel and is the signed-off base layout.

@@ -1,15 +1,30 @@
 name,figure,value
-bartin_lde,bench_image_cycles,373775
-bartin_lde,cell_area_um2,875448
-bartin_lde,core_area_um2,3.00462e+06
-bartin_lde,die_area_um2,3.15851e+06
-bartin_lde,excepted_endpoints,2134
+bartin_lde,bench_image_cycles,377846
+bartin_lde,cell_area_um2,923352
+bartin_lde,core_area_um2,3.09826e+06
+bartin_lde,die_area_um2,3.2545e+06
+bartin_lde,excepted_endpoints,2362
 bartin_lde,exceptions,12
-bartin_lde,hold_slack_ns,0.074107
+bartin_lde,hold_slack_ns,0.032962
 bartin_lde,max_delays_ns,57.518
 bartin_lde,period_ns,7.518
-bartin_lde,power_mw,58.4177
-bartin_lde,setup_slack_ns,0.671127
-bartin_lde,synth_cells,35545
-bartin_lde,timed_endpoints,34028
-bartin_lde,wire_length_um,3.84107e+06
+bartin_lde,power_mw,59.6725
+bartin_lde,setup_slack_ns,0.544039
+bartin_lde,synth_cells,39023
+bartin_lde,timed_endpoints,35534
+bartin_lde,wire_length_um,3.66929e+06
+bartin_lde_b,bench_image_cycles,377846
+bartin_lde_b,cell_area_um2,923544
+bartin_lde_b,core_area_um2,3.09826e+06
+bartin_lde_b,die_area_um2,3.2545e+06
+bartin_lde_b,eco_changed_pct,0.0450215
+bartin_lde_b,excepted_endpoints,2362
+bartin_lde_b,exceptions,12
+bartin_lde_b,hold_slack_ns,0.012964
+bartin_lde_b,max_delays_ns,57.518
+bartin_lde_b,period_ns,7.518
+bartin_lde_b,power_mw,59.6745
+bartin_lde_b,setup_slack_ns,0.544039
+bartin_lde_b,synth_cells,39023
+bartin_lde_b,timed_endpoints,35534
+bartin_lde_b,wire_length_um,3.66967e+06
