@@ -39,7 +39,7 @@ The last column says what was run and what is still open.
        halves.
      - serious
      - Best candidate per position bin, then greedy picks at least ``MIN_SEPARATION`` bins apart,
-       across the centre too.
+       across the centre too; the bins were later replaced by local peaks (R14).
      - bench run ``test=directed`` (plateau, two markings in a half) and ``test=frames`` (marking on
        x = 63 to 65)
    * - R4
