@@ -114,5 +114,31 @@ base. The own checks passed on the ECO's layout as well (``make own-checks
 CHECKS=build/checks_b CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco``, 3 minutes),
 with the same chains, tree and figures as the base.
 
-Not run: the kit's extra DRC rules and density rules (``extra_rules = false``), and the stricter
-antenna deck from the closing notes.
+From a clean clone
+------------------
+
+``make signoff`` then ran as one command in a fresh clone of the same commit, with an empty home
+folder (80 minutes on 8 jobs). It rebuilt both layouts from synthesis, and both sign-offs passed,
+the base's record check too, so run 9 repeats within 2% of ``runs/signoff.csv``::
+
+    SIGNOFF PASS bartin_lde: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bartin_lde_b: 31 passed; not applicable: rebuilt, levels, faults
+    OWN CHECKS PASS
+    OWN CHECKS PASS
+
+Density and extra rules
+-----------------------
+
+The sign-off configuration leaves out the kit's extra DRC rules and its density rules. We ran
+both once on run 9's GDS, from a copy of the configuration with ``extra_rules`` and ``density``
+set (``--only drc``, 85 minutes on one core). Every extra rule passed, and 13 density rules
+failed, because the flow inserts no metal or active fill::
+
+    FAIL  drc          3 of 16 items passed, 5110 s
+          fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+          fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.'
+          fail rule/M2Fil.h: 15 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio
+               for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+          fail rule/TM1.c: 1 of '5.22. TM1.c: Min. global TopMetal1 density [%]: 25.00.'
+
+Fill is not part of the flow yet. Not run: the stricter antenna deck from the closing notes.

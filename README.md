@@ -36,6 +36,8 @@ to 1.5 times 31,000. The sign-off command cannot tighten the locked hold uncerta
 transition limit, so revision B's targets stand in its own constraint files
 (`constraints/func_b.sdc`, `shift_b.sdc`), which sign-off times against, and `make eco` checks
 that they differ from the base's in nothing else and that the ECO keeps to the 4% and 8% budgets.
+The flow inserts no metal or active fill, so the kit's density rules, which sign-off leaves out,
+fail on run 9 (13 rules; every other extra rule of the kit passes).
 
 Documents: [specification](doc/specification.rst), [interface](doc/interface.rst),
 [design review](doc/design_review.rst), [integration notes](doc/integration.rst), and the
