@@ -11,8 +11,12 @@ REPORTS = $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/base
 include tools/tools.mk
 include scripts/checks.mk
 
+# Sign-off extracts the slow corner at 12% more and the fast corner at 12% less wire capacitance
+# than nominal. The flow's repair after routing and its final reports do the same.
+WIRE_CAP = WIRE_CAP_SLOW=1.12 WIRE_CAP_FAST=0.88
+
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) $(FLOW_TOOLS) \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) $(FLOW_TOOLS) $(WIRE_CAP) \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route final gds doc-picture views eco eco-views ci-flow equiv early clean-flow bench ci signoff
@@ -80,15 +84,17 @@ route: cts
 	$(FLOW) route
 
 # FINAL
-# Timing, the tree and the hold and slew histograms are read one corner a session from the
-# extracted parasitics.
+# Timing, the tree and the hold and slew histograms are read one corner a session, each from its
+# own corner's extraction.
 final: route
 	$(FLOW) finish
+	LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_SPEF_STEM=$(RESULTS)/6_final $(WIRE_CAP) \
+	    $(PNR_RUN) flow/extract_corners.tcl > $(LOGS)/6_extract_corners.log
 	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PICTURE=$(REPORTS)/final.png \
 	    DENSITY_PICTURE=$(REPORTS)/final_density.png $(VIEWER) flow/picture.tcl > $(LOGS)/final_picture.log
 	for corner in slow fast typ; do \
 	    for report in report_timing report_tree histograms; do \
-	        $(call CORNER_REPORT,6_final) LAYOUT_SPEF=$(RESULTS)/6_final.spef LAYOUT_CORNER=$$corner \
+	        $(call CORNER_REPORT,6_final) LAYOUT_SPEF=$(RESULTS)/6_final_$$corner.spef LAYOUT_CORNER=$$corner \
 	            $(PNR_RUN) flow/$$report.tcl > $(REPORTS)/final_$${report#report_}_$$corner.rpt; \
 	    done; \
 	done
@@ -131,7 +137,7 @@ ECO_LOGS = $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/bartin_lde/eco
 ECO_REPORTS = $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/eco
 ECO_FLOW = $(FLOW) FLOW_VARIANT=eco
 ECO_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_b.sdc LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb \
-    LAYOUT_SPEF=$(ECO_RESULTS)/6_final.spef SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
+    SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
 
 # Sign-off reads slow-corner slews about 12% longer than the flow's extraction, and a repaired
 # net's routed slew came out up to 9% over the repair's estimate, so slews are repaired 20% under
@@ -155,17 +161,19 @@ eco: $(RESULTS)/6_final.odb
 	    constraints/func.sdc constraints/func_b.sdc constraints/shift.sdc constraints/shift_b.sdc
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	ECO_BASE=$(RESULTS)/6_final.odb ECO_BASE_SPEF=$(RESULTS)/6_final.spef ECO_SDC=$(CURDIR)/constraints/func_b.sdc \
+	ECO_BASE=$(RESULTS)/6_final.odb ECO_BASE_SPEF_STEM=$(RESULTS)/6_final ECO_SDC=$(CURDIR)/constraints/func_b.sdc \
 	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    timeout 3600 $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	timeout 1800 $(ECO_FLOW) do-6_report
 	timeout 1800 $(ECO_FLOW) do-gds
+	LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb LAYOUT_SPEF_STEM=$(ECO_RESULTS)/6_final $(WIRE_CAP) \
+	    $(PNR_RUN) flow/extract_corners.tcl > $(ECO_LOGS)/6_extract_corners.log
 	LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PICTURE=$(ECO_REPORTS)/final.png \
 	    DENSITY_PICTURE=$(ECO_REPORTS)/final_density.png $(VIEWER) flow/picture.tcl > $(ECO_LOGS)/final_picture.log
 	for corner in slow fast typ; do \
 	    for report in report_timing report_tree histograms; do \
-	        $(ECO_CORNER_REPORT) LAYOUT_CORNER=$$corner \
+	        $(ECO_CORNER_REPORT) LAYOUT_SPEF=$(ECO_RESULTS)/6_final_$$corner.spef LAYOUT_CORNER=$$corner \
 	            $(PNR_RUN) flow/$$report.tcl > $(ECO_REPORTS)/final_$${report#report_}_$$corner.rpt; \
 	    done; \
 	done

@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/via_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_DIR)/layers.tcl
 
@@ -46,9 +47,10 @@ proc changes {base final} {
 }
 
 # TIMING OF THE BASE
-# The base's own extraction serves both corners. The repair margins below cover the RC corners
-# that sign-off adds on top.
-read_spef $::env(ECO_BASE_SPEF)
+# Each corner reads the base's extraction at that corner's wire capacitance.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_BASE_SPEF_STEM)_$corner.spef
+}
 proc report_state {stage} {
     puts "ECO $stage"
     report_worst_slack -max -digits 3

@@ -77,6 +77,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export LAYOUT_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
 # GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # ANTENNAS
@@ -85,7 +86,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # POST-ROUTE REPAIR
-# Slew is repaired once more on extracted wires; the antenna check follows it.
+# Slew and hold are repaired once more on extracted wires, at each corner's wire capacitance
+# (WIRE_CAP_SLOW and WIRE_CAP_FAST, from the Makefile); the antenna check follows it.
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 
 # FILL

@@ -2,6 +2,7 @@
 # The port budgets count from the mean clock arrival, which the tree has just set.
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
+source [file join $::env(FLOW_DIR) via_rc.tcl]
 estimate_parasitics -placement
 
 # REPAIR

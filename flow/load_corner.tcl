@@ -18,6 +18,7 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+source [file join [file dirname [info script]] via_rc.tcl]
 
 # PARASITICS
 if {[info exists ::env(LAYOUT_SPEF)]} {
