@@ -139,11 +139,10 @@ ECO_FLOW = $(FLOW) FLOW_VARIANT=eco
 ECO_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_b.sdc LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb \
     SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
 
-# Sign-off reads slow-corner slews about 12% longer than the flow's extraction, and a repaired
-# net's routed slew came out up to 9% over the repair's estimate, so slews are repaired 20% under
-# the 0.9 ns limit. Hold is repaired with no margin beyond the revision's uncertainty, because the
-# flow times the ends nearest to it 25 ps better to 65 ps worse than sign-off, which reads 54 ps
-# on the base.
+# A repaired net's routed slew came out up to 9% over the repair's estimate, so slews are repaired
+# 20% under the 0.9 ns limit. Hold is repaired with no margin beyond the revision's uncertainty,
+# because the base already repairs hold to 0.1 ns on extracted wires at 40 ps of uncertainty, and
+# the flow's final hold figures now read within 5 ps of sign-off's at the fast corner.
 ECO_SLEW_MARGIN = 20
 ECO_HOLD_MARGIN = 0
 
