@@ -239,14 +239,15 @@ ci:
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.def
 
 # SIGN-OFF
-# Both revisions from the committed files: the base layout and its ECO, the sign-off command on
-# each, then the own checks on each.
+# Both revisions from the committed files: the base layout and its ECO with their views, the
+# sign-off command at the release bars on each, then the own checks on each. The record of
+# figures is written by a run of its own (--record), which --release does not take.
 SIGNOFF_B = timeout 5400 signoff run signoff/bartin_lde_b.toml
 
 signoff:
 	$(MAKE) views
 	$(MAKE) eco-views
-	$(SIGNOFF) -j 8
-	$(SIGNOFF_B) -j 8
+	$(SIGNOFF) --release -j 14
+	$(SIGNOFF_B) --release -j 14
 	$(MAKE) own-checks
 	$(MAKE) own-checks CHECKS=build/checks_b CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco
