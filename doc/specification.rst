@@ -107,6 +107,33 @@ words in neighbouring banks when floor(x)[2:0] is 7. A lane requests no word for
 the image, and the sample's tag carries an inside bit per pixel so that the lane zeroes it whatever
 the bank register holds.
 
+The position register is 29 bits wide, two's complement, in units of 2^-16 pixel. Its extremes
+follow from the register fields of the interface note (Bartin-LDE interface, Register file), with
+``kp``, ``mp`` and the member steps ``i``, ``j`` and ``c`` at their ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - extreme
+     - settings
+     - position at row 127
+   * - largest
+     - ``SLOPE_START`` 0x7FFFF, ``SLOPE_STEP`` and ``REFINE_SLOPE_STEP`` 4095, ``mp`` 63,
+       ``REFINE_OFFSET_STEP`` 65535, ``CURVE_STEP`` 255, ``i`` = ``j`` = 2, ``c`` = 4
+     - 125,343,548 (1912.6 pixels)
+   * - smallest
+     - ``SLOPE_START`` 0x80000, ``SLOPE_STEP`` 0, ``kp`` 0, the same steps at ``i`` = ``j`` = -2,
+       ``c`` = -4
+     - -84,207,356
+
+After the last row the register goes on to the positions of rows 128 and 129, at most
+127,446,712. Every position therefore lies between -2^27 and 2^27 = 134,217,728, the register never
+wraps, and bit 27 is set only together with the sign bit 28. A pixel is inside the image when bits
+28 to 23 are 0.
+
+Each bank's macro inputs (enable, write and address) are registers that the core reset clears, so
+no macro is enabled, read or written while the core is in reset.
+
 Arbitration
 ~~~~~~~~~~~
 
@@ -164,7 +191,9 @@ winners' slopes gives the slope there, which is why the middle is never more tha
 from the run's end. Local peaks go into a ring of 32 entries (16 per half) that is read only at its
 head. An insertion takes one turn to find a free entry or the half's weakest peak, and part of a
 second turn to replace it, so it costs at most 64 cycles, against about 8,600 cycles per group.
-After the last group four more turns of the ring pick the peaks.
+After the last group up to four more turns of the ring pick the peaks. A turn that finds an
+eligible peak writes it into the pick slot at the peak count and raises the count. A turn that
+finds none ends the picking and writes no slot, so no slot at or above the count is written.
 
 We moved to this order after a second review of the plan found two faults in the first peak
 finder, which kept the best candidate of each two-pixel bin in slope-outer order. A marking's
@@ -316,10 +345,15 @@ Clock tree
 
 One ``core_clk`` tree from ``clk``, rooted near the die centre, with the eight SRAM clock pins on
 it. Clock gates sit at each lane, at each bank's read registers, at the crossbar source register and
-at each frame-store stage, and the ``axi_phase`` gate feeds the AXI registers. Slew on every clock
-pin is at most 0.6 ns at the slow corner (about 0.2 ns at the SRAMs, whose pins allow 0.595 ns at
-slow and 0.38 ns at fast), and fanout is at most 8, as the kit's Liberty sets. The ``fs_clk`` tree
-is small and enters from the west edge.
+at each frame-store stage, and the ``axi_phase`` gate feeds the AXI registers. The gates of the
+lanes and banks open only while their registers have work. A lane's step gate opens while the lane
+loads, primes or issues a row, and its sample gate while it runs or holds a sample in its pipeline,
+so both are closed while the lane has nothing to do. A bank's capture gate opens in the cycle after
+each read and its source gate in the cycle after that.
+
+Slew on every clock pin is at most 0.6 ns at the slow corner (about 0.2 ns at the SRAMs, whose pins
+allow 0.595 ns at slow and 0.38 ns at fast), and fanout is at most 8, as the kit's Liberty sets. The
+``fs_clk`` tree is small and enters from the west edge.
 
 SRAM input hold binds at the slow corner, where the kit's Liberty asks 0.85 to 1.36 ns on
 ``A_ADDR`` and about 1.1 ns on ``A_DIN``. The roughly 600 timed SRAM inputs therefore need delay
