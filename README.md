@@ -40,8 +40,8 @@ The flow inserts no metal or active fill, so the kit's density rules, which sign
 fail on run 9 (13 rules; every other extra rule of the kit passes).
 
 Documents: [specification](doc/specification.rst), [interface](doc/interface.rst),
-[design review](doc/design_review.rst), [integration notes](doc/integration.rst), and the
-[runs](runs/runs.rst).
+[design review](doc/design_review.rst), [integration notes](doc/integration.rst),
+[testbench](doc/testbench.rst), and the [runs](runs/runs.rst).
 
 ## Building and testing
 
