@@ -17,7 +17,7 @@ export CHECK_THREADS
 
 OWN_CHECKS = scan-shift reset-x clock-slew topmetal2-spacing layout-figures
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) layer-density
 
 # Every check runs, one after another, and the list of those that failed ends the run.
 own-checks:
@@ -94,3 +94,18 @@ layout-figures: $(CHECKS)/parasitics/slow.spef
 	    || (grep '^FIGURES' $(CHECKS)/figures/figures.log || tail -3 $(CHECKS)/figures/figures.log; exit 1)
 	grep '^FIGURE' $(CHECKS)/figures/figures.log
 	test $$(grep -c '^FIGURE ' $(CHECKS)/figures/figures.log) -eq 3
+
+# LAYER DENSITY
+# The covered fraction of the die on each layer that the kit's density rules count, for the
+# final GDS of both revisions. The figures feed the integration notes, and no limit is applied here.
+DENSITY_RESULTS ?= build/flow/results/ihp-sg13g2/bartin_lde
+
+layer-density:
+	mkdir -p $(CHECKS)/density
+	status=0; \
+	for revision in base eco; do \
+	    echo "DENSITY revision $$revision, $(DENSITY_RESULTS)/$$revision/6_final.gds"; \
+	    timeout 900 $(PYTHON_EXE) scripts/layer_density.py $(DENSITY_RESULTS)/$$revision/6_final.gds \
+	        | tee $(CHECKS)/density/$$revision.log || status=1; \
+	done; \
+	exit $$status
