@@ -1,85 +1,479 @@
 Integration notes
 =================
 
-These notes are for the top-level owner who places Bartin-LDE in the camera processor. The ports
-and their behaviour are in the interface note (Bartin-LDE interface); the implementation plan is in
-the specification.
+Bartin-LDE is placed in the camera processor as one flat hard block with eight SRAM macros
+inside, on a die of 2120.64 x 1534.68 um (run 10). Two revisions are delivered to the chip's top
+level, revision A (the base) and revision B, an ECO on A's routed layout for 60 ps of hold
+uncertainty and a 0.9 ns transition limit. The ports and their behaviour are in the interface note
+(Bartin-LDE interface).
 
-Hand-off views
---------------
+Every figure names the run that made it. Run 10 is the current layout of both revisions, and its
+figures will be replaced by those of the release run.
 
-``make views`` writes the hand-off set of one routed database into ``build/flow/views``:
+Views
+-----
+
+Each revision is delivered as one set of files with the same names, in a folder of its own.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - contents
    * - layout
      - ``bartin_lde.gds``
-   * - abstract
-     - ``bartin_lde.lef``
-   * - timing models
-     - ``bartin_lde_slow.lib``, ``bartin_lde_fast.lib``, ``bartin_lde_typ.lib``
+     - every layer of the block, the SRAM macros' layout included, with no metal or active fill
    * - netlist
      - ``bartin_lde.v``
+     - the routed gate-level netlist, with the scan chains and the input antenna diodes
    * - parasitics
-     - ``bartin_lde.spef``
+     - ``bartin_lde_<corner>.spef``, for ``slow``, ``typ`` and ``fast``
+     - the routed wires extracted at the corner's wire capacitance (12% over nominal at slow,
+       12% under at fast) and the kit's via resistance
+   * - abstract
+     - ``bartin_lde.lef``
+     - the outline, every pin with its antenna figures, the supply pins, and obstructions over
+       the whole outline on every metal up to TopMetal1
+   * - timing models
+     - ``bartin_lde_<mode>_<corner>.lib``, for ``func`` at ``slow``, ``typ`` and ``fast``, and
+       ``shift`` at ``slow`` and ``fast``
+     - the port timing of the routed block, with the clock insertion delay in its arcs
    * - constraints
-     - ``bartin_lde.sdc``
+     - ``bartin_lde_<mode>.sdc``, for ``func`` and ``shift``
+     - the clocks, port budgets, case analysis and design rules of the mode as sign-off times it,
+       with the port budgets counted from this layout's mean clock arrival
 
-Each timing model is written in a session that has only its own corner loaded, from constraints
-without ``set_driving_cell``, so that the fast model carries the fast clock-to-output and the
-driving cell is not counted into every arc. The revision B database gets the same set from its own
-ECO target, ``make eco-views``, in ``build/flow/views_eco``. Both revisions have the same outline,
-pins, macros, grid and clock tree, so one floorplan serves both, and revision B's models are timed
-with 60 ps of hold uncertainty and a 0.9 ns transition limit (``constraints/func_b.sdc``).
+The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and ``fast`` (1.32 V, -40 C).
+Each timing model is written with only its own corner loaded, so that the fast model carries the
+fast clock-to-output, and from constraints without the driving cell, so that the driving cell is
+not counted into every arc. The abstract leaves only TopMetal2 free over the block.
+
+Revision B keeps A's outline, pins, macros, power grid and clock tree, and sign-off compares
+these with A's. It differs from A in the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - revision B
+   * - hold uncertainty, every clock, both modes
+     - 40 ps
+     - 60 ps
+   * - maximum signal transition
+     - 1.2 ns
+     - 0.9 ns
+   * - cells (run 10)
+     - as synthesized and repaired by the flow
+     - A's cells and 53 buffers added by the ECO (52 for slew, one for hold), none resized,
+       moved or removed
+
+The two sets of files are told apart by their constraints. Revision B's SDC has
+``set_clock_uncertainty -hold 0.060`` on every clock and ``set_max_transition 0.9`` on the design,
+where A's has 0.040 and 1.2. The two constraint sets differ in nothing else. B's netlist holds the
+ECO's added buffers, and its GDS, parasitics and timing models follow from it.
 
 Clocks
 ------
 
-* ``clk`` is the core clock at 133 MHz. The AXI ports are timed on ``axi_clk``, which is ``clk``
-  gated inside the block by ``axi_phase``. The chip's clock controller must drive ``axi_phase``
-  from the same divider that clocks the AXI master, high in every ``clk`` cycle that ends on an AXI
-  edge, with at most 3.0 ns of delay from the ``clk`` edge. The block never divides the clock
-  itself, so the AXI phase is right whatever the reset timing.
-* ``fs_clk`` at 100 MHz clocks only the frame-store stages and is asynchronous to ``clk``.
-* In scan shift both clocks come from their pins at 25 MHz with ``test_mode`` and ``scan_en`` high.
-* Port budgets count from the mean clock arrival at the block's registers. The tree's insertion
-  delay is in the runs records and in the timing models.
-* The eight SRAM clock pins are clocked about 0.8 ns ahead of the registers on purpose, which
-  gives the SRAM inputs their hold at the slow corner and the read path its margin. The block's
-  own timing accounts for it, and it does not reach any port.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - port ``clk``
+     - 7.518 ns (133 MHz)
+     - 40 ns (25 MHz)
+   * - ``axi_clk``
+     - ``clk`` through the clock gate ``u_axi_clock_gate``, enabled by ``axi_phase``
+     - 15.036 ns, the ``clk`` edges that end a cycle with ``axi_phase`` high
+     - every ``clk`` edge, with the gate held open
+   * - ``fs_clk``
+     - port ``fs_clk``, asynchronous to ``clk``
+     - 10.0 ns (100 MHz)
+     - 40 ns (25 MHz)
+
+The chip's clock controller drives ``axi_phase`` from the divider that clocks the AXI master. It
+is high in every ``clk`` cycle that ends on an AXI clock edge and alternates 1, 0, 1, 0 in normal
+operation, so the block's AXI edges are the master's. ``axi_phase`` is timed on ``core_clk`` with
+at most 3.0 ns of input delay and at least 0. Paths between ``core_clk`` and ``axi_clk`` are
+single-cycle paths at the core period, and the AXI ports are timed on ``axi_clk``.
+
+Every port budget in the SDC counts from the mean clock arrival at the block's registers of that
+clock. The chip's tree must therefore deliver ``clk`` and ``fs_clk`` to the block's pins earlier
+than to its own registers by the block's insertion delay, or its port paths must absorb the
+difference. The timing models carry the same delays. The table gives the late arrival at the
+clock pins, with the SDC's 5% derate, from the flow's final tree reports. Both revisions read the
+same figures, since the ECO left the tree untouched.
+
+.. list-table:: Clock insertion delay in ns, run 10
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` registers, min, mean, max
+     - ``axi_clk`` registers, mean
+     - SRAM clock pins, mean
+     - ``fs_clk`` registers, min, mean, max
+   * - slow
+     - 1.970, 2.113, 2.229
+     - 2.124
+     - 1.257
+     - 1.348, 1.411, 1.467
+   * - typ
+     - 1.197, 1.321, 1.410
+     - 1.341
+     - 0.773
+     - 0.843, 0.888, 0.927
+   * - fast
+     - 0.755, 0.875, 0.956
+     - 0.898
+     - 0.505
+     - 0.543, 0.586, 0.618
+
+Our own layout check, which averages over the registers and the SRAM clock pins of ``core_clk``
+at the slow corner, gives 2.116 ns on run 10.
+
+The eight SRAM clock pins are built 0.8 ns ahead of the registers around them at the slow corner,
+and the lead shrinks with the tree's delay at the faster corners. The lead meets the SRAM inputs'
+hold at the slow corner without delay cells and gives the read path the same time. No port sees
+it, because every SRAM pin connects only to registers inside the block (inputs driven straight
+from registers, read data captured in the register at the macro pins) and the port budgets'
+reference arrival leaves the macros out.
 
 Resets
 ------
 
-``rst_n`` and ``fs_rst_n`` are asynchronous and are released through two-stage synchronizers in
-their own domains. ``rst_n`` must be held low for at least four ``clk`` cycles and ``fs_rst_n`` for
-at least two ``fs_clk`` cycles, with the clocks running. The AXI master must be reset with
-``rst_n``.
+``rst_n`` and ``fs_rst_n`` are active low. Each is asserted asynchronously and released through a
+two-stage synchronizer of its own clock, so the chip need not time them against the block's
+clocks. A shorter pulse than the minimum below is outside the specification.
 
-Pins and floorplan
-------------------
+.. list-table::
+   :header-rows: 1
 
-* The image input stands on the north edge over the middle gap, and the result stream, ``clk``
-  and ``rst_n`` on the south edge over the middle gap. The AXI4-Lite port, ``axi_phase``,
-  ``test_mode`` and the scan ports are on the south edge over the west side.
-* The frame-store bus enters on the west edge and leaves on the east edge at the same heights, in
-  the bus owner's bit order with bit 0 southmost, on Metal5 over the north outer macro row, so the
-  chip's wires run straight across. ``fs_clk`` and ``fs_rst_n`` are on the west edge.
-* Signals use Metal1 to Metal5. The power grid uses Metal5 and TopMetal1, with the supply pins on
-  TopMetal1 straps. TopMetal2 is left empty for the chip.
+   * - reset
+     - minimum low time
+     - what a reset of this domain alone does
+   * - ``rst_n``
+     - 4 ``clk`` cycles, with ``clk`` running
+     - clears the image, the sweep, the results in flight, the register file, the image counter
+       and the status. The frame-store stages keep running.
+   * - ``fs_rst_n``
+     - 2 ``fs_clk`` cycles, with ``fs_clk`` running
+     - clears both frame-store stages, and beats held in them are lost. The engine and the
+       register file keep running.
+
+While ``rst_n`` is low and for two ``clk`` cycles after it rises, ``img_ready``, ``res_valid`` and
+the AXI ready and valid outputs are 0. While ``fs_rst_n`` is low and for two ``fs_clk`` cycles
+after it rises, ``fs_in_ready`` and ``fs_out_valid`` are 0. The four ``clk`` cycles of ``rst_n``
+cover two ``axi_clk`` edges in either phase of ``axi_phase``. The chip's AXI master must be reset
+together with ``rst_n``, since a transfer that is open when ``rst_n`` falls is lost. The
+frame-store bus owner must drop its transfer when ``fs_rst_n`` falls. With ``test_mode`` high,
+each reset bypasses its synchronizer and its logic leaves reset in the cycle in which the input
+rises.
+
+Scan
+----
+
+The block has eight scan chains with their own ports. No chain mixes the two clocks. Chains 0 to
+6 hold the ``core_clk`` registers, the AXI registers among them, and chain 7 the ``fs_clk``
+registers. The chains shift on the rising edge.
+
+.. list-table:: Scan chains, run 10 (both revisions)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - registers
+     - input
+     - output
+   * - 0 to 5
+     - ``clk``
+     - 1,037 each
+     - ``scan_in[0]`` to ``scan_in[5]``
+     - ``scan_out[0]`` to ``scan_out[5]``
+   * - 6
+     - ``clk``
+     - 1,038
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+   * - 7
+     - ``fs_clk``
+     - 584
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+
+In shift, both clocks come from their pins at 25 MHz, every clock gate is held open by its test
+enable, and the scan inputs and outputs have 8.0 ns of the 40 ns period (a fifth) outside the
+block, counted from the mean clock arrival of the chain's clock. Each ``scan_out`` passes an AND
+gate with ``test_mode``, so it is 0 in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - timed by sign-off
+   * - ``func``
+     - 0
+     - 0
+     - yes, ``bartin_lde_func.sdc``
+   * - ``shift``
+     - 1
+     - 1
+     - yes, ``bartin_lde_shift.sdc``
+   * - capture
+     - 1
+     - 0
+     - no. The resets bypass their synchronizers, and the clock gates follow their functional
+       enables.
+
+Pins
+----
+
+Signal pins stand on the north and south edges on Metal2, 0.96 um apart, and on the west and east
+edges on Metal5. Each group is listed below from its first pin, in order. Positions are pin
+centres along the edge from the die's south-west corner, the same in both revisions.
+
+.. list-table:: Signal pins, run 10
+   :header-rows: 1
+
+   * - interface
+     - edge, layer
+     - position (um)
+     - order
+   * - image input
+     - north, Metal2
+     - x 1028.64 to 1092.00
+     - ``img_data[0]`` to ``img_data[63]``, ``img_valid``, ``img_last``, ``img_ready``
+   * - results, clock and reset
+     - south, Metal2
+     - x 1027.68 to 1092.96
+     - ``res_data[0]`` to ``res_data[31]``, ``clk`` (x 1058.40), ``rst_n``, ``res_data[32]`` to
+       ``res_data[63]``, ``res_valid``, ``res_last``, ``res_ready``
+   * - register file and test
+     - south, Metal2
+     - x 52.32 to 163.68
+     - ``axi_awaddr[0:7]``, ``axi_awvalid``, ``axi_awready``, ``axi_wdata[0:31]``,
+       ``axi_wstrb[0:3]``, ``axi_wvalid``, ``axi_wready``, ``axi_bresp[0:1]``, ``axi_bvalid``,
+       ``axi_bready``, ``axi_araddr[0:7]``, ``axi_arvalid``, ``axi_arready``,
+       ``axi_rdata[0:31]``, ``axi_rresp[0:1]``, ``axi_rvalid``, ``axi_rready``, ``axi_phase``,
+       ``test_mode``, ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``
+   * - frame-store input
+     - west, Metal5
+     - y 1392.30 to 1506.96
+     - ``fs_in_data[0:127]``, ``fs_in_be[0:15]``, ``fs_in_valid``, ``fs_in_last``,
+       ``fs_in_ready``
+   * - frame-store output
+     - east, Metal5
+     - y 1392.30 to 1506.96
+     - ``fs_out_data[0:127]``, ``fs_out_be[0:15]``, ``fs_out_valid``, ``fs_out_last``,
+       ``fs_out_ready``
+   * - frame-store clock and reset
+     - west, Metal5
+     - y 1380.96 and 1380.12
+     - ``fs_clk``, ``fs_rst_n``
+
+The image and result pins stand over the middle gap between the macro columns, and the register
+file and test pins over the west side gap. Within a bus, bit 0 is westmost on the north and south
+edges and southmost on the west and east edges.
+
+The frame-store bus passes through the block over the north outer macro row. Each of its 147
+bits has its west pin and its east pin at exactly the same height, with bit 0 southmost, so the
+chip's wires on both sides run straight across in the bus owner's bit order. ``fs_in_ready`` on
+the west edge faces ``fs_out_ready`` on the east edge. The bits sit on the 0.42 um Metal5 tracks
+that the SRAM supply stripes leave free, so the spacing is uneven (0.42 to 11.34 um). The LEF
+gives every pin's height.
+
+.. list-table:: Frame-store bus heights, both edges, run 10
+   :header-rows: 1
+
+   * - bits
+     - height (um)
+   * - ``data[0]`` to ``data[127]``
+     - 1392.30 to 1495.62
+   * - ``be[0]`` to ``be[15]``
+     - 1496.04 to 1505.28
+   * - ``valid``, ``last``, ``ready``
+     - 1505.70, 1506.54, 1506.96
 
 Power
 -----
 
-The block has one supply pair. Its static drop at the workload's power is in the runs records; the
-IR-drop budget of 2% a rail is shared between the block and the chip's grid, since their drops add.
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Both are pinned on TopMetal1 only,
+as upright shapes that span the core ring from south to north: straps 2.2 um wide, a ``VDD`` and a
+``VSS`` strap every 75.6 um, and the upright sides of the 5 um core ring. ``VDD`` has 29 pin shapes and ``VSS``
+30. TopMetal2 over the block belongs to the chip, which joins the straps from its own TopMetal2
+grid where the two cross.
 
-Software
+.. list-table:: Power and static drop, run 9
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power, ``func``, workload run, typical corner
+     - 59.7 mW
+   * - static drop, ``VDD``
+     - 0.10% (1.20 mV)
+   * - static drop, ``VSS``
+     - 0.11% (1.27 mV)
+   * - left to the chip's grid of the specification's 2% a rail
+     - 1.89%
+
+The drop was computed with every TopMetal1 pin shape held at the supply, so the chip's grid must
+reach every strap for the figures to hold. The block and the chip's grid share the 2%, because
+their drops add. Run 10 has not been measured for power or drop.
+
+The block places no shape on TopMetal2. The chip's own TopMetal2, over the block and elsewhere,
+must keep the kit's rule TM2.bR, which asks 5.0 um between TopMetal2 lines where one of them is
+wider than 5.0 um and they run parallel for more than 50 um.
+
+Antennas
 --------
 
-Settings take effect only through ``COMMIT`` (bit 1 of ``COMMAND``). Software writes every setting
-that changes and then ``COMMIT``, and the first image that starts after the ``COMMIT`` uses the whole
-new set. ``MIN_SEPARATION`` is counted in offset steps of a quarter pixel (reset 32, eight pixels).
+Each of the 286 input ports has an antenna diode (``sg13g2_antennanp``) placed beside its pin and
+joined to the port's net, so the charge of a long chip wire into the port is drained at the
+block's edge. The LEF carries antenna figures on every one of the 549 signal pins: the gate area
+that the pin reaches inside the block (``ANTENNAGATEAREA``) and its diffusion area
+(``ANTENNADIFFAREA``), which is the diode's on an input and the driver's on an output. The chip's
+antenna check reads these figures for its wires to the pins.
+
+Fill
+----
+
+The block is delivered without metal or active fill, and the chip's fill step supplies it. The
+table gives the fraction of the die that each layer covers, as the kit's density deck counts it
+(drawn and fill shapes merged, slits taken away, all hierarchy flattened, the SRAMs included).
+
+.. list-table:: Layer density of the block alone
+   :header-rows: 1
+
+   * - layer
+     - covered, A, run 10
+     - covered, B, run 10
+     - lowest 800 um window, A, run 9
+   * - Activ
+     - 32.16%
+     - 32.16%
+     -
+   * - GatPoly
+     - 23.11%
+     - 23.11%
+     -
+   * - Metal1
+     - 25.71%
+     - 25.71%
+     - 22.24%
+   * - Metal2
+     - 13.15%
+     - 13.16%
+     - 5.74%
+   * - Metal3
+     - 16.11%
+     - 16.12%
+     - 7.09%
+   * - Metal4
+     - 16.51%
+     - 16.51%
+     - 4.68%
+   * - Metal5
+     - 11.59%
+     - 11.59%
+     - 4.57%
+   * - TopMetal1
+     - 6.59%
+     - 6.59%
+     -
+   * - TopMetal2
+     - 0.00%
+     - 0.00%
+     -
+
+The kit's density rules are global over the chip or hold in every 800 x 800 um window, the
+windows stepping by 400 um.
+
+.. list-table:: Density rules of the kit
+   :header-rows: 1
+
+   * - layer
+     - global
+     - every 800 um window
+     - on the block alone
+   * - Activ
+     - 35% to 55% (AFil.g, AFil.g1)
+     - 25% to 65% (AFil.g2, AFil.g3)
+     - AFil.g fails
+   * - GatPoly
+     - at least 15% (GFil.g)
+     -
+     - passes
+   * - Metal1
+     - 35% to 60% (M1.j, M1.k)
+     - 25% to 75% (M1Fil.h, M1Fil.k)
+     - M1.j fails, M1Fil.h fails in 5 of 15 windows (run 9)
+   * - Metal2 to Metal5
+     - 35% to 60% (Mn.j, Mn.k)
+     - 25% to 75% (MnFil.h, MnFil.k)
+     - M2.j to M5.j fail, M2Fil.h to M5Fil.h fail in all 15 windows (run 9)
+   * - TopMetal1
+     - 25% to 70% (TM1.c, TM1.d)
+     -
+     - TM1.c fails
+   * - TopMetal2
+     - 25% to 70% (TM2.c, TM2.d)
+     -
+     - TM2.c fails
+
+On the block alone 13 rules fail, all of them minimum densities, and every maximum passes. The
+window figures come from a run of the kit's density deck on run 9, whose layer coverage is within
+0.1 point of run 10's.
+
+The chip's fill must therefore do the following.
+
+* Fill Metal1 to Metal5 inside the block's outline. Many 800 um windows lie wholly within the
+  block, where the chip has no wiring of its own below TopMetal2, so only fill between the block's
+  wires can bring them to 25%. The lowest windows need about 3 points more on Metal1 and up to
+  21 points more on Metal2 to Metal5.
+* Bring Activ to 35%, Metal1 to Metal5 to 35%, and TopMetal1 and TopMetal2 to 25% over the whole
+  chip, with active fill and TopMetal1 fill over the block where the chip's own area cannot make up
+  the block's shortfall.
+* Work from the block's GDS, not from its abstract, which obstructs the whole outline and would
+  keep the fill out.
+
+The delivered parasitics contain no fill. Flat timing of the chip after fill should extract the
+block with its fill in place.
+
+Hold margin for the chip's flat timing
+--------------------------------------
+
+In flat timing of a chip, hold inside a block has been seen to read 4 to 6 ps worse than in the
+block alone. The table gives the worst hold slack of each revision at the fast corner, where hold
+binds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - hold uncertainty
+     - worst hold slack, fast corner
+     - worst end
+     - made by
+   * - A
+     - 40 ps
+     - +0.086 ns
+     - ``fs_in_data[96]`` to ``u_fs_stage1.skid_data[96]``
+     - sign-off timing of run 10
+   * - B
+     - 60 ps
+     - to be filled from the sign-off of revision B on run 10
+     -
+     - sign-off of revision B on run 10
+
+Revision A therefore keeps about 80 ps beyond the loss seen in flat timing. Revision B's hold is
+repaired to its 60 ps with no further margin, so its figure is the whole of its margin. A's worst
+end starts at an input port, whose hold at the chip also depends on the chip's own path to the
+pin. The SDC assumes that the input changes no earlier than the block's mean ``fs_clk`` arrival.
