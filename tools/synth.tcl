@@ -1,10 +1,10 @@
-# Synthesis of bartin_lde with gatesyn: gatesyn tools/synth.tcl OUT_DIR LANES
-lassign $argv out_dir lanes
+# Synthesis of bartin_lde with gatesyn: gatesyn tools/synth.tcl OUT_DIR LANES [THREADS]
+lassign $argv out_dir lanes threads
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_256x64_c2_bm_bist
 file mkdir $out_dir
 
-set_thread_count 8
+set_thread_count [expr {$threads eq "" ? 8 : $threads}]
 
 # LIBRARIES
 # The first Liberty file sets the units, so the SRAM's comes last.

@@ -1,16 +1,20 @@
+# THREADS
+# Every tool session takes the flow's NUM_CORES when make is given it, and 8 otherwise.
+THREADS ?= $(or $(NUM_CORES),8)
+
 # SYNTHESIS
 SYNTH_NETLIST = $(BUILD)/synth/bartin_lde.v
 SYNTH_STAGES = $(BUILD)/synth/stages
 
 $(SYNTH_NETLIST): $(RTL) constraints/func.sdc tools/synth.tcl
 	mkdir -p $(BUILD)/synth
-	timeout 1800 gatesyn tools/synth.tcl $(BUILD)/synth $(LANES) > $(BUILD)/synth/synth.log 2>&1 \
+	timeout 1800 gatesyn tools/synth.tcl $(BUILD)/synth $(LANES) $(THREADS) > $(BUILD)/synth/synth.log 2>&1 \
 	    || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	grep -A6 '^cells' $(BUILD)/synth/synth.log
 
 # PLACE AND ROUTE
 PNR = /usr/local/bin/laypnr
-PNR_RUN = timeout 3600 $(PNR) -exit -no_init -threads 8
+PNR_RUN = timeout 3600 $(PNR) -exit -no_init -threads $(THREADS)
 FLOW_TOOLS = OPENROAD_EXE=$(PNR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) 'CTS_ARGS=$(CTS_ARGS)'
 
 # CLOCK TREE
@@ -21,7 +25,7 @@ CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -latency_as_skew
 
 # PICTURES
 # laypnr draws no picture and OpenROAD can't read its database, so OpenROAD draws from the DEF.
-VIEWER = QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -exit -threads 8
+VIEWER = QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -exit -threads $(THREADS)
 
 # EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real build
@@ -35,7 +39,7 @@ define EQUIV_RUN
 	LAYOUT_ODB=$(1) LAYOUT_NETLIST=$(EQCHECK_DIR)/in/layout.v $(PNR_RUN) flow/write_netlist.tcl > $(EQCHECK_DIR)/netlist.log
 	python3 tools/eqcheck_netlist.py $(EQCHECK_DIR)/in/layout.v $(EQCHECK_DIR)/in/net.v scan_out
 	gatesyn ref --top bartin_lde -G LANES=$(LANES) --lib $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    --lib $(KIT)/lib/$(SRAM)_slow_1p08V_125C.lib --remove-port scan_out --threads 8 \
+	    --lib $(KIT)/lib/$(SRAM)_slow_1p08V_125C.lib --remove-port scan_out --threads $(THREADS) \
 	    --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL) > $(EQCHECK_DIR)/ref.log 2>&1
 	cp -r $(SYNTH_STAGES) $(EQCHECK_DIR)/in/st
 	sed 's|PLATFORM|$(KIT)|g' tools/eqcheck_job.yaml > $(EQCHECK_DIR)/job.yaml
