@@ -105,23 +105,52 @@ doc-picture: final
 	    DENSITY_PICTURE=$(REPORTS)/doc_density.png $(VIEWER) flow/picture.tcl > $(LOGS)/doc_picture.log
 
 # HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own, from constraints without the
-# driving cell, which the model would otherwise count into every arc.
+# Each revision's set comes from its final database. The constraints of each mode are written as
+# sign-off reads them, with the mode's case analysis and resolved port budgets. Each timing model
+# is written in a session of its own corner, from those constraints without the driving cell,
+# which the model would otherwise count into every arc.
 VIEWS = $(BUILD)/views
+VIEW_MODELS = func:slow func:typ func:fast shift:slow shift:fast
+
+# $(1) revision, $(2) results, $(3) logs, $(4) views folder, $(5) suffix of the constraint files
+define VIEWS_RUN
+	rm -rf $(4)
+	mkdir -p $(4)
+	cp $(2)/6_final.gds $(4)/bartin_lde_$(1).gds
+	cp $(2)/6_final.spef $(4)/bartin_lde_$(1).spef
+	LAYOUT_ODB=$(2)/6_final.odb LAYOUT_NETLIST=$(CURDIR)/$(4)/bartin_lde_$(1).v \
+	    $(PNR_RUN) flow/view_netlist.tcl > $(3)/views_netlist.log
+	for mode in func shift; do \
+	    LAYOUT_ODB=$(2)/6_final.odb LAYOUT_SPEF=$(2)/6_final.spef SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit \
+	        VIEW_MODE=$$mode VIEW_MODE_SDC=$(CURDIR)/constraints/$${mode}$(5).sdc \
+	        VIEW_SDC=$(CURDIR)/$(4)/bartin_lde_$(1)_$$mode.sdc \
+	        $(PNR_RUN) flow/view_constraints.tcl > $(3)/views_$${mode}_sdc.log; \
+	    grep -v '^set_driving_cell' $(4)/bartin_lde_$(1)_$$mode.sdc > $(2)/6_final_$${mode}_model.sdc; \
+	done
+	for model in $(VIEW_MODELS); do \
+	    mode=$${model%:*}; corner=$${model#*:}; \
+	    abstract=; [ $$model = func:slow ] && abstract=$(2)/6_final_abstract.lef; \
+	    LAYOUT_SDC=$(2)/6_final_$${mode}_model.sdc LAYOUT_ODB=$(2)/6_final.odb SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit \
+	        LAYOUT_SPEF=$(2)/6_final.spef LAYOUT_CORNER=$$corner VIEW_LIBRARY=bartin_lde_$(1)_$${mode}_$$corner \
+	        VIEW_LIB=$(CURDIR)/$(4)/bartin_lde_$(1)_$${mode}_$$corner.lib VIEW_ABSTRACT=$$abstract \
+	        $(PNR_RUN) flow/views.tcl > $(3)/views_$${mode}_$$corner.log; \
+	done
+	$(call VIEW_LEF,$(2)/6_final_abstract.lef,$(2)/6_final.def,$(4)/bartin_lde_$(1).lef)
+	ls -l $(4)
+	python3 scripts/check_views.py --views $(4) --revision $(1) \
+	    --constraints constraints/func$(5).sdc constraints/shift$(5).sdc --layout $(2) \
+	    --sram-lib-dir $(CURDIR)/$(BUILD)/kit --layout-timer "$(PNR_RUN)" --work $(BUILD)/views_check_$(1)
+endef
+
+# ABSTRACT
+# The raw abstract of the final database becomes the hand-off LEF in a step of its own, where
+# each pin's antenna figures are to be added from the final DEF. Until then it is a copy.
+define VIEW_LEF
+	cp $(1) $(3)
+endef
 
 views: final
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/bartin_lde.sdc
-	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(RESULTS)/6_final_model.sdc
-	for corner in slow fast typ; do \
-	    LAYOUT_SDC=$(RESULTS)/6_final_model.sdc LAYOUT_ODB=$(RESULTS)/6_final.odb SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit \
-	        LAYOUT_SPEF=$(RESULTS)/6_final.spef LAYOUT_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEWS) \
-	        $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$$corner.log; \
-	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/bartin_lde.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/bartin_lde.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/bartin_lde.spef
-	ls -l $(VIEWS)
+	$(call VIEWS_RUN,a,$(RESULTS),$(LOGS),$(VIEWS),)
 
 # REVISION B ECO
 # The ECO starts from the base's routed database, which is built first if it is missing, and
@@ -176,22 +205,11 @@ eco: $(RESULTS)/6_final.odb
 	    --lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef \
 	    --changed-pct $(ECO_CHANGED_PCT) --hold-pct $(ECO_HOLD_PCT)
 
-# Hand-off views of the ECO, made as those of the base.
+# Hand-off views of the ECO, made as those of the base from revision B's constraints.
 ECO_VIEWS = $(BUILD)/views_eco
 
 eco-views: eco
-	mkdir -p $(ECO_VIEWS)
-	cp $(ECO_RESULTS)/6_final.sdc $(ECO_VIEWS)/bartin_lde.sdc
-	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_final_model.sdc
-	for corner in slow fast typ; do \
-	    LAYOUT_SDC=$(ECO_RESULTS)/6_final_model.sdc LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit \
-	        LAYOUT_SPEF=$(ECO_RESULTS)/6_final.spef LAYOUT_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(ECO_VIEWS) \
-	        $(PNR_RUN) flow/views.tcl > $(ECO_LOGS)/views_$$corner.log; \
-	done
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/bartin_lde.gds
-	cp $(ECO_RESULTS)/6_final.v $(ECO_VIEWS)/bartin_lde.v
-	cp $(ECO_RESULTS)/6_final.spef $(ECO_VIEWS)/bartin_lde.spef
-	ls -l $(ECO_VIEWS)
+	$(call VIEWS_RUN,b,$(ECO_RESULTS),$(ECO_LOGS),$(ECO_VIEWS),_b)
 
 # CHECKS
 # The CI flow stops after global placement and holds it to its constraints, macros, supplies,
