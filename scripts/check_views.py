@@ -422,11 +422,16 @@ def main():
                 "VIEW_SDC": str(args.constraints[0 if mode == "func" else 1]),
                 "VIEW_WRITTEN": str(args.work / f"{mode}_source.sdc")})
             for corner in corners:
-                block_lines = recovery_constraints(model_lines, bounded[mode], related[(mode, corner)])
+                try:
+                    block_lines = recovery_constraints(model_lines, bounded[mode], related[(mode, corner)])
+                    wrapper_lines = wrapper_constraints(block_lines)
+                except CheckError as error:
+                    failures.append(f"{mode} {corner}: {error}")
+                    continue
                 block_sdc = args.work / f"{mode}_{corner}_block.sdc"
                 block_sdc.write_text("\n".join(block_lines) + "\n")
                 wrapper_sdc = args.work / f"{mode}_{corner}_wrapper.sdc"
-                wrapper_sdc.write_text("\n".join(wrapper_constraints(block_lines)) + "\n")
+                wrapper_sdc.write_text("\n".join(wrapper_lines) + "\n")
                 layout_sessions[("block", mode, corner)] = (layout_timer + [str(SCRIPTS / "view_port_times.tcl")], {
                     "LAYOUT_ODB": str(args.layout / "6_final.odb"), "LAYOUT_SPEF": str(files["spef"]),
                     "LAYOUT_SDC": str(block_sdc), "LAYOUT_CORNER": corner, "SRAM_LIB_DIR": str(args.sram_lib_dir),
@@ -435,14 +440,16 @@ def main():
                     "VIEW_LIBERTY": str(files[(mode, corner)]), "VIEW_NETLIST": str(args.work / "wrapper.v"),
                     "VIEW_SDC": str(wrapper_sdc), "VIEW_TIMES": str(args.work / f"{mode}_{corner}_model.times")})
         # The layout timer takes the session's threads, so its sessions run one at a time.
+        problems = []
         for key, (command, env) in layout_sessions.items():
-            failures.extend(run_session(command, env, args.work / f"{'_'.join(key)}.log"))
+            problems.extend(run_session(command, env, args.work / f"{'_'.join(key)}.log"))
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             running = [pool.submit(run_session, command, env, args.work / f"{'_'.join(key)}.log")
                        for key, (command, env) in sessions.items()]
             for future in running:
-                failures.extend(future.result())
-        if failures:
+                problems.extend(future.result())
+        if problems:
+            failures.extend(problems)
             fail("a timer session failed")
 
         # CONSTRAINTS
@@ -472,6 +479,8 @@ def main():
                       f"as a Liberty arc can't leave out the clock latency of their max delay")
             pins = clock_pins(sdc_lines(read_text(files[mode])))
             for corner in corners:
+                if ("block", mode, corner) not in layout_sessions:
+                    continue
                 block = read_times(args.work / f"{mode}_{corner}_block.times")
                 model = read_times(args.work / f"{mode}_{corner}_model.times")
                 for name in sorted(ports.keys() - {name for name, _ in block}):
