@@ -57,8 +57,8 @@ RTL, and the early sign-off of the constraints on the placed DEF. Other targets:
 |---|---|
 | `make bench` | every testbench run in the project's simulator, four-state |
 | `make place`, `make cts`, `make route`, `make final` | the layout up to that stage, in `build/flow` |
-| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/flow/views` |
-| `make eco`, `make eco-views` | revision B on the base's routed database, and its views in `build/flow/views_eco` |
+| `make views` | the base's GDS, LEF, netlist, SPEF, an SDC for each mode and a Liberty model for each mode and corner in `build/flow/views`, then their check |
+| `make eco`, `make eco-views` | revision B on the base's routed database, and its views and their check in `build/flow/views_eco` |
 | `make doc-picture` | the layout picture above, from the base's final DEF |
 | `make own-checks` | scan shift through every chain, reset X check, clock-path slew, TopMetal2 spacing, figures |
 | `make signoff` | both revisions from a clean checkout, the sign-off command and the own checks on each |
