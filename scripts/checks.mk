@@ -94,3 +94,31 @@ layout-figures: $(CHECKS)/parasitics/slow.spef
 	    || (grep '^FIGURES' $(CHECKS)/figures/figures.log || tail -3 $(CHECKS)/figures/figures.log; exit 1)
 	grep '^FIGURE' $(CHECKS)/figures/figures.log
 	test $$(grep -c '^FIGURE ' $(CHECKS)/figures/figures.log) -eq 3
+
+# STRICT ANTENNA DECK
+# The kit's antenna deck lets a diode guard every layer of its net, also those below the metal that
+# joins it. A copy made at run time counts a diode only from that metal up, as a chip's wire to one
+# of the block's pins sees it. A ratio up to 10% over its rule's limit may stand (220 on metal).
+# The copy must take all four edits, or the check fails, because the kit's own deck passes these
+# nets.
+ANTENNA_GDS ?= $(CHECK_GDS)
+ANTENNA_DIR ?= $(CHECKS)/antenna_strict
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS ?= 4
+
+.PHONY: antenna-strict
+
+antenna-strict:
+	test -s $(ANTENNA_GDS) || (echo "ANTENNA FAIL: no GDS $(ANTENNA_GDS)"; exit 1)
+	mkdir -p $(ANTENNA_DIR)
+	rm -f $(ANTENNA_DIR)/antenna.lyrdb
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	test $$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_DIR)/strict.drc | grep -c '^>') -eq 4 \
+	    || (echo "ANTENNA FAIL: the kit's antenna deck no longer takes the strict edits"; exit 1)
+	timeout 7200 klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=bartin_lde \
+	    -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/antenna.log 2>&1 \
+	    || (tail -3 $(ANTENNA_DIR)/antenna.log; echo "ANTENNA FAIL: the deck did not finish"; exit 1)
+	python3 scripts/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb --allow 1.1 > $(ANTENNA_DIR)/markers.txt \
+	    || (tail -25 $(ANTENNA_DIR)/markers.txt; exit 1)
+	tail -20 $(ANTENNA_DIR)/markers.txt
