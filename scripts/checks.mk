@@ -106,6 +106,14 @@ ANTENNA_DIR ?= $(CHECKS)/antenna_strict
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= 4
 
+# With ANTENNA_CHIP_WIRE set (um), the deck reads a copy of the GDS in which every input pin has a
+# wire of that length on its own metal, as a chip's router might draw. The block's own GDS holds no
+# wire long enough to show what the input diodes guard against.
+ANTENNA_CHIP_WIRE ?=
+ANTENNA_DEF ?= $(CHECK_DEF)
+ANTENNA_INPUT = $(if $(ANTENNA_CHIP_WIRE),$(ANTENNA_DIR)/chip.gds,$(ANTENNA_GDS))
+ANTENNA_TOP = $(if $(ANTENNA_CHIP_WIRE),chip,bartin_lde)
+
 .PHONY: antenna-strict
 
 antenna-strict:
@@ -116,7 +124,9 @@ antenna-strict:
 	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
 	test $$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_DIR)/strict.drc | grep -c '^>') -eq 4 \
 	    || (echo "ANTENNA FAIL: the kit's antenna deck no longer takes the strict edits"; exit 1)
-	timeout 7200 klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=bartin_lde \
+	$(if $(ANTENNA_CHIP_WIRE),timeout 600 $(PYTHON_EXE) scripts/chip_wires.py $(ANTENNA_GDS) --def $(ANTENNA_DEF) \
+	    --length $(ANTENNA_CHIP_WIRE) -o $(ANTENNA_DIR)/chip.gds)
+	timeout 7200 klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_INPUT)) -rd topcell=$(ANTENNA_TOP) \
 	    -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/antenna.log 2>&1 \
 	    || (tail -3 $(ANTENNA_DIR)/antenna.log; echo "ANTENNA FAIL: the deck did not finish"; exit 1)
 	python3 scripts/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb --allow 1.1 > $(ANTENNA_DIR)/markers.txt \
