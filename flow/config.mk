@@ -77,6 +77,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export LAYOUT_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
 # GLOBAL ROUTE
+# Each input port gets a diode beside its pin, since the chip's router sees no gate behind it,
+# and the repair after global routing estimates vias at the kit's resistance.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 

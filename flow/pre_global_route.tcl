@@ -1,3 +1,2 @@
-# VIAS
-# Repair after global routing estimates vias at the kit's resistance.
+source [file join $::env(FLOW_DIR) input_diodes.tcl]
 source [file join $::env(FLOW_DIR) via_rc.tcl]
