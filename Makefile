@@ -149,10 +149,13 @@ define VIEWS_RUN
 endef
 
 # ABSTRACT
-# The raw abstract of the final database becomes the hand-off LEF in a step of its own, where
-# each pin's antenna figures are to be added from the final DEF. Until then it is a copy.
+# The raw abstract of the final database becomes the hand-off LEF in a step of its own, which gives
+# each pin the gate and diffusion areas behind it, from the final DEF and the cells' own LEF, so
+# that the chip's router can see them.
 define VIEW_LEF
-	cp $(1) $(3)
+	python3 scripts/lef_antenna.py --lef $(1) --def $(2) \
+	    --cell-lef $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef -o $(3) \
+	    | tail -1
 endef
 
 views: final
