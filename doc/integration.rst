@@ -71,6 +71,26 @@ Pins and floorplan
 * Signals use Metal1 to Metal5. The power grid uses Metal5 and TopMetal1, with the supply pins on
   TopMetal1 straps. TopMetal2 is left empty for the chip.
 
+Antennas
+--------
+
+Every input port, the clocks, resets and test controls included, has an antenna diode
+(``sg13g2_antennanp``, 2.0154 um2 of diffusion) on its net inside the block, beside its pin. On
+the north and south edges, whose pins are on Metal2, each diode stands under its pin's track ahead
+of the port buffer, so that the block's wires join it to the pin on Metal2. The frame-store pins
+are on Metal5, and every cell pin on their nets joins them on Metal5.
+
+The abstract gives each signal pin its gate and diffusion areas, each on the metal at which the
+block's wires join that cell pin to the pin, and the partial metal areas of those wires. A gate
+listed on a lower metal than any diffusion is not guarded while the chip's wire on that metal is
+etched, and the chip's router must then treat the pin as unguarded there. On run 11 no input has
+such a gate.
+
+The kit's antenna deck counts a diode on a net as guarding every layer of it, even one below the
+metal that joins the diode. The chip's GDS should also be checked with the stricter copy of the
+deck that ``make antenna-strict`` builds, in which a ratio up to 220 against the limit of 200 may
+stand.
+
 Power
 -----
 

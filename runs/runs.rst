@@ -152,6 +152,36 @@ that synthesis gave.
      - 0
      - 923,544
      - `Whole sign-off of run 9 <run9_signoff.rst>`_
+   * - 10
+     - as run 9, input diodes
+     - GDS and views, sign-off of slack and electrical
+     - +0.734
+     - 0
+     - +0.047
+     - 33 (0)
+     - 0
+     - 921,441
+     - `Input diodes and the strict antenna deck <input_diodes.rst>`_
+   * - 11
+     - as run 9, input diodes under the pins
+     - GDS and views, sign-off of slack and electrical
+     - +0.491
+     - 0
+     - +0.023
+     - 40 (0)
+     - 0
+     - 925,181
+     - `Input diodes and the strict antenna deck <input_diodes.rst>`_
+   * - 11b
+     - run 11, revision B ECO
+     - GDS, sign-off of slack and electrical
+     - +0.491
+     - 0
+     - +0.003 (60 ps uncertainty)
+     - incremental
+     - 0
+     - 925,300
+     - `Input diodes and the strict antenna deck <input_diodes.rst>`_
    * - 7
      - 12 lanes, 35,525 cells
      - GDS and views
@@ -176,4 +206,5 @@ that synthesis gave.
 Up to run 8 every run routed with global route overflow in the north channel. `North channel
 congestion <north_channel_congestion.rst>`_ and `North channel overflow
 <north_channel_overflow.rst>`_ give its cause, which lies in the placement of the frame-store
-stages. Run 9 clears the channel and is the signed-off base layout.
+stages. Run 9 clears the channel and is the signed-off base layout. Runs 10 and 11 add an antenna
+diode at every input, and run 11's flow is the current one. Neither has had a whole sign-off yet.

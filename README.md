@@ -39,6 +39,12 @@ that they differ from the base's in nothing else and that the ECO keeps to the 4
 The flow inserts no metal or active fill, so the kit's density rules, which sign-off leaves out,
 fail on run 9 (13 rules; every other extra rule of the kit passes).
 
+Since run 9 the flow also places an antenna diode beside every input pin, which guards the gate
+behind the pin against a long wire of the chip. Run 11, the layout of the current flow, and its
+revision B pass the sign-off's slack and electrical checks (setup +0.491 ns, hold +0.023 ns, and
++0.003 ns with 60 ps of uncertainty) and the strict antenna deck, but have not had a whole sign-off
+([input diodes](runs/input_diodes.rst)).
+
 Documents: [specification](doc/specification.rst), [interface](doc/interface.rst),
 [design review](doc/design_review.rst), [integration notes](doc/integration.rst), and the
 [runs](runs/runs.rst).
@@ -61,6 +67,7 @@ RTL, and the early sign-off of the constraints on the placed DEF. Other targets:
 | `make eco`, `make eco-views` | revision B on the base's routed database, and its views in `build/flow/views_eco` |
 | `make doc-picture` | the layout picture above, from the base's final DEF |
 | `make own-checks` | scan shift through every chain, reset X check, clock-path slew, TopMetal2 spacing, figures |
+| `make antenna-strict` | the kit's antenna deck, counting a diode only from the metal that joins it, on a layout's GDS (about 14 minutes) |
 | `make signoff` | both revisions from a clean checkout, the sign-off command and the own checks on each |
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts in
