@@ -77,7 +77,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export LAYOUT_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
 # GLOBAL ROUTE
-# Each input port gets a diode beside its pin, since the chip's router sees no gate behind it.
+# Each input port gets a diode beside its pin, which guards the gates behind it against the chip's
+# wire to the pin.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/input_diodes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
