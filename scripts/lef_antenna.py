@@ -352,9 +352,8 @@ try:
     metals, vias, masters = read_lefs(args.cell_lef)
     dbu, ports, places, nets = read_def(args.def_path, metals, vias)
     lines, count = annotate(args.lef, ports, dbu, places, nets, masters, metals)
+    with open(args.output, "w") as output:
+        output.write("\n".join(lines))
 except (OSError, Failure) as error:
     sys.exit(f"LEF ANTENNA FAIL: {error}")
-
-with open(args.output, "w") as output:
-    output.write("\n".join(lines))
 print(f"LEF ANTENNA {count} pins given their figures in {args.output}")
