@@ -46,8 +46,8 @@ Runs
 Run 9's flow was rebuilt unchanged in the same worktree as the baseline, and it gave exactly run
 9's 923,352 um2 of cells. The three runs are the same database up to the clock tree. The timing
 repair after global routing then takes a different course in each (758, 0 and 752 buffers added),
-which moves the slacks by more than the diodes do. Run 11's worst hold at sign-off is the scan hop
-from ``u_peaks.winner_score[205]`` that ends run 9 at +0.033 ns.
+which moves the slacks by more than the diodes do. In runs 10 and 11 the worst hold at sign-off is
+the same internal scan hop, from ``u_peaks.winner_score[205]``, away from every input.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +103,7 @@ from ``u_peaks.winner_score[205]`` that ends run 9 at +0.033 ns.
 
 Revision B's ECO ran unchanged on runs 10 and 11 (4 and 12 cells added, at most 0.02% of the
 instances), and its antenna check passed. Its hold margin at sign-off is 10 ps smaller on run 11
-than on run 9, on the same scan hop.
+than on run 9, and it ends on that scan hop.
 
 Strict antenna deck
 -------------------
