@@ -182,6 +182,26 @@ that synthesis gave.
      - 0
      - 925,300
      - `Input diodes and the strict antenna deck <input_diodes.rst>`_
+   * - 12
+     - as run 11, the kit's via resistance, hold repaired after routing
+     - GDS and views, whole sign-off at the release bars (release 1.0)
+     - +0.808
+     - 0
+     - +0.097
+     - 35 (0)
+     - 0
+     - 927,572
+     - `Release 1.0 <release_1_0.rst>`_, `Correlation between the flow and sign-off <flow_signoff_correlation.rst>`_
+   * - 12b
+     - run 12, revision B ECO
+     - GDS and views, whole sign-off at the release bars (release 1.0)
+     - +0.808
+     - 0
+     - +0.077 (60 ps uncertainty)
+     - incremental
+     - 0
+     - 927,877
+     - `Release 1.0 <release_1_0.rst>`_
    * - 7
      - 12 lanes, 35,525 cells
      - GDS and views
@@ -207,4 +227,5 @@ Up to run 8 every run routed with global route overflow in the north channel. `N
 congestion <north_channel_congestion.rst>`_ and `North channel overflow
 <north_channel_overflow.rst>`_ give its cause, which lies in the placement of the frame-store
 stages. Run 9 clears the channel and is the signed-off base layout. Runs 10 and 11 add an antenna
-diode at every input, and run 11's flow is the current one. Neither has had a whole sign-off yet.
+diode at every input. Run 12 adds the flow's corrected parasitics and hold repair after routing,
+and it is the layout of release 1.0, signed off at the release bars in both revisions.
