@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases
 through it. Each finding below has its fix in the specification and a test or run that covers it.
-The last column says what was run and what is still open.
+The last column says what was run and what is still open, as of release 1.0 (run 12).
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +85,9 @@ The last column says what was run and what is still open.
      - moderate
      - Stages at the ends of the centre band, gaps sized from their contents, outline checked at
        the frozen lane count.
-     - floorplan at 12 lanes: side gaps 158.9 um against 145.6 um needed; global route still
-       overflows in the north channel (runs records, north channel congestion)
+     - floorplan at 12 lanes: side gaps 158.9 um against 145.6 um needed; once the frame-store
+       stage gates stand in their regions, global route leaves 35 tracks of overflow and no gcell
+       edge over its tracks on run 12 (runs records, north channel overflow)
    * - R10
      - Metal5 runs the same way as the Metal1 rails, so Metal5 straps across the rows cannot be
        built.
@@ -105,9 +106,11 @@ The last column says what was run and what is still open.
      - moderate
      - A stated hold and slew repair margin in the base flow; hold-slack and slew histograms in
        every base run.
-     - histograms in the runs records from the first routed run; the revision B ECO on run 9 added
-       25 cells (0.05% of instances) and passed sign-off with 60 ps of hold uncertainty (runs
-       records, whole sign-off of run 9 and revision B)
+     - histograms in the runs records from the first routed run; from run 12 the base repairs hold
+       to 0.1 ns after routing on each corner's parasitics, and sign-off reads +0.097 ns; the
+       revision B ECO on run 12 added 38 cells (0.07% of instances) and passed sign-off with 60 ps
+       of hold uncertainty at +0.077 ns (runs records, correlation between the flow and sign-off,
+       release 1.0)
 
 Second review
 -------------

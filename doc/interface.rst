@@ -6,7 +6,8 @@ candidate path through it, refines the best two candidates of each image half wi
 parabolas, and sends a header beat and up to four lane boundaries for every image. This note gives
 everything that is seen at the ports and registers, so that a bench can be written from it. The
 frame-store bus passes through the block on its own clock and has no logical connection to the
-engine.
+engine. The note describes release 1.0, whose two revisions share this behaviour; revision B
+differs from the base only in its layout.
 
 Clocks and resets
 -----------------

@@ -375,9 +375,10 @@ frozen item as it is:
 
 - Every base cell is locked and held by ``dont_touch``, so the repair only adds buffers and delay
   cells. No base cell is resized or moved.
-- Slew is repaired 20% under the 0.9 ns limit, because sign-off reads the slow corner about 12%
-  longer than the flow's extraction and a new net's routed slew can exceed the repair's estimate.
-- Hold is repaired to the revision's uncertainty with no further margin.
+- Slew is repaired 20% under the 0.9 ns limit, because a new net's routed slew came out up to 9%
+  over the repair's estimate.
+- Hold is repaired to the revision's uncertainty with no further margin, on the base's extraction
+  at each corner's wire capacitance. The base flow already repairs hold to 0.1 ns at 40 ps.
 - Only the nets at new cells are routed again, incrementally. The grid, the clock tree and the
   pins are untouched, and the design is filled again.
 
@@ -387,3 +388,13 @@ it off with the base's locked limits, and its frozen table compares it with the 
 ``scripts/eco_budget.py`` then holds the change to 4% of the base's instances and the hold cells
 to under 8% of the cell area. Sign-off has no figure for the hold cells, and judges the 4% only as
 a goal of a whole run.
+
+Release 1.0
+-----------
+
+Release 1.0 is run 12 of both revisions: the RTL of the second freeze, the flow with an antenna
+diode at every input, the kit's via resistance and each corner's wire capacitance in timing
+repair, and hold repaired to the flow's 0.1 ns margin after routing. Both revisions passed the
+sign-off command at the release bars, where nothing may be open, and the project's own checks.
+Its figures, what was not run and the known weaknesses are in the runs records (Release 1.0),
+and the hand-off views and what the chip must do with them are in the integration notes.
