@@ -141,8 +141,8 @@ under the margin and added 690 hold buffers, so the flow's final hold at the fas
      - port budget of ``fs_in_data``, reference register
 
 Every remaining difference leaves the flow's figure below sign-off's, so the flow's 0.1 ns hold
-margin now holds at sign-off. Hold ends at +0.097 ns on a frame-store input and +0.100 ns on an
-SRAM address, and no scan hop is under +0.100 ns in the flow's hold histogram at the fast
+margin now holds at sign-off. Hold ends at +0.097 ns on a frame-store input, and the worst
+``core_clk`` end is an SRAM address at +0.126 ns. No scan hop is under +0.100 ns in the flow's hold histogram at the fast
 corner, where run 9, timed on sign-off's parasitics, had 102 scan ends under it (the
 worst at +0.033 ns). The flow's figures come from ``make final``, and
 sign-off's from ``signoff run signoff/bartin_lde.toml --only slack,electrical`` on the same
