@@ -97,8 +97,8 @@ them.
 Run 12
 ------
 
-Run 12 is the first layout whose flow has both fixes. Hold repair after routing found 94 ends
-under the margin and added 690 hold buffers, so the flow's final hold at the fast corner reads
+Run 12 is the first layout whose flow has both fixes. Hold repair after routing found 97 ends
+under the margin and added 747 hold buffers, so the flow's final hold at the fast corner reads
 +0.084 ns and sign-off's +0.097 ns, on an input of the frame-store bus.
 
 .. list-table:: Worst slack of ``func`` on run 12 (ns)

@@ -1,18 +1,18 @@
 name,figure,value
 bartin_lde,bench_image_cycles,377846
-bartin_lde,cell_area_um2,923352
+bartin_lde,cell_area_um2,927572
 bartin_lde,core_area_um2,3.09826e+06
 bartin_lde,die_area_um2,3.2545e+06
-bartin_lde,excepted_endpoints,2362
+bartin_lde,excepted_endpoints,2370
 bartin_lde,exceptions,12
-bartin_lde,hold_slack_ns,0.032962
+bartin_lde,hold_slack_ns,0.096576
 bartin_lde,max_delays_ns,57.518
 bartin_lde,period_ns,7.518
-bartin_lde,power_mw,59.6725
-bartin_lde,setup_slack_ns,0.544039
+bartin_lde,power_mw,59.7916
+bartin_lde,setup_slack_ns,0.807594
 bartin_lde,synth_cells,39023
-bartin_lde,timed_endpoints,35534
-bartin_lde,wire_length_um,3.66929e+06
+bartin_lde,timed_endpoints,35538
+bartin_lde,wire_length_um,3.66182e+06
 bartin_lde_b,bench_image_cycles,377846
 bartin_lde_b,cell_area_um2,923544
 bartin_lde_b,core_area_um2,3.09826e+06
