@@ -2,13 +2,15 @@ Integration notes
 =================
 
 Bartin-LDE is placed in the camera processor as one flat hard block with eight SRAM macros
-inside, on a die of 2120.64 x 1534.68 um (run 10). Two revisions are delivered to the chip's top
+inside, on a die of 2120.64 x 1534.68 um (run 12). Two revisions are delivered to the chip's top
 level, revision A (the base) and revision B, an ECO on A's routed layout for 60 ps of hold
 uncertainty and a 0.9 ns transition limit. The ports and their behaviour are in the interface note
 (Bartin-LDE interface).
 
-Every figure names the run that made it. Run 10 is the current layout of both revisions, and its
-figures will be replaced by those of the release run.
+Every figure names the run that made it. Run 12 is the release layout of both revisions. The
+figures that only its whole sign-off gives (power, static drop, each revision's hold at sign-off
+and the strict antenna deck) are marked "to be filled from the release run" until that sign-off is
+recorded.
 
 Hand-off views
 --------------
@@ -87,9 +89,9 @@ these with A's. It differs from A in the following.
    * - maximum signal transition
      - 1.2 ns
      - 0.9 ns
-   * - cells (run 10)
+   * - cells (run 12)
      - as synthesized and repaired by the flow
-     - A's cells and 53 buffers added by the ECO (52 for slew, one for hold), none resized,
+     - A's cells and 38 buffers added by the ECO (37 for slew, one for hold), none resized,
        moved or removed
 
 The two sets of files are told apart by their constraints. Revision B's SDC has
@@ -151,7 +153,7 @@ driver is outside. A model has one set of arcs for each clock pin, so the block'
 not compared, and the two resets are compared as recovery with an input delay of 0 on their
 clock, for the reason above.
 
-On run 9 the models agree with the block within 3.1 ps:
+On run 12 the models agree with the block within 3.5 ps:
 
 .. list-table::
    :header-rows: 1
@@ -160,25 +162,26 @@ On run 9 the models agree with the block within 3.1 ps:
      - revision A
      - revision B
    * - ``func_slow``
-     - -3.1 ps (``axi_awvalid``, setup)
-     - +2.6 ps (``res_data[14]``, clock to output)
+     - -3.5 ps (``axi_awvalid``, setup)
+     - -2.7 ps (``res_data[54]``, earliest clock to output)
    * - ``func_typ``
      - -2.5 ps (``axi_awvalid``, setup)
      - -2.0 ps (``axi_awvalid``, setup)
    * - ``func_fast``
-     - -1.8 ps (``axi_araddr[5]``, setup)
-     - -1.4 ps (``axi_araddr[5]``, setup)
+     - -1.4 ps (``axi_awvalid``, setup)
+     - -1.3 ps (``axi_araddr[5]``, setup)
    * - ``shift_slow``
-     - -3.1 ps (``axi_awvalid``, setup)
-     - -2.6 ps (``scan_out[3]``, hold)
+     - -3.5 ps (``scan_out[6]``, earliest clock to output)
+     - -3.5 ps (``scan_out[6]``, earliest clock to output)
    * - ``shift_fast``
-     - -1.8 ps (``axi_araddr[5]``, setup)
-     - -1.4 ps (``axi_araddr[5]``, setup)
+     - -1.5 ps (``scan_out[2]``, earliest clock to output)
+     - -1.5 ps (``scan_out[6]``, earliest clock to output)
 
-The models follow the flow's timer. OpenSTA times some gates behind the AXI write strobes slower
-(an ``sg13g2_a22oi_1`` at 0.11 ns against 0.08 ns), so for ``axi_wstrb[1]`` and ``axi_wstrb[2]`` it
-lets data arrive up to 33 ps earlier than the models do at the slow corner, and 15 ps at the fast
-one. A top timed in OpenSTA is that much pessimistic on those two holds.
+A difference is the model's time less the block's. The models follow the flow's timer. OpenSTA
+times some gates behind the AXI write strobes slower (an ``sg13g2_a22oi_1`` at 0.11 ns against
+0.08 ns on run 12), so for ``axi_wstrb[1]`` and ``axi_wstrb[2]`` it lets data arrive up to 33 ps
+earlier than the models do at the slow corner, and 15 ps at the fast one. A top timed in OpenSTA
+is that much pessimistic on those two holds.
 
 Clocks
 ------
@@ -213,10 +216,11 @@ Every port budget in the SDC counts from the mean clock arrival at the block's r
 clock. The chip's tree must therefore deliver ``clk`` and ``fs_clk`` to the block's pins earlier
 than to its own registers by the block's insertion delay, or its port paths must absorb the
 difference. The timing models carry the same delays. The table gives the late arrival at the
-clock pins, with the SDC's 5% derate, from the flow's final tree reports. Both revisions read the
-same figures, since the ECO left the tree untouched.
+clock pins, with the SDC's 5% derate, from the flow's final tree reports, which read each corner's
+own parasitics. The ECO left the tree untouched, and revision B's reports give the same figures
+within 1 ps.
 
-.. list-table:: Clock insertion delay in ns, run 10
+.. list-table:: Clock insertion delay in ns, run 12
    :header-rows: 1
 
    * - corner
@@ -225,23 +229,23 @@ same figures, since the ECO left the tree untouched.
      - SRAM clock pins, mean
      - ``fs_clk`` registers, min, mean, max
    * - slow
-     - 1.970, 2.113, 2.229
-     - 2.124
-     - 1.257
-     - 1.348, 1.411, 1.467
+     - 1.967, 2.107, 2.204
+     - 2.119
+     - 1.254
+     - 1.367, 1.419, 1.459
    * - typ
-     - 1.197, 1.321, 1.410
-     - 1.341
-     - 0.773
-     - 0.843, 0.888, 0.927
+     - 1.195, 1.316, 1.396
+     - 1.336
+     - 0.771
+     - 0.852, 0.896, 0.922
    * - fast
-     - 0.755, 0.875, 0.956
-     - 0.898
-     - 0.505
-     - 0.543, 0.586, 0.618
+     - 0.741, 0.869, 0.942
+     - 0.894
+     - 0.504
+     - 0.547, 0.591, 0.612
 
 Our own layout check, which averages over the registers and the SRAM clock pins of ``core_clk``
-at the slow corner, gives 2.116 ns on run 10.
+at the slow corner, gives 2.111 ns on run 12.
 
 The eight SRAM clock pins are built 0.8 ns ahead of the registers around them at the slow corner,
 and the lead shrinks with the tree's delay at the faster corners. The lead meets the SRAM inputs'
@@ -288,7 +292,7 @@ The block has eight scan chains with their own ports. No chain mixes the two clo
 6 hold the ``core_clk`` registers, the AXI registers among them, and chain 7 the ``fs_clk``
 registers. The chains shift on the rising edge.
 
-.. list-table:: Scan chains, run 10 (both revisions)
+.. list-table:: Scan chains, run 12 (both revisions)
    :header-rows: 1
 
    * - chain
@@ -345,7 +349,7 @@ Signal pins stand on the north and south edges on Metal2, 0.96 um apart, and on 
 edges on Metal5. Each group is listed below from its first pin, in order. Positions are pin
 centres along the edge from the die's south-west corner, the same in both revisions.
 
-.. list-table:: Signal pins, run 10
+.. list-table:: Signal pins, run 12
    :header-rows: 1
 
    * - interface
@@ -392,10 +396,10 @@ The frame-store bus passes through the block over the north outer macro row. Eac
 bits has its west pin and its east pin at exactly the same height, with bit 0 southmost, so the
 chip's wires on both sides run straight across in the bus owner's bit order. ``fs_in_ready`` on
 the west edge faces ``fs_out_ready`` on the east edge. The bits sit on the 0.42 um Metal5 tracks
-that the SRAM supply stripes leave free, so the spacing is uneven (0.42 to 11.34 um). The LEF
+that the SRAM supply stripes leave free, so the spacing is uneven (0.42 to 4.20 um). The LEF
 gives every pin's height.
 
-.. list-table:: Frame-store bus heights, both edges, run 10
+.. list-table:: Frame-store bus heights, both edges, run 12
    :header-rows: 1
 
    * - bits
@@ -410,22 +414,27 @@ gives every pin's height.
 Antennas
 --------
 
-Every input port, the clocks, resets and test controls included, has an antenna diode
-(``sg13g2_antennanp``, 2.0154 um2 of diffusion) on its net inside the block, beside its pin. On
-the north and south edges, whose pins are on Metal2, each diode stands under its pin's track ahead
-of the port buffer, so that the block's wires join it to the pin on Metal2. The frame-store pins
-are on Metal5, and every cell pin on their nets joins them on Metal5.
+Each of the 286 input ports, the clocks, resets and test controls included, has an antenna diode
+(``sg13g2_antennanp``, 2.0154 um2 of diffusion) on its net inside the block, beside its pin, so
+the charge of a long chip wire into the port is drained at the block's edge. On the north and south
+edges, whose pins are on Metal2, each diode stands under its pin's track ahead of the port buffer,
+so that the block's wires join it to the pin on Metal2. On run 12 this holds for 134 of the 137
+inputs there. The wires of ``axi_araddr[5]``, ``axi_araddr[6]`` and ``test_mode`` climb to Metal3
+or Metal4 on their way from the pin and join the diode and the port buffer on the same metal, so
+the diode still guards the gate. The frame-store pins are on Metal5, and every cell pin on their
+nets joins them on Metal5.
 
-The abstract gives each signal pin its gate and diffusion areas, each on the metal at which the
-block's wires join that cell pin to the pin, and the partial metal areas of those wires. A gate
-listed on a lower metal than any diffusion is not guarded while the chip's wire on that metal is
-etched, and the chip's router must then treat the pin as unguarded there. On run 11 no input has
-such a gate.
+The abstract gives each of the 549 signal pins its gate and diffusion areas (``ANTENNAGATEAREA``
+and ``ANTENNADIFFAREA``), each on the metal at which the block's wires join that cell pin to the
+pin, and the partial metal areas of those wires. The diffusion is the diode's on an input and the
+driver's on an output. A gate listed on a lower metal than any diffusion is not guarded while the
+chip's wire on that metal is etched, and the chip's router must then treat the pin as unguarded
+there. On run 12 no input of either revision has such a gate.
 
 The kit's antenna deck counts a diode on a net as guarding every layer of it, even one below the
 metal that joins the diode. The chip's GDS should also be checked with the stricter copy of the
 deck that ``make antenna-strict`` builds, in which a ratio up to 220 against the limit of 200 may
-stand.
+stand. The strict deck's result on run 12 is to be filled from the release run.
 
 Power
 -----
@@ -452,21 +461,11 @@ grid where the two cross.
 
 The drop was computed with every TopMetal1 pin shape held at the supply, so the chip's grid must
 reach every strap for the figures to hold. The block and the chip's grid share the 2%, because
-their drops add. Run 10 has not been measured for power or drop.
+their drops add. Power and static drop of run 12 are to be filled from the release run.
 
 The block places no shape on TopMetal2. The chip's own TopMetal2, over the block and elsewhere,
 must keep the kit's rule TM2.bR, which asks 5.0 um between TopMetal2 lines where one of them is
 wider than 5.0 um and they run parallel for more than 50 um.
-
-Antennas
---------
-
-Each of the 286 input ports has an antenna diode (``sg13g2_antennanp``) placed beside its pin and
-joined to the port's net, so the charge of a long chip wire into the port is drained at the
-block's edge. The LEF carries antenna figures on every one of the 549 signal pins: the gate area
-that the pin reaches inside the block (``ANTENNAGATEAREA``) and its diffusion area
-(``ANTENNADIFFAREA``), which is the diode's on an input and the driver's on an output. The chip's
-antenna check reads these figures for its wires to the pins.
 
 Fill
 ----
@@ -479,36 +478,36 @@ table gives the fraction of the die that each layer covers, as the kit's density
    :header-rows: 1
 
    * - layer
-     - covered, A, run 10
-     - covered, B, run 10
+     - covered, A, run 12
+     - covered, B, run 12
      - lowest 800 um window, A, run 9
    * - Activ
      - 32.16%
      - 32.16%
      -
    * - GatPoly
-     - 23.11%
-     - 23.11%
+     - 23.10%
+     - 23.10%
      -
    * - Metal1
-     - 25.71%
+     - 25.70%
      - 25.71%
      - 22.24%
    * - Metal2
-     - 13.15%
-     - 13.16%
+     - 13.19%
+     - 13.19%
      - 5.74%
    * - Metal3
-     - 16.11%
-     - 16.12%
+     - 16.16%
+     - 16.16%
      - 7.09%
    * - Metal4
-     - 16.51%
-     - 16.51%
+     - 16.47%
+     - 16.48%
      - 4.68%
    * - Metal5
-     - 11.59%
-     - 11.59%
+     - 11.54%
+     - 11.54%
      - 4.57%
    * - TopMetal1
      - 6.59%
@@ -556,7 +555,7 @@ windows stepping by 400 um.
 
 On the block alone 13 rules fail, all of them minimum densities, and every maximum passes. The
 window figures come from a run of the kit's density deck on run 9, whose layer coverage is within
-0.1 point of run 10's.
+0.13 point of run 12's on every layer (Metal5 11.67% against 11.54%).
 
 The chip's fill must therefore do the following.
 
@@ -592,12 +591,12 @@ binds.
      - 40 ps
      - +0.086 ns
      - ``fs_in_data[96]`` to ``u_fs_stage1.skid_data[96]``
-     - sign-off timing of run 10
+     - sign-off timing, to be filled from the release run
    * - B
      - 60 ps
-     - to be filled from the sign-off of revision B on run 10
+     - to be filled from the release run
      -
-     - sign-off of revision B on run 10
+     - sign-off of revision B, to be filled from the release run
 
 Revision A therefore keeps about 80 ps beyond the loss seen in flat timing. Revision B's hold is
 repaired to its 60 ps with no further margin, so its figure is the whole of its margin. A's worst
