@@ -14,17 +14,17 @@ bartin_lde,synth_cells,39023
 bartin_lde,timed_endpoints,35538
 bartin_lde,wire_length_um,3.66182e+06
 bartin_lde_b,bench_image_cycles,377846
-bartin_lde_b,cell_area_um2,923544
+bartin_lde_b,cell_area_um2,927877
 bartin_lde_b,core_area_um2,3.09826e+06
 bartin_lde_b,die_area_um2,3.2545e+06
-bartin_lde_b,eco_changed_pct,0.0450215
-bartin_lde_b,excepted_endpoints,2362
+bartin_lde_b,eco_changed_pct,0.0678947
+bartin_lde_b,excepted_endpoints,2370
 bartin_lde_b,exceptions,12
-bartin_lde_b,hold_slack_ns,0.012964
+bartin_lde_b,hold_slack_ns,0.076563
 bartin_lde_b,max_delays_ns,57.518
 bartin_lde_b,period_ns,7.518
-bartin_lde_b,power_mw,59.6745
-bartin_lde_b,setup_slack_ns,0.544039
+bartin_lde_b,power_mw,59.7985
+bartin_lde_b,setup_slack_ns,0.807594
 bartin_lde_b,synth_cells,39023
-bartin_lde_b,timed_endpoints,35534
-bartin_lde_b,wire_length_um,3.66967e+06
+bartin_lde_b,timed_endpoints,35538
+bartin_lde_b,wire_length_um,3.66256e+06
