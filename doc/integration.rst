@@ -7,10 +7,9 @@ level, revision A (the base) and revision B, an ECO on A's routed layout for 60 
 uncertainty and a 0.9 ns transition limit. The ports and their behaviour are in the interface note
 (Bartin-LDE interface).
 
-Every figure names the run that made it. Run 12 is the release layout of both revisions. The
-figures that only its whole sign-off gives (power, static drop, each revision's hold at sign-off
-and the strict antenna deck) are marked "to be filled from the release run" until that sign-off is
-recorded.
+Every figure names the run that made it. Run 12 is the layout of release 1.0 in both revisions,
+and its sign-off figures come from the whole sign-off of each revision (runs records, Release
+1.0).
 
 Hand-off views
 --------------
@@ -434,7 +433,8 @@ there. On run 12 no input of either revision has such a gate.
 The kit's antenna deck counts a diode on a net as guarding every layer of it, even one below the
 metal that joins the diode. The chip's GDS should also be checked with the stricter copy of the
 deck that ``make antenna-strict`` builds, in which a ratio up to 220 against the limit of 200 may
-stand. The strict deck's result on run 12 is to be filled from the release run.
+stand. On run 12 the strict deck found no marker in the GDS of either revision, nor in revision
+A's with a 500 um wire added on each input pin's own metal, as a chip's router might draw it.
 
 Power
 -----
@@ -445,23 +445,23 @@ as upright shapes that span the core ring from south to north: straps 2.2 um wid
 30. TopMetal2 over the block belongs to the chip, which joins the straps from its own TopMetal2
 grid where the two cross.
 
-.. list-table:: Power and static drop, run 9
+.. list-table:: Power and static drop, run 12
    :header-rows: 1
 
    * - figure
      - value
    * - power, ``func``, workload run, typical corner
-     - 59.7 mW
+     - 59.8 mW (both revisions)
    * - static drop, ``VDD``
-     - 0.10% (1.20 mV)
+     - 0.10% (1.19 mV)
    * - static drop, ``VSS``
-     - 0.11% (1.27 mV)
+     - 0.10% (1.25 mV)
    * - left to the chip's grid of the specification's 2% a rail
      - 1.89%
 
 The drop was computed with every TopMetal1 pin shape held at the supply, so the chip's grid must
 reach every strap for the figures to hold. The block and the chip's grid share the 2%, because
-their drops add. Power and static drop of run 12 are to be filled from the release run.
+their drops add.
 
 The block places no shape on TopMetal2. The chip's own TopMetal2, over the block and elsewhere,
 must keep the kit's rule TM2.bR, which asks 5.0 um between TopMetal2 lines where one of them is
@@ -589,16 +589,18 @@ binds.
      - made by
    * - A
      - 40 ps
-     - +0.086 ns
-     - ``fs_in_data[96]`` to ``u_fs_stage1.skid_data[96]``
-     - sign-off timing, to be filled from the release run
+     - +0.097 ns
+     - ``fs_in_data[63]`` to ``u_fs_stage1.skid_data[63]``
+     - whole sign-off of run 12
    * - B
      - 60 ps
-     - to be filled from the release run
-     -
-     - sign-off of revision B, to be filled from the release run
+     - +0.077 ns
+     - ``fs_in_data[63]`` to ``u_fs_stage1.skid_data[63]``
+     - whole sign-off of run 12b
 
-Revision A therefore keeps about 80 ps beyond the loss seen in flat timing. Revision B's hold is
-repaired to its 60 ps with no further margin, so its figure is the whole of its margin. A's worst
+Revision A therefore keeps about 90 ps and revision B about 70 ps beyond the loss seen in flat
+timing. The worst internal end of each is an SRAM address at +0.126 ns (A) and +0.106 ns (B).
+Revision B's ECO repairs hold to its 60 ps with no further margin, and found no end to repair
+beyond one, because the base flow repairs hold to 0.1 ns after routing. A's worst
 end starts at an input port, whose hold at the chip also depends on the chip's own path to the
 pin. The SDC assumes that the input changes no earlier than the block's mean ``fs_clk`` arrival.

@@ -8,42 +8,50 @@ sends a header and up to four lane boundaries per image. It is one flat block in
 133 MHz, and it also carries the chip's frame-store write bus from west to east through two
 register stages.
 
-![Layout of the base database, run 9](doc/layout.png)
+![Layout of the base database, run 12](doc/layout.png)
 
-Both revisions are **signed off** on run 9. The base revision (A stepping) gave SIGNOFF PASS at the
-specification's base targets, and revision B, the ECO on that routed database for 60 ps of hold
-uncertainty and a 0.9 ns transition limit, gave SIGNOFF PASS with its own configuration
-(`signoff/bartin_lde_b.toml`). The project's own checks passed on both layouts.
+This is **release 1.0** of the block. Its figures come from run 12, built by `make signoff` from a
+clean checkout of commit a1b3a14 (the layout's inputs) with an empty home folder. Both revisions
+are **signed off**: the base revision (A stepping) and revision B, the ECO on the base's routed
+database for 60 ps of hold uncertainty and a 0.9 ns transition limit, each gave SIGNOFF PASS with
+`--release`, where nothing may be open, and the project's own checks passed on both
+([release record](runs/release_1_0.rst)).
 
-| target | limit | base, run 9 | revision B, run 9b |
+| target (specification) | limit | base, run 12 | revision B, run 12b |
 |---|---|---|---|
 | image time, workload run | at most 738,888 cycles | 377,846 cycles | same RTL |
-| setup, slow corner, 5% OCV, 3% uncertainty | slack at least 0 | +0.544 ns | +0.544 ns |
-| hold, slow and fast | slack at least 0 | 40 ps uncertainty: +0.253 ns slow, +0.033 ns fast | 60 ps uncertainty: +0.013 ns fast |
-| maximum transition, signals | 1.2 ns (base), 0.9 ns (B) | met; none at 0.9 ns or more in the flow's histogram | worst 0.809 ns |
-| maximum transition, clock paths | 0.6 ns | 0.361 ns, 0.057 ns at the SRAM clock pins (own check) | same tree |
-| static IR drop | 2% a rail | 0.11% | 0.11% |
-| DRC, LVS | no marker | 0, clean | 0, clean |
-| cells | about 31,000 | 39,023 synthesized at 12 lanes | same netlist plus 25 cells |
-| instances changed by the ECO | at most 4% | | 25 added, none resized or moved (0.05%) |
-| hold buffers | under 8% of cell area (B) | 0.31% | 0.31% |
+| setup, slow corner, 5% OCV, 3% uncertainty, every clock and mode | slack at least 0 | +0.808 ns (`core_clk`) | +0.808 ns |
+| hold, slow and fast corners | slack at least 0 at 40 ps (A), 60 ps (B) | +0.277 ns slow, +0.097 ns fast | +0.257 ns slow, +0.077 ns fast |
+| port budgets: image 3.0, results 3.8, AXI4-Lite 7.5, frame-store 4.5 ns | budgets in the SDC | every port path meets setup and hold | same |
+| maximum transition, signals | 1.2 ns (A), 0.9 ns (B) | worst 0.903 ns | worst 0.843 ns |
+| maximum transition, clock paths | 0.6 ns | OWN_CLOCK_SLEW | same tree |
+| static IR drop | 2% a rail | 0.10% VDD, 0.10% VSS | 0.10%, 0.10% |
+| DRC, LVS, antennas | no marker | 0, clean, 0 | 0, clean, 0 |
+| hold buffers | under 8% of cell area (B) | 0.99% | 0.99% |
+| instances changed by the ECO | at most 4% | | 38 added, none resized or moved (0.07%) |
+| ECO netlist | equivalent to the frozen RTL | | equivalence passes |
+| cells | about 39,000 at 12 lanes (planned size) | 39,023 synthesized | same netlist plus 38 cells |
+| outline | aspect 1.4, 46% starting utilization | 2120.64 x 1534.68 um die (3,254,504 um2) | same outline |
+| scan | full scan, shift at 25 MHz | 8 chains, shift simulation passes | same chains |
+| TopMetal2 | empty, TM2.bR spacing kept | empty; spacing check passes | same |
+| power, workload at the typical corner | | 59.8 mW | 59.8 mW |
 
-Coverage is 99.7% of lines and 98.8% of branches, and 26 of 30 mutants (20 of 20 in control
-logic) are caught. The block is 26% above the specification's 31,000 cells, because the peak
-finder that the second design review asked for is larger than the plan's. The locked planned size
-of 62,000 cells is twice the specification's 31,000, so the configuration tightens the size bar
-to 1.5 times 31,000. The sign-off command cannot tighten the locked hold uncertainty or
-transition limit, so revision B's targets stand in its own constraint files
+What is closed: every target above, in both revisions; the hand-off views of both revisions and
+their checks; the stricter antenna deck of the sign-off command's closing notes on both GDS
+(0 markers). What is open: the block carries no metal or active fill, so the kit's density rules
+fail on the block alone (13 minimum-density rules, measured on run 9; sign-off leaves density out
+and the chip's fill must supply it), and the kit's extra DRC rules were last run on run 9, where
+all passed. The block is 26% above the requirements' 31,000 cells; the planned size in the
+specification is about 39,000 cells at 12 lanes, since the peak finder that the second design
+review asked for is larger than the plan's. Four mutants survive (26 of 30 caught, the bar), each
+with its reason in the testbench note. The integration notes give each revision's hold margin for
+the chip's flat timing.
+
+The locked planned size of 62,000 cells is twice the requirements' 31,000, so the configuration
+tightens the size bar to 1.5 times 31,000. The sign-off command cannot tighten the locked hold
+uncertainty or transition limit, so revision B's targets stand in its own constraint files
 (`constraints/func_b.sdc`, `shift_b.sdc`), which sign-off times against, and `make eco` checks
 that they differ from the base's in nothing else and that the ECO keeps to the 4% and 8% budgets.
-The flow inserts no metal or active fill, so the kit's density rules, which sign-off leaves out,
-fail on run 9 (13 rules; every other extra rule of the kit passes).
-
-Since run 9 the flow also places an antenna diode beside every input pin, which guards the gate
-behind the pin against a long wire of the chip. Run 11, the layout of the current flow, and its
-revision B pass the sign-off's slack and electrical checks (setup +0.491 ns, hold +0.023 ns, and
-+0.003 ns with 60 ps of uncertainty) and the strict antenna deck, but have not had a whole sign-off
-([input diodes](runs/input_diodes.rst)).
 
 Documents: [specification](doc/specification.rst), [interface](doc/interface.rst),
 [design review](doc/design_review.rst), [integration notes](doc/integration.rst),
@@ -68,7 +76,8 @@ RTL, and the early sign-off of the constraints on the placed DEF. Other targets:
 | `make doc-picture` | the layout picture above, from the base's final DEF |
 | `make own-checks` | scan shift through every chain, reset X check, clock-path slew, TopMetal2 spacing, figures |
 | `make antenna-strict` | the kit's antenna deck, counting a diode only from the metal that joins it, on a layout's GDS (about 14 minutes) |
-| `make signoff` | both revisions from a clean checkout, the sign-off command and the own checks on each |
+| `make layer-density` | the covered fraction of the die on each layer of the kit's density rules, both revisions |
+| `make signoff` | both revisions and their views from a clean checkout, the sign-off command at the release bars and the own checks on each |
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenROAD, Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. The synthesis,
