@@ -62,12 +62,11 @@ than sign-off. We found four causes.
   agrees within 0.4%. With sign-off's own SPEF, the flow's timer reads run 9's slow setup at
   +0.544 ns, equal to sign-off.
 * **Port budgets.** Port budgets count from the mean clock arrival, through a reference register
-  that the sign-off command's helper picks at each corner. Under the router's timer the helper
-  builds the mean from public commands and picked a register 79 ps later at the typical corner
-  of the first layout with these fixes than OpenSTA's did, which moves every port path of
-``core_clk`` by that much. The
-  timer otherwise agrees: with sign-off's SPEF, hold of the internal scan hop at the fast corner
-  read 11 ps apart on run 9.
+  that the sign-off command's SDC procedures pick at each corner. Under the router's timer those
+  procedures build the mean from public commands, and they picked a register 79 ps later at the
+  typical corner of the first layout with these fixes than OpenSTA's did, which moves every port
+  path of ``core_clk`` by that much. The timer otherwise agrees: with sign-off's SPEF, hold of the
+  internal scan hop at the fast corner read 11 ps apart on run 9.
 
 The corners use the same Liberty in both: the cells' fast corner is at -40 C and the SRAM's
 fast view at -55 C, in the flow and in sign-off alike, so that pairing moves no figure between
@@ -91,8 +90,8 @@ The first two causes are the flow's, and the flow of run 12 removes them:
 
 The other two are the tools'. The router's extraction reads a little more capacitance than
 sign-off's, which makes the flow's setup figures pessimistic, and the port budgets under the
-router's timer are a matter of the helper under that timer. We left both as they are and list
-them.
+router's timer depend on how those procedures find the mean there. We left both as they are and
+list them.
 
 Run 12
 ------
