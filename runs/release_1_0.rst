@@ -11,12 +11,54 @@ routed database.
 
 ``make signoff`` ran once from a clean checkout of commit a1b3a14 with an empty home folder:
 synthesis, both layouts, both view sets with their checks, the sign-off command with
-``--release`` on each revision, and the own checks on each. RELEASE_TIME
+``--release`` on each revision, and the own checks on each. It took 32 minutes on 14 sign-off jobs and ended
+with exit status 0. The layouts it built are bit for bit those of the run-12 builds that the
+figures below were first read from (equal final DEFs).
 
 Verdicts
 --------
 
-RELEASE_VERDICTS
+Both revisions passed every check at the release bars, where nothing may be open. Every check
+that applies passed, and the record check found every main figure within 2% of
+runs/signoff.csv::
+
+    signoff run signoff/bartin_lde.toml --release -j 14
+    PASS  bench        14 of 14 items passed, 32 s
+    PASS  slack        39 of 39 items passed, 97 s
+    PASS  gatesim      20 of 20 items passed, 373 s
+    PASS  mutants      2 of 2 items passed, 404 s
+          note: survivor 9, 14, 17, 25 (all)
+    PASS  ir           2 of 2 items passed, 419 s
+    PASS  lvs          10 of 10 items passed, 537 s
+    PASS  drc          3 of 3 items passed, 559 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: setup_slack_ns=0.80759 hold_slack_ns=0.096576 power_mw=59.792 cell_area_um2=9.2757e+05
+    SIGNOFF PASS bartin_lde: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/bartin_lde_b.toml --release -j 14
+    PASS  electrical   19 of 19 items passed, 101 s
+          slew/func/slow_1p08V_125C 0 pins over; worst res_data[32] 0.8425 ns (at most 0.9)
+    PASS  frozen       7 of 7 items passed, 216 s
+    PASS  goals        4 of 4 items passed, 0 s
+          eco_changed_pct 0.067895 (at most 4)
+    PASS  record       17 of 17 items passed, 0 s
+    figures: setup_slack_ns=0.80759 hold_slack_ns=0.076563 eco_changed_pct=0.067895
+    SIGNOFF PASS bartin_lde_b: 31 passed; not applicable: rebuilt, levels, faults
+
+The checks not applicable are ``frozen`` (the base freezes nothing), ``rebuilt`` (no committed
+view), ``levels`` (one flat level) and ``faults`` (no project fault). The ECO added 38 cells, 37
+for slew and one for hold, and resized, moved or removed none::
+
+    ECO BUDGET 38 of 55977 base instances changed or added (0.07%, at most 4%)
+    ECO BUDGET 1113 hold cells, 9201 of 927877 um2 (0.99%, under 8%)
+
+Both view sets passed their check, every model within 3.5 ps of its block::
+
+    VIEWS A bartin_lde_a_func_slow.lib: 1042 port times, worst difference -3.5 ps at axi_awvalid max
+    VIEWS A bartin_lde_a_shift_slow.lib: 1058 port times, worst difference -3.5 ps at scan_out[6] min
+    VIEWS A PASS
+    VIEWS B PASS
 
 The figures of runs/signoff.csv were written before, by a whole run of each revision with
 ``--record`` on the same layouts (``signoff run signoff/bartin_lde.toml --record`` and the same for
@@ -162,7 +204,42 @@ under 100 ps are frame-store inputs.
 Own checks
 ----------
 
-OWN_CHECKS
+The own checks (``make own-checks``) passed on both layouts in the same run, with the same
+figures for both revisions, which share the tree and the chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check or figure
+     - revision A
+     - revision B
+   * - scan shift, 8 chains (7 of 1,037 or 1,038 registers on ``clk``, 584 on ``fs_clk``)
+     - pass, 0 mismatches
+     - pass, 0 mismatches
+   * - four-state reset check
+     - 14 control outputs known in 1,136 samples
+     - same
+   * - clock-path slew, slow corner, both modes (10,646 pins, at most 0.6 ns)
+     - worst 0.344 ns; SRAM clock pins 0.057 ns
+     - same
+   * - clock-path slew, fast corner
+     - worst 0.171 ns; SRAM clock pins 0.027 ns
+     - same
+   * - TopMetal2 spacing (TM2.bR)
+     - no TopMetal2 shape, pass
+     - same
+   * - utilization
+     - 54.00%
+     - 54.01%
+   * - ``core_clk`` insertion delay, slow corner, register mean
+     - 2.111 ns
+     - 2.111 ns
+   * - ``core_clk`` arrival spread, slow corner, SRAM clock pins included
+     - 1.050 ns
+     - 1.050 ns
+
+The spread counts the SRAM clock pins, which lead by design; among the registers alone the
+arrivals span 1.959 to 2.221 ns.
 
 Antennas
 --------

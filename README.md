@@ -24,7 +24,7 @@ database for 60 ps of hold uncertainty and a 0.9 ns transition limit, each gave 
 | hold, slow and fast corners | slack at least 0 at 40 ps (A), 60 ps (B) | +0.277 ns slow, +0.097 ns fast | +0.257 ns slow, +0.077 ns fast |
 | port budgets: image 3.0, results 3.8, AXI4-Lite 7.5, frame-store 4.5 ns | budgets in the SDC | every port path meets setup and hold | same |
 | maximum transition, signals | 1.2 ns (A), 0.9 ns (B) | worst 0.903 ns | worst 0.843 ns |
-| maximum transition, clock paths | 0.6 ns | OWN_CLOCK_SLEW | same tree |
+| maximum transition, clock paths | 0.6 ns | 0.344 ns, 0.057 ns at the SRAM clock pins (own check) | same tree |
 | static IR drop | 2% a rail | 0.10% VDD, 0.10% VSS | 0.10%, 0.10% |
 | DRC, LVS, antennas | no marker | 0, clean, 0 | 0, clean, 0 |
 | hold buffers | under 8% of cell area (B) | 0.99% | 0.99% |
