@@ -39,10 +39,10 @@ database for 60 ps of hold uncertainty and a 0.9 ns transition limit, each gave 
 What is closed: every target above, in both revisions; the hand-off views of both revisions and
 their checks; the stricter antenna deck of the sign-off command's closing notes on both GDS
 (0 markers). What is open: the block carries no metal or active fill, so the kit's density rules
-fail on the block alone (13 minimum-density rules, measured on run 9; sign-off leaves density out
-and the chip's fill must supply it), and the kit's extra DRC rules were last run on run 9, where
-all passed. The block is 26% above the requirements' 31,000 cells; the planned size in the
-specification is about 39,000 cells at 12 lanes, since the peak finder that the second design
+fail on the block alone (13 minimum-density rules, measured on run 9). Sign-off leaves density
+out, and the chip's fill must supply it. The kit's extra DRC rules were last run on run 9, where
+all passed. The block is 26% above the requirements' 31,000 cells. The planned size in the
+specification is about 39,000 cells at 12 lanes, because the peak finder that the second design
 review asked for is larger than the plan's. Four mutants survive (26 of 30 caught, the bar), each
 with its reason in the testbench note. The integration notes give each revision's hold margin for
 the chip's flat timing.
