@@ -105,10 +105,11 @@ final: route
 gds: final
 
 # README PICTURE
-# The small layout picture of the README is drawn from the base's final DEF.
+# The small layout picture of the README is drawn from the base's final DEF, with the cells
+# coloured by unit.
 doc-picture: final
-	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PICTURE=$(CURDIR)/doc/layout.png PICTURE_RESOLUTION=3.4 \
-	    DENSITY_PICTURE=$(REPORTS)/doc_density.png $(VIEWER) flow/picture.tcl > $(LOGS)/doc_picture.log
+	timeout 600 $(PYTHON_EXE) scripts/unit_picture.py $(RESULTS)/6_final.def doc/layout.png \
+	    --lef $(KIT)/lef/sg13g2_stdcell.lef --lef $(KIT)/lef/$(SRAM).lef | tee $(LOGS)/doc_picture.log
 
 # HAND-OFF VIEWS
 # Each revision's set comes from its final database. The constraints of each mode are written as
