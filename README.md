@@ -8,7 +8,7 @@ sends a header and up to four lane boundaries per image. It is one flat block in
 133 MHz, and it also carries the chip's frame-store write bus from west to east through two
 register stages.
 
-![Layout of the base database, run 12](doc/layout.png)
+![Layout of the base database, run 12, with its cells coloured by unit](doc/layout.png)
 
 This is **release 1.0** of the block. Its figures come from run 12, built by `make signoff` from a
 clean checkout of commit a1b3a14 (the layout's inputs) with an empty home folder. Both revisions
@@ -73,7 +73,7 @@ RTL, and the early sign-off of the constraints on the placed DEF. Other targets:
 | `make place`, `make cts`, `make route`, `make final` | the layout up to that stage, in `build/flow` |
 | `make views` | the base's GDS, LEF, netlist, SPEF, an SDC for each mode and a Liberty model for each mode and corner in `build/flow/views`, then their check |
 | `make eco`, `make eco-views` | revision B on the base's routed database, and its views and their check in `build/flow/views_eco` |
-| `make doc-picture` | the layout picture above, from the base's final DEF |
+| `make doc-picture` | the layout picture above, with its cells coloured by unit, from the base's final DEF |
 | `make own-checks` | scan shift through every chain, reset X check, clock-path slew, TopMetal2 spacing, figures |
 | `make antenna-strict` | the kit's antenna deck, counting a diode only from the metal that joins it, on a layout's GDS (about 14 minutes) |
 | `make layer-density` | the covered fraction of the die on each layer of the kit's density rules, both revisions |
