@@ -1,5 +1,6 @@
-# Synthesis of bartin_lde with gatesyn: gatesyn tools/synth.tcl OUT_DIR LANES [THREADS]
-lassign $argv out_dir lanes threads
+# Synthesis of bartin_lde with gatesyn: gatesyn tools/synth.tcl OUT_DIR LANES [THREADS [RTL_DIR]]
+lassign $argv out_dir lanes threads rtl_dir
+if {$rtl_dir eq ""} { set rtl_dir rtl }
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_256x64_c2_bm_bist
 file mkdir $out_dir
@@ -19,7 +20,7 @@ set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_dfrbp_2}
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set sources [concat rtl/lde_pkg.sv [lsearch -all -inline -not [lsort [glob rtl/*.sv]] rtl/lde_pkg.sv]]
+set sources [concat $rtl_dir/lde_pkg.sv [lsearch -all -inline -not [lsort [glob $rtl_dir/*.sv]] $rtl_dir/lde_pkg.sv]]
 read_rtl -top bartin_lde -parameter LANES=$lanes {*}$sources
 link_design bartin_lde
 read_sdc -read_dir /opt/signoff constraints/func.sdc

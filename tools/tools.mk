@@ -6,11 +6,23 @@ THREADS ?= $(or $(NUM_CORES),8)
 SYNTH_NETLIST = $(BUILD)/synth/bartin_lde.v
 SYNTH_STAGES = $(BUILD)/synth/stages
 
+# $(1) output folder, $(2) RTL folder
+define SYNTH_RUN
+	mkdir -p $(1)
+	timeout 1800 gatesyn tools/synth.tcl $(1) $(LANES) $(THREADS) $(2) > $(1)/synth.log 2>&1 \
+	    || (tail -20 $(1)/synth.log; exit 1)
+	grep -A6 '^cells' $(1)/synth.log
+endef
+
 $(SYNTH_NETLIST): $(RTL) constraints/func.sdc tools/synth.tcl
-	mkdir -p $(BUILD)/synth
-	timeout 1800 gatesyn tools/synth.tcl $(BUILD)/synth $(LANES) $(THREADS) > $(BUILD)/synth/synth.log 2>&1 \
-	    || (tail -20 $(BUILD)/synth/synth.log; exit 1)
-	grep -A6 '^cells' $(BUILD)/synth/synth.log
+	$(call SYNTH_RUN,$(BUILD)/synth,rtl)
+
+# Revision C's RTL is the frozen RTL with the patch of eco/ applied, in a folder of its own.
+C_SYNTH_NETLIST = $(BUILD)/synth_c/bartin_lde.v
+C_SYNTH_STAGES = $(BUILD)/synth_c/stages
+
+$(C_SYNTH_NETLIST): $(REVISION_C)/applied constraints/func.sdc tools/synth.tcl
+	$(call SYNTH_RUN,$(BUILD)/synth_c,$(REVISION_C)/rtl)
 
 # PLACE AND ROUTE
 PNR = /usr/local/bin/laypnr
@@ -34,15 +46,16 @@ EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
 KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 
+# $(1) layout, $(2) RTL files, $(3) synthesis stages, $(4) work folder
 define EQUIV_RUN
-	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
-	LAYOUT_ODB=$(1) LAYOUT_NETLIST=$(EQCHECK_DIR)/in/layout.v $(PNR_RUN) flow/write_netlist.tcl > $(EQCHECK_DIR)/netlist.log
-	python3 tools/eqcheck_netlist.py $(EQCHECK_DIR)/in/layout.v $(EQCHECK_DIR)/in/net.v scan_out
+	rm -rf $(4) && mkdir -p $(4)/in
+	LAYOUT_ODB=$(1) LAYOUT_NETLIST=$(4)/in/layout.v $(PNR_RUN) flow/write_netlist.tcl > $(4)/netlist.log
+	python3 tools/eqcheck_netlist.py $(4)/in/layout.v $(4)/in/net.v scan_out
 	gatesyn ref --top bartin_lde -G LANES=$(LANES) --lib $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    --lib $(KIT)/lib/$(SRAM)_slow_1p08V_125C.lib --remove-port scan_out --threads $(THREADS) \
-	    --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL) > $(EQCHECK_DIR)/ref.log 2>&1
-	cp -r $(SYNTH_STAGES) $(EQCHECK_DIR)/in/st
-	sed 's|PLATFORM|$(KIT)|g' tools/eqcheck_job.yaml > $(EQCHECK_DIR)/job.yaml
-	cd $(EQCHECK_DIR) && status=0 && timeout 3000 eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
-	    tail -3 $(EQCHECK_DIR)/run.log; exit $$status
+	    --findings $(4)/in/findings.txt -o $(4)/in/ref.v $(2) > $(4)/ref.log 2>&1
+	cp -r $(3) $(4)/in/st
+	sed 's|PLATFORM|$(KIT)|g' tools/eqcheck_job.yaml > $(4)/job.yaml
+	cd $(4) && status=0 && timeout 3000 eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
+	    tail -3 $(4)/run.log; exit $$status
 endef
