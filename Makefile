@@ -7,6 +7,7 @@ RTL = rtl/lde_pkg.sv $(filter-out rtl/lde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/bartin_lde/base
 LOGS = $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/bartin_lde/base
 REPORTS = $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/base
+REVISION_C = build/revision_c
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -19,7 +20,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) $(FLOW_TOOLS) $(WIRE_CAP) \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final gds doc-picture views eco eco-views ci-flow equiv early clean-flow bench ci signoff
+.PHONY: synth floorplan place cts route final gds doc-picture views eco eco-views ci-flow equiv early clean-flow bench ci signoff \
+    revision-c synth-c eco-c eco-c-views
 
 # SRAM VIEWS
 # The flow reads copies of the SRAM's Liberty in which A_DOUT may drive the range of its tables.
@@ -222,6 +224,71 @@ ECO_VIEWS = $(BUILD)/views_eco
 eco-views: eco
 	$(call VIEWS_RUN,b,$(ECO_RESULTS),$(ECO_LOGS),$(ECO_VIEWS),_b)
 
+# REVISION C
+# Revision C changes the function by a patch of the frozen RTL, model and testbench, applied to a
+# copy of them. The frozen files build revisions A and B unchanged.
+REVISION_C_PATCH = eco/revision_c.patch
+
+$(REVISION_C)/applied: $(REVISION_C_PATCH) $(RTL) model/lde_model.sv tb/lde_tb.sv tb/lde_tb_pkg.sv
+	rm -rf $(REVISION_C)
+	mkdir -p $(REVISION_C)
+	cp -r rtl model tb $(REVISION_C)/
+	patch -d $(REVISION_C) -p1 --no-backup-if-mismatch --forward < $(REVISION_C_PATCH)
+	touch $@
+
+revision-c: $(REVISION_C)/applied
+
+synth-c: $(C_SYNTH_NETLIST)
+
+# The ECO on revision B's routed database copies the cones of the registers that the patch
+# changes from revision C's netlist, adds the spare-cell islands, and routes what it touched.
+ECO_C_RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/bartin_lde/eco_c
+ECO_C_LOGS = $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/bartin_lde/eco_c
+ECO_C_REPORTS = $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/eco_c
+ECO_C_FLOW = $(FLOW) FLOW_VARIANT=eco_c
+ECO_C_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_b.sdc LAYOUT_ODB=$(ECO_C_RESULTS)/6_final.odb \
+    SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
+C_RTL = $(REVISION_C)/rtl/lde_pkg.sv $(filter-out $(REVISION_C)/rtl/lde_pkg.sv,$(sort $(wildcard $(REVISION_C)/rtl/*.sv)))
+
+$(ECO_RESULTS)/6_final.odb:
+	$(MAKE) eco
+
+eco-c: $(ECO_RESULTS)/6_final.odb $(C_SYNTH_NETLIST)
+	rm -rf $(ECO_C_RESULTS) $(ECO_C_LOGS) $(ECO_C_REPORTS)
+	mkdir -p $(ECO_C_RESULTS) $(ECO_C_LOGS) $(ECO_C_REPORTS)
+	python3 scripts/functional_patch.py --signature-reuse --old $(SYNTH_NETLIST) --new $(C_SYNTH_NETLIST) \
+	    --liberty $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/lib/$(SRAM)_slow_1p08V_125C.lib \
+	    --placed $(ECO_RESULTS)/6_final.def -o $(ECO_C_RESULTS)/patch.tcl | tee $(ECO_C_LOGS)/patch.log
+	ECO_BASE=$(ECO_RESULTS)/6_final.odb ECO_BASE_SPEF_STEM=$(ECO_RESULTS)/6_final ECO_SDC=$(CURDIR)/constraints/func_b.sdc \
+	    ECO_PATCH=$(ECO_C_RESULTS)/patch.tcl ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    timeout 3600 $(ECO_C_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/revision_c.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
+	cp $(ECO_C_RESULTS)/6_1_fill.sdc $(ECO_C_RESULTS)/6_final.sdc
+	timeout 1800 $(ECO_C_FLOW) do-6_report
+	timeout 1800 $(ECO_C_FLOW) do-gds
+	LAYOUT_ODB=$(ECO_C_RESULTS)/6_final.odb LAYOUT_SPEF_STEM=$(ECO_C_RESULTS)/6_final $(WIRE_CAP) \
+	    $(PNR_RUN) flow/extract_corners.tcl > $(ECO_C_LOGS)/6_extract_corners.log
+	LAYOUT_DEF=$(ECO_C_RESULTS)/6_final.def LAYOUT_PICTURE=$(ECO_C_REPORTS)/final.png \
+	    DENSITY_PICTURE=$(ECO_C_REPORTS)/final_density.png $(VIEWER) flow/picture.tcl > $(ECO_C_LOGS)/final_picture.log
+	for corner in slow fast typ; do \
+	    for report in report_timing report_tree histograms; do \
+	        $(ECO_C_CORNER_REPORT) LAYOUT_SPEF=$(ECO_C_RESULTS)/6_final_$$corner.spef LAYOUT_CORNER=$$corner \
+	            $(PNR_RUN) flow/$$report.tcl > $(ECO_C_REPORTS)/final_$${report#report_}_$$corner.rpt; \
+	    done; \
+	done
+	grep -h '^ECO' $(ECO_C_LOGS)/6_0_eco.log
+	grep -h -A5 '^TIMING' $(ECO_C_REPORTS)/final_timing_*.rpt
+	grep -h '^FINAL' $(ECO_C_LOGS)/6_report.log
+	python3 scripts/eco_budget.py --base $(ECO_RESULTS)/6_final.def --eco $(ECO_C_RESULTS)/6_final.def \
+	    --lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef \
+	    --changed-pct $(ECO_CHANGED_PCT) --hold-pct $(ECO_HOLD_PCT)
+	$(call EQUIV_RUN,$(ECO_C_RESULTS)/6_final.odb,$(C_RTL),$(C_SYNTH_STAGES),$(realpath $(BUILD))/eqcheck_c)
+
+# Hand-off views of revision C, made as those of revision B, whose constraints it keeps.
+ECO_C_VIEWS = $(BUILD)/views_eco_c
+
+eco-c-views: eco-c
+	$(call VIEWS_RUN,c,$(ECO_C_RESULTS),$(ECO_C_LOGS),$(ECO_C_VIEWS),_b)
+
 # CHECKS
 # The CI flow stops after global placement and holds it to its constraints, macros, supplies,
 # floorplan and scan targets.
@@ -235,7 +302,7 @@ ci-flow: synth
 
 equiv:
 	test -f $(RESULTS)/3_3_place_gp.odb || (echo "no global placement: run make ci-flow first"; exit 1)
-	$(call EQUIV_RUN,$(RESULTS)/3_3_place_gp.odb)
+	$(call EQUIV_RUN,$(RESULTS)/3_3_place_gp.odb,$(RTL),$(SYNTH_STAGES),$(EQCHECK_DIR))
 
 early:
 	timeout 1800 signoff run signoff/bartin_lde.toml --early $(RESULTS)/3_place.def
