@@ -27,9 +27,14 @@ foreach cell [get_cells *] {
         if {[llength [get_property $pin clocks]]} { lappend tree_pins $pin }
     }
 }
+# Spare flops have their clock tied low, like every other input.
 set unclocked [lmap pin [all_registers -clock_pins] {
     if {[llength [get_property $pin clocks]]} continue
-    get_full_name $pin
+    set name [get_full_name $pin]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[string match spare_* $name] && [llength $driver]
+        && [get_property [get_cells -of_objects $driver] ref_name] eq "sg13g2_tielo"} continue
+    set name
 }]
 
 # SLEW

@@ -83,9 +83,9 @@ class Netlist:
             followers = [(target, value) for target in self.alias.get(net, [])]
             for name, pin in self.loads.get(net, []):
                 master, connections = self.cells[name]
-                if pin == "A" and PASS.match(master):
+                if pin == "A" and PASS.match(master) and connections.get("X"):
                     followers.append((connections["X"], value))
-                elif pin == "A" and INVERT.match(master):
+                elif pin == "A" and INVERT.match(master) and connections.get("Y"):
                     followers.append((connections["Y"], 1 - value))
             for target, target_value in followers:
                 if target not in constant:
@@ -222,7 +222,12 @@ def main():
                      f"+clock{index}={CLOCKS.index(clock)}"]
         lines += [f"{index} {position} {name}" for position, name in enumerate(order)]
 
-    off_chain = scan_flops - chained
+    # Spare flops are named so and have every input tied, the clock too, and belong to no chain.
+    spares = {name for name in scan_flops
+              if name.lstrip("\\").startswith("spare_") and netlist.constant.get(netlist.cells[name][1].get("CLK")) == 0}
+    if spares:
+        print(f"SCAN {len(spares)} spare flops with a tied clock left out")
+    off_chain = scan_flops - chained - spares
     if off_chain and not failures:
         print(f"SCAN FAIL {len(off_chain)} scan registers on no chain, such as {sorted(off_chain)[0]}")
         failures += 1
