@@ -248,7 +248,7 @@ ECO_C_REPORTS = $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/eco_c
 ECO_C_FLOW = $(FLOW) FLOW_VARIANT=eco_c
 ECO_C_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_b.sdc LAYOUT_ODB=$(ECO_C_RESULTS)/6_final.odb \
     SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
-C_RTL = $(REVISION_C)/rtl/lde_pkg.sv $(filter-out $(REVISION_C)/rtl/lde_pkg.sv,$(sort $(wildcard $(REVISION_C)/rtl/*.sv)))
+C_RTL = $(patsubst rtl/%,$(REVISION_C)/rtl/%,$(RTL))
 
 $(ECO_RESULTS)/6_final.odb:
 	$(MAKE) eco
@@ -316,27 +316,34 @@ bench:
 	tools/run_bench.sh build/bench_runs
 
 # CONTINUOUS INTEGRATION
-# The function checks of sign-off (with coverage since the RTL freeze), then the flow through
-# global placement, the equivalence of its netlist with the RTL and the early sign-off of its
-# constraints on the placed DEF.
+# The function checks of sign-off (with coverage since the RTL freeze) for the frozen RTL of
+# revisions A and B and for revision C's patched RTL, then the flow through global placement, the
+# equivalence of its netlist with the RTL and the early sign-off of its constraints on the placed
+# DEF.
 SIGNOFF = timeout 5400 signoff run signoff/bartin_lde.toml
+SIGNOFF_B = timeout 5400 signoff run signoff/bartin_lde_b.toml
+SIGNOFF_C = timeout 5400 signoff run signoff/bartin_lde_c.toml
 
-ci:
+ci: revision-c
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
+	$(SIGNOFF_C) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function_c
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.def
 
 # SIGN-OFF
-# Both revisions from the committed files: the base layout and its ECO with their views, the
-# sign-off command at the release bars on each, then the own checks on each. The record of
-# figures is written by a run of its own (--record), which --release does not take.
-SIGNOFF_B = timeout 5400 signoff run signoff/bartin_lde_b.toml
-
+# All three revisions from the committed files: the base layout, its hold and slew ECO (B) and its
+# functional ECO (C) with their views, the sign-off command at the release bars on each, then the
+# own checks on each. The record of figures is written by a run of its own (--record), which
+# --release does not take.
 signoff:
 	$(MAKE) views
 	$(MAKE) eco-views
+	$(MAKE) eco-c-views
 	$(SIGNOFF) --release -j 14
 	$(SIGNOFF_B) --release -j 14
+	$(SIGNOFF_C) --release -j 14
 	$(MAKE) own-checks
 	$(MAKE) own-checks CHECKS=build/checks_b CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco
+	$(MAKE) own-checks CHECKS=build/checks_c CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco_c \
+	    CHECK_SYNTH=$(C_SYNTH_NETLIST) CHECK_RTL="$(C_RTL)"
