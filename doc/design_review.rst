@@ -160,3 +160,58 @@ cases. Each was worked through the design as built, and each now has a directed 
      - ``COMMIT`` copies all settings together into a committed set, and images copy only that set.
      - bench runs ``test=frames`` (image between two writes, ``COMMIT`` during a sweep and on the
        edge of a first beat) and ``test=regs`` (``COMMIT`` changes no register that reads back)
+
+Review of revision C
+--------------------
+
+Before the RTL of revision C, a reviewer who had no part in the change read the requirements, the
+specification and the change, and worked cases through it: 16 and 17 local peaks in each half, a
+plateau across the 16th place, ties at the 16th score, a run whose capped middle lands in the
+other half, runs across the centre and at both image ends, short and long frames, ``rst_n`` during
+the sweep, an image with no boundary but a flag set, and the flags under result backpressure and at
+the next image's start. The RTL counted local peaks as the specification defines them in every
+case, checked against the specification's rule on the peak finder alone with 300 random profiles
+and in short runs of the whole design. Three faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - One clean column at x = 30 in a blank image: slanted paths that cross it make small steps in
+       ``S(k)``, 32 local peaks on the left and 69 on the right, and both flags are set. Two clean
+       markings give 29 and 29, and the workload image 33 and 32. The flag is set for most images
+       with a marking, and the interface note's sentence calling such a half a noisy image was
+       wrong.
+     - high
+     - None in the RTL. The lane tracker's request defines the flag by this count, exactly 16 gives
+       0 and 17 gives 1, so revision C keeps it. The interface note now says how often the count
+       passes 16, and the sentence is gone. A flag that counts only dropped peaks at or above
+       ``THRESHOLD`` would be more telling, and is left to a later request of the tracker.
+     - bench run ``test=peaks`` (images with exactly 16 and 17 local peaks in each half), and the
+       flags in every header comparison of every run
+   * - C2
+     - The change made in ``rtl/`` itself: ``make eco`` and ``make signoff`` would rebuild
+       revisions A and B with the flags, and B would no longer be equivalent to its frozen RTL.
+     - high
+     - The RTL, model and testbench changes stand in ``eco/revision_c.patch``, which make applies to
+       a copy in ``build/revision_c``. Revision C has its own sign-off configuration with a frozen
+       table against B.
+     - ``make signoff`` from a clean checkout rebuilds A and B with final DEFs equal to release
+       1.0's, and signs off all three revisions
+   * - C3
+     - The released model leaves bits 23:22 at 0, and every bench image has more than 16 local
+       peaks in both halves, so the RTL alone fails every run that sweeps.
+     - medium
+     - The model, the testbench and the interface note change in the same patch and commit as the
+       RTL.
+     - sign-off's bench, coverage and mutant checks of revision C in CI
+
+The reviewer also found the end-of-turn term of the flags' set condition redundant, since a half
+that is full anywhere in the insertion scan is full at its end. The term was taken out, which makes
+the change smaller, and a mutant of it can't survive as an equivalent one.

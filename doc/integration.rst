@@ -2,21 +2,23 @@ Integration notes
 =================
 
 Bartin-LDE is placed in the camera processor as one flat hard block with eight SRAM macros
-inside, on a die of 2120.64 x 1534.68 um (run 12). Two revisions are delivered to the chip's top
-level, revision A (the base) and revision B, an ECO on A's routed layout for 60 ps of hold
-uncertainty and a 0.9 ns transition limit. The ports and their behaviour are in the interface note
-(Bartin-LDE interface).
+inside, on a die of 2120.64 x 1534.68 um (run 12). Three revisions are delivered to the chip's top
+level: revision A (the base), revision B, an ECO on A's routed layout for 60 ps of hold
+uncertainty and a 0.9 ns transition limit, and revision C, a functional ECO on B's routed layout
+that adds two header flags and spare cells (Revision C below). The ports and their behaviour are
+in the interface note (Bartin-LDE interface).
 
-Every figure names the run that made it. Run 12 is the layout of release 1.0 in both revisions,
-and its sign-off figures come from the whole sign-off of each revision (runs records, Release
-1.0).
+Every figure names the run that made it. Run 12 is the layout of release 1.0 in revisions A and
+B, and run 13 adds revision C on it for release 1.1. The sign-off figures come from the whole
+sign-off of each revision (runs records, Release 1.0 and Release 1.1).
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off set of the base revision (the A stepping) into
-``build/flow/views``, and ``make eco-views`` that of revision B into ``build/flow/views_eco``. Both
-come from the final database of their revision. Every file name gives the revision, and the
+``build/flow/views``, ``make eco-views`` that of revision B into ``build/flow/views_eco``, and
+``make eco-c-views`` that of revision C into ``build/flow/views_eco_c``, with the file names of A
+and B and the letter ``c``. Each comes from the final database of its revision. Every file name gives the revision, and the
 constraints and models also give the mode and the corner:
 
 .. list-table::
@@ -47,8 +49,8 @@ constraints and models also give the mode and the corner:
      - ``bartin_lde_a_shift_slow.lib``, ``_fast.lib``
      - ``bartin_lde_b_shift_slow.lib``, ``_fast.lib``
 
-Both revisions have the same outline, pins, macros, grid and clock tree, so one floorplan serves
-both.
+All three revisions have the same outline, pins, macros, grid and clock tree, so one floorplan
+serves them all.
 
 * The netlist is that of the final database with its antenna diodes and without fill cells, so
   that it reads with the SPEF and matches the GDS. Each SPEF is one extraction of the routed wires
@@ -289,9 +291,10 @@ Scan
 
 The block has eight scan chains with their own ports. No chain mixes the two clocks. Chains 0 to
 6 hold the ``core_clk`` registers, the AXI registers among them, and chain 7 the ``fs_clk``
-registers. The chains shift on the rising edge.
+registers. The chains shift on the rising edge. Revision C adds its two new registers to chain 2,
+which then holds 1,039 (run 13).
 
-.. list-table:: Scan chains, run 12 (both revisions)
+.. list-table:: Scan chains, run 12 (revisions A and B)
    :header-rows: 1
 
    * - chain
@@ -604,3 +607,61 @@ Revision B's ECO repairs hold to its 60 ps with no further margin, and found no 
 beyond one, because the base flow repairs hold to 0.1 ns after routing. A's worst
 end starts at an input port, whose hold at the chip also depends on the chip's own path to the
 pin. The SDC assumes that the input changes no earlier than the block's mean ``fs_clk`` arrival.
+
+Revision C
+----------
+
+Revision C is revision B with one change of function, made by a functional ECO on B's routed
+database (specification, Revision C). For the chip it changes the following.
+
+* Header beat bits 22 and 23 now flag an image half with more than 16 local peaks (interface
+  note, Header beat). No pin, port budget, clock or reset changes, and the result stream's
+  handshake and timing stay as they are.
+* Two registers are added to the peak finder. Both are scan flops on chain 2, between
+  ``u_regs.threshold`` registers, which makes chain 2 1,039 registers long. A shift pattern for
+  revision C must allow for the two extra bits, and the chain order that ``make own-checks``
+  writes (``checks_c/scan_shift/chains.order``) gives their places.
+* 112 spare cells stand in seven islands, each with one tie cell that holds every input low. They
+  are not on a chain and have no clock, so test and timing tools see them as tied-off logic.
+
+.. list-table:: Spare-cell islands, run 13 (die coordinates, um)
+   :header-rows: 1
+
+   * - island
+     - beside
+     - x
+     - y
+   * - ``spare_lanes_low_*``
+     - lanes 0 to 5
+     - 1184 to 1213
+     - 911 to 930
+   * - ``spare_lanes_high_*``
+     - lanes 6 to 11
+     - 1083 to 1106
+     - 699 to 718
+   * - ``spare_arbiter_*``
+     - bank arbiter
+     - 906 to 943
+     - 990 to 1013
+   * - ``spare_peaks_*``
+     - peak finder
+     - 310 to 336
+     - 578 to 601
+   * - ``spare_sequencer_*``
+     - sweep sequencer
+     - 664 to 688
+     - 578 to 612
+   * - ``spare_registers_*``
+     - register file
+     - 396 to 426
+     - 408 to 438
+   * - ``spare_sender_*``
+     - result sender
+     - 829 to 851
+     - 193 to 204
+
+Each island has two ``sg13g2_sdfrbpq_1`` flops, two each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
+``sg13g2_inv_4`` and ``sg13g2_buf_4``, and one each of ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``,
+``sg13g2_mux2_2``, ``sg13g2_xor2_1``, ``sg13g2_and2_2`` and ``sg13g2_or2_2``, plus its
+``sg13g2_tielo``. The ranges in the table are those of the placed cells.
+

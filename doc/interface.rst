@@ -6,8 +6,9 @@ candidate path through it, refines the best two candidates of each image half wi
 parabolas, and sends a header beat and up to four lane boundaries for every image. This note gives
 everything that is seen at the ports and registers, so that a bench can be written from it. The
 frame-store bus passes through the block on its own clock and has no logical connection to the
-engine. The note describes release 1.0, whose two revisions share this behaviour; revision B
-differs from the base only in its layout.
+engine. The note describes release 1.1. Revisions A and B (release 1.0) behave alike, since B
+differs from A only in its layout. Revision C adds two flags to the header beat and is otherwise
+the same.
 
 Clocks and resets
 -----------------
@@ -171,10 +172,20 @@ Header beat
      - short frame
    * - 21
      - long frame
-   * - 59:22
+   * - 22
+     - revision C: the left half (``kp`` 0 to 255) had more than 16 local peaks in this image's
+       coarse sweep. Revisions A and B: 0.
+   * - 23
+     - revision C: the same for the right half (``kp`` 256 to 511). Revisions A and B: 0.
+   * - 59:24
      - 0
    * - 63:60
      - type, ``4'h1``
+
+Bits 22 and 23 count local peaks as defined under Local peaks, in the coarse sweep of the image's
+first 2048 beats, so a long frame gives the flags of the image whose boundaries it reports. A
+short frame runs no sweep and gives 0 in both. Exactly 16 local peaks in a half gives 0, and 17
+gives 1. The flags are cleared when the next image starts and by ``rst_n``.
 
 Boundary beat
 ~~~~~~~~~~~~~
@@ -259,8 +270,11 @@ A plateau of equal scores across a wide marking is therefore one peak at its cen
 shoulder of a marking, which falls away from the marking's own peak, is never a peak.
 
 The engine keeps the 16 best local peaks of each half: of more than 16, the highest scores, and of
-equal scores the lower ``kp``. A half with more than 16 local peaks is a noisy image, and a peak that
-is dropped there may be missing from the picks below.
+equal scores the lower ``kp``. A peak that is dropped from a half with more than 16 may be missing
+from the picks below, which revision C reports in the header (bits 22 and 23). Note that slanted
+paths which cross a marking make small steps in ``S(k)``, so a half with one clean marking often
+has more than 16 local peaks. A single clean column at x = 30 gives 32 on the left and 69 on the
+right, and the workload image 33 and 32.
 
 Peak selection
 ~~~~~~~~~~~~~~

@@ -10,7 +10,9 @@ SRAMs. The block also carries the chip's frame-store write bus from its west edg
 through two register stages, with no logical link to the engine.
 
 What is seen at the ports and registers, with the exact scoring and selection rules, is in the
-interface note (Bartin-LDE interface). This note covers the implementation plan.
+interface note (Bartin-LDE interface). This note covers the implementation plan. Release 1.1
+has three revisions: A (the base), B (an ECO for tighter hold and slew) and C (a functional ECO on
+B that adds two header flags and spare cells).
 
 Clocks and modes
 ----------------
@@ -255,6 +257,13 @@ because revision B must stay equivalent to the base's RTL. The RTL is frozen aga
 (run 9), and the outline was derived again from the new synthesized area (39,031 cells against
 35,553). From here on a functional change is an ECO patch, and CI checks coverage at every landing.
 
+The freeze has one exception, revision C. After both databases of release 1.0 had gone to the
+chip's top level, the lane tracker asked to know when an image half had more than 16 local peaks,
+because a local peak dropped from a full half may be missing from the picks, and the tracker then
+trusts that image's boundaries less. The change is made as a patch (``eco/revision_c.patch``) that
+make applies to a copy of the RTL, model and testbench, so that the frozen files still build
+revisions A and B unchanged.
+
 Floorplan
 ---------
 
@@ -389,6 +398,50 @@ it off with the base's locked limits, and its frozen table compares it with the 
 to under 8% of the cell area. Sign-off has no figure for the hold cells, and judges the 4% only as
 a goal of a whole run.
 
+Revision C
+----------
+
+Revision C is a functional ECO on revision B's signed-off routed database. It keeps B's targets,
+frozen items and budgets, and adds the header flags of the lane tracker's request (interface note,
+Header beat).
+
+The RTL change is the smallest that gives the function. The peak finder already works out, at each
+insertion into the peak ring, whether the new peak's half holds 16 entries, to decide whether it
+replaces the weakest one. Entries are never freed during a sweep, so that happens exactly from the
+17th local peak of a half on. Two sticky flags (``peak_overflow``) are set there and cleared with
+the ring at the start of every image, and the result sender copies them into header bits 22 and 23
+on the edge on which it captures the rest of the header. A short frame clears them and runs no
+sweep, so it reports 0.
+
+``make eco-c`` applies the change to revision B's database:
+
+- The patched RTL is synthesized with the base's settings. ``scripts/functional_patch.py`` finds
+  the registers whose next state differs from the frozen netlist's, by random simulation of both
+  netlists with the registers and ports as free inputs. They are the two new flags and header bits
+  22 and 23.
+- A changed register whose new next state equals the old one whenever one register or port holds
+  a given value gets a multiplexer in front of its old logic, which stays in place. Header bits 22
+  and 23 get one each, on ``sweep_done``. The new flags' cones are copied from the new netlist
+  (9 cells), and each input that the database already computes is taken from the nearest net of
+  its buffer tree. Nothing becomes dead, so no cell is removed.
+- The new flags are scan flops. Each joins the nearest leaf net of the core clock tree that has
+  room under the fanout limit of 8, and the nearest scan chain, between a chain register and the
+  one before it. Their scan enable comes from the nearest net of the ``scan_en`` tree.
+- Spare-cell islands are placed (below), every cell of revision B stays locked and ``dont_touch``,
+  the new cells are legalized, and slew, setup and hold are repaired as in revision B. Only the
+  nets at new cells are routed again.
+- Equivalence of the routed netlist with the patched RTL is run on record at the end of the target.
+  Random simulation only chooses what to patch, and the equivalence run is the proof.
+
+Revision C changes the base layers, so it also carries spare cells for a later metal-only fix.
+Seven islands of 16 cells stand beside the units that such a fix would most likely touch: the
+two halves of the lane array, the bank arbiter, the peak finder, the sweep sequencer, the register
+file and the result sender. Each island holds two scan flops, two each of ``nand2``, ``nor2``,
+``inv_4`` and ``buf_4``, and one each of ``a21oi``, ``o21ai``, ``mux2``, ``xor2``, ``and2`` and
+``or2``, with one tie cell that holds every input low, the flops' clock and reset too. Their
+outputs are open, they are on no scan chain, and ``dont_touch`` keeps them out of timing repair.
+A metal-only fix cuts the tie of the inputs that it needs and wires the cell in.
+
 Release 1.0
 -----------
 
@@ -398,3 +451,9 @@ repair, and hold repaired to the flow's 0.1 ns margin after routing. Both revisi
 sign-off command at the release bars, where nothing may be open, and the project's own checks.
 Its figures, what was not run and the known weaknesses are in the runs records (Release 1.0),
 and the hand-off views and what the chip must do with them are in the integration notes.
+
+Release 1.1
+-----------
+
+Release 1.1 adds revision C to revisions A and B, which are rebuilt unchanged from release 1.0's
+inputs. Its figures are in the runs records (Release 1.1).
