@@ -8,8 +8,8 @@ saw accepted, with the settings committed at its first beat. Hand values, worked
 interface note's rules, are checked against the beats that the design sent as well as against the
 model, so that a mistake shared by the two still fails.
 
-The sign-off runs the ten runs of ``design.json`` in Verilator, and ``make bench`` runs the same
-ten in our own simulator, four-state (Tools, Steps). A run passes when its last line is
+The sign-off runs the eleven runs of ``design.json`` in Verilator, and ``make bench`` runs the
+same eleven in our own simulator, four-state (Tools, Steps). A run passes when its last line is
 ``BENCH PASS``.
 
 Checks in every run
@@ -17,8 +17,9 @@ Checks in every run
 
 These checks run at every clk or fs_clk edge, whatever the test:
 
-* every accepted result beat against the model, ``res_last`` against the header's count, and
-  ``res_data`` and ``res_last`` held until the beat is accepted
+* every accepted result beat against the model, all 64 bits of it (so the header's peak-overflow
+  bits 22 and 23 as well), ``res_last`` against the header's count, and ``res_data`` and
+  ``res_last`` held until the beat is accepted
 * ``img_ready`` low while an image's results are due, and low while ``ENABLE`` is 0 and no image
   loads
 * ``img_ready``, ``res_valid`` and the AXI ready and valid outputs at 0 in reset and for two clk
@@ -96,6 +97,11 @@ Runs
      - refinement members at both ends of the offset range (2^23 and -16,384), ``CURVE_STEP`` 255
        with lanes losing a bank in their last rows, and a marking in word 8 of bank 0 with word 0
        dark
+   * - ``+test=peaks``
+     - 1,710,030
+     - images with exactly 16 and 17 local peaks in each half under vertical slopes, with hand
+       counts and hand values of header bits 22 and 23 (Revision C), as a long frame, under
+       result backpressure, before a short frame and after ``rst_n`` in a sweep
 
 Pinned figures
 --------------
@@ -121,8 +127,8 @@ same 376,417 cycles, and 377,720 for the workload image.
 Clocks and run time
 -------------------
 
-The bench runs ``clk`` at 7.518 ns, the period of ``design.json``, and a run that is asked for
-another ``+period_ns`` fails at its start. The frames, directed and engine runs stop ``fs_clk``
+The bench runs ``clk`` at the period that ``+period_ns`` gives, 7.518 ns in ``design.json``, with
+constant delays only (Revision C). The frames, directed, engine and peaks runs stop ``fs_clk``
 once both resets have been applied, because they neither drive nor check the frame-store bus.
 The runs with frame-store traffic (random, resets, fs and start) and the workload run, whose
 activity gives the power figure, keep it running.
@@ -203,7 +209,7 @@ the interface note can show, for the reasons below.
      - ``rtl/lde_gather_lane.sv:114``, lane 1's inside test ignores position bit 27
      - no position reaches 2^27
    * - 17
-     - ``rtl/lde_peak_finder.sv:476``, a pick slot is written at the end of every pick turn
+     - ``rtl/lde_peak_finder.sv:477``, a pick slot is written at the end of every pick turn
      - the extra write goes to the slot at the peak count, which nothing reads
    * - 25
      - ``rtl/lde_gather_lane.sv:169``, lane 7's sample clock gate is always open
@@ -255,10 +261,242 @@ Coverage misses
 Coverage is 99.7% of lines and 98.8% of branches. The four branch arms that no run reaches have no
 input that reaches them:
 
-* ``rtl/lde_peak_finder.sv:434`` and ``rtl/lde_sweep_sequencer.sv:261``, the default items of the
+* ``rtl/lde_peak_finder.sv:435`` and ``rtl/lde_sweep_sequencer.sv:261``, the default items of the
   state machines, which no state code reaches.
 * ``rtl/lde_sweep_sequencer.sv:204``, the arm for a pick that found no peak. The run with the
   highest offset winner of an image is always a local peak, and the first pick always takes it.
-* ``rtl/lde_peak_finder.sv:467``, the arm that places a new peak in the last entry of a scan when it
+* ``rtl/lde_peak_finder.sv:468``, the arm that places a new peak in the last entry of a scan when it
   is the only free entry. That needs 31 kept peaks with the free entry at the end of the turn,
   which no image of the bench gives.
+
+Revision C
+----------
+
+Revision C sets header bit 22 when the left half (``kp`` 0 to 255) had more than 16 local peaks in
+the image's coarse sweep, and bit 23 for the right half. The model counts the local peaks of each
+half as it finds them, before it keeps the best 16, and sets the bits from the counts. Both are 0
+for a short frame, and a long frame takes them from its first 2048 beats like its boundaries.
+Because every result beat is compared with the model as a whole, every run that compares headers
+judges the two bits. The images of the older runs already give every value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - image (local peaks left and right)
+     - bits 23:22
+   * - ``+test=workload``, ``+test=resets``
+     - workload image (37, 34)
+     - 11
+   * - ``+test=random +seed=1``
+     - random image 0
+     - 11
+   * - ``+test=directed``
+     - directed image 1 (16, 26), blank image (0, 1)
+     - 10, 00
+   * - ``+test=frames``
+     - wide marking (23, 45), columns (31, 25), shoulder (28, 0), wide marking under the new set
+       (12, 1), bit 0 peaks (32, 31)
+     - 11, 11, 01, 00, 11
+   * - ``+test=engine``
+     - edge members (50, 46), curved members (29, 25)
+     - 11, 11
+
+Under the reset slopes the slanted paths through a marking give the offsets beside it scores of
+their own, and those form local peaks too, so these counts come from the model alone.
+
+Peak count images
+~~~~~~~~~~~~~~~~~
+
+The peaks run sets ``SLOPE_START`` and ``SLOPE_STEP`` to 0, so all 64 slopes are vertical and
+``S(k)`` is the score of the vertical path. For an image of full-height columns that is
+2048 p(x) at k = 4x, and between two columns it runs linearly with the weight 4 (k mod 4). A run
+of equal ``S`` is then a run of equal columns, and a local peak is a run of equal columns with
+darker columns, or the image end, on both sides. A single column x is a peak at ``kp`` 4x, and the
+count of each half can be read off the columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - image
+     - left half
+     - right half
+     - bits 23:22
+   * - 17 and 16, as a long frame of 2053 beats
+     - columns 0, 3 .. 48 at 230 falling by 5, column 0 a peak by the image end and the 17th the
+       weakest
+     - columns 66, 70 .. 126
+     - 01
+   * - 16 and 17, header held
+     - columns 1, 5 .. 61
+     - columns 65, 68 .. 110 and the strongest, column 113, as the 17th
+     - 10
+   * - 17 and 17
+     - columns 2, 5 .. 47 and a plateau over 52..55 (``kp`` 214), all at 180
+     - columns 64, 67 .. 112, the first (``kp`` 256) and the 17th at 90 and the others above, so
+       the 17th ties with the weakest
+     - 11
+   * - 16 and 16
+     - columns 0, 2 .. 24, column 26 with a falling shoulder at 27, a plateau over 29..31
+       (``kp`` 120), a rising shoulder over 33..34, and a plateau over 35..37 (``kp`` 144) as
+       the 16th
+     - the run over columns 40..80 (k 160 to 320), columns 82, 84 .. 108 and a plateau over
+       111..114 (``kp`` 450) as the 16th
+     - 00
+
+The run over k 160 to 320 has its middle at 240, in the left half, but its ``kp`` is 320 - 63 =
+257, so it counts on the right. A design that took the middle would count 17 on the left. The
+17-peak halves cover a 17th peak that is dropped (weakest, or tied and at the higher ``kp``) and
+one that replaces the weakest, since the flag must rise either way.
+
+The run takes the images in the order of the table. The header of the second is held for 3,000
+cycles with ``res_ready`` low and then taken under a random ``res_ready``. A short frame follows
+the third and must send 00. The third is then sent again, and ``rst_n`` falls 200,000 cycles into
+its sweep, after its 17th left peak (``kp`` 214, group 17 of 43, about 157,000 cycles), before
+the fourth. Each image's counts are checked against the model's, and bits 23:22 against the
+design's header and the model, so that neither a model error nor a shared one passes. A model
+without the image-end rule fails the first image's counts (16 left), and a model that takes the
+middle of the long run fails the last (17 left, no peak at 257). A reset 400,000 cycles into the
+sweep fails the check that the sweep was still running.
+
+Verilator 5.046 carried a value that the model wrote to its flags before ``find_local_peaks()``
+across that call, as if the call left it unchanged. The model therefore clears the flags only for
+a short frame.
+
+Clock period
+~~~~~~~~~~~~
+
+Every delay of ``clk`` is a constant. The clock process reads ``+period_ns`` and waits each half
+period in a task whose table gives 3,759 ps (the 7.518 ns of ``design.json``) a delay of its own.
+Any other half period is made up of its digits, with one constant delay for each digit that is
+not 0, so that a new speed grade runs unchanged and its half period can later get a line of its
+own. A period with an odd number of picoseconds has its extra picosecond in the low phase.
+``fs_clk`` keeps its own 10 ns at every ``+period_ns``, because it is asynchronous to ``clk`` and
+its checks count its own edges.
+
+The instructions of the workload run, counted with callgrind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` process
+     - ``+period_ns``
+     - instructions (billion)
+   * - constant half period (release 1.0)
+     - 7.518
+     - 13.08
+   * - half period in a ``real`` variable
+     - 7.518
+     - 15.93
+   * - half period in integer picoseconds, ``#(half_ps)`` in a 1 ps module
+     - 7.518
+     - 15.90
+   * - digits for every half period (four delays)
+     - 7.518
+     - 23.49
+   * - table, own delay
+     - 7.518
+     - 13.08
+   * - table, digits (one delay)
+     - 8.0
+     - 13.36
+   * - table, digits (four delays)
+     - 6.667
+     - 23.13
+
+A delay computed at run time costs 22% whether it is real or integer, and every extra time step
+costs about as much as a ``clk`` edge. All eleven runs pass at ``+period_ns=8.0``.
+
+Mutants of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's draw on revision C has no mutant in the new logic (the flags in the peak finder and
+the header bits in the result sender), and the bench still catches 26 of its 30 and 20 of the 20 in
+control logic, with the same four survivors as above. We therefore wrote mutants of the new logic
+by hand. Each is a patch of the copy of the RTL that make builds in ``build/revision_c``
+(``tests/cases/fault_c_*.patch``), listed as a fault in revision C's sign-off configuration, so
+that every whole sign-off plants it and needs the bench to fail. The first failing run is the one
+that the sign-off reported on the RTL of the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+     - first failing run
+   * - ``overflow_at_16``
+     - flag at the 16th local peak of a half
+     - directed
+   * - ``halves_swapped``
+     - each half raises the other half's flag
+     - frames
+   * - ``not_cleared``
+     - flags not cleared between images
+     - frames
+   * - ``bits_24_23``
+     - flags placed at bits 24:23
+     - workload
+   * - ``bits_swapped_with_long``
+     - flags at bits 22:21, long-frame flag at 23
+     - workload
+   * - ``every_peak``
+     - flag raised by every local peak
+     - frames
+   * - ``kept_only``
+     - flag raised only by a kept 17th peak
+     - random
+   * - ``dropped_only``
+     - flag raised only by a dropped 17th peak
+     - frames
+
+The peaks run also fails on each of the eight, on its own hand values as well as on the model
+comparison, which was seen when the same changes were run by hand on an earlier form of the RTL,
+whose set condition still carried a redundant end-of-turn term.
+
+One more mutant survives: flags that ``rst_n`` does not clear. It changes nothing at the ports.
+The sequencer raises the finder's ``clear`` at the start of every image, a short frame included,
+and the result sender takes the flags only at the end of that image's sweep, so a flag left from
+before a reset never reaches a header.
+
+Run time
+~~~~~~~~
+
+The sign-off's bench step (``--only design,bench -j 4``) with the machine at a load of about 5 of
+its 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clk cycles
+     - seconds
+   * - ``+test=frames``
+     - 1,875,496
+     - 6.0
+   * - ``+test=peaks``
+     - 1,710,030
+     - 5.2
+   * - ``+test=directed``
+     - 743,492
+     - 2.8
+   * - ``+test=workload``
+     - 378,102
+     - 2.5
+   * - ``+test=engine``
+     - 755,898
+     - 2.4
+   * - ``+test=resets +seed=3``
+     - 391,696
+     - 1.7
+   * - ``+test=random +seed=1``
+     - 377,658
+     - 1.6
+   * - other four runs
+     - 22,252
+     - 0.1
+   * - all runs, ``rtl_simulation_s``
+     - 6,254,624
+     - 22.4
+
+In the run of the bench, coverage and mutants together the figure was 20.3 s. The older runs keep
+their cycle counts, and our own simulator passes the peaks run in 1,710,031 cycles.

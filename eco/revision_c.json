@@ -62,7 +62,8 @@
       "+test=directed",
       "+test=phase",
       "+test=start +seed=6",
-      "+test=engine"
+      "+test=engine",
+      "+test=peaks"
     ]
   },
   "spec": "doc/interface.rst",

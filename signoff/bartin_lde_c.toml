@@ -141,3 +141,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the RTL and the synthesized netlist have the scan ports unconnected"
+
+# FAULTS OF THE NEW LOGIC
+# Mutants of the header flags, planted in the patched RTL that make builds in build/revision_c.
+# Each must fail the testbench. A flag that rst_n does not clear is left out, because the clear at
+# every image's start hides it from the ports.
+[[fault]]
+patch = "tests/cases/fault_c_overflow_at_16.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_c_halves_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_c_not_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_c_bits_24_23.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_c_bits_swapped_with_long.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_c_every_peak.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_c_kept_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_c_dropped_only.patch"
+fails = "bench"
