@@ -273,8 +273,9 @@ The engine keeps the 16 best local peaks of each half: of more than 16, the high
 equal scores the lower ``kp``. A peak that is dropped from a half with more than 16 may be missing
 from the picks below, which revision C reports in the header (bits 22 and 23). Note that slanted
 paths which cross a marking make small steps in ``S(k)``, so a half with one clean marking often
-has more than 16 local peaks. A single clean column at x = 30 gives 32 on the left and 69 on the
-right, and the workload image 33 and 32.
+has more than 16 local peaks. In the review of revision C the reference model counted 32 on the
+left and 69 on the right for a single clean column at x = 30, and 33 and 32 for the workload
+image.
 
 Peak selection
 ~~~~~~~~~~~~~~
