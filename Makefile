@@ -119,6 +119,7 @@ doc-picture: final
 # is written in a session of its own corner, from those constraints without the driving cell,
 # which the model would otherwise count into every arc.
 VIEWS = $(BUILD)/views
+STA_RUN = timeout 1800 sta -no_init -exit
 VIEW_MODELS = func:slow func:typ func:fast shift:slow shift:fast
 
 # $(1) revision, $(2) results, $(3) logs, $(4) views folder, $(5) suffix of the constraint files
@@ -130,10 +131,10 @@ define VIEWS_RUN
 	LAYOUT_ODB=$(2)/6_final.odb LAYOUT_NETLIST=$(CURDIR)/$(4)/bartin_lde_$(1).v \
 	    $(PNR_RUN) flow/view_netlist.tcl > $(3)/views_netlist.log
 	for mode in func shift; do \
-	    LAYOUT_ODB=$(2)/6_final.odb LAYOUT_SPEF_STEM=$(2)/6_final SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit \
+	    VIEW_NETLIST=$(CURDIR)/$(4)/bartin_lde_$(1).v LAYOUT_SPEF_STEM=$(2)/6_final SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit \
 	        VIEW_MODE=$$mode VIEW_MODE_SDC=$(CURDIR)/constraints/$${mode}$(5).sdc \
 	        VIEW_SDC=$(CURDIR)/$(4)/bartin_lde_$(1)_$$mode.sdc \
-	        $(PNR_RUN) flow/view_constraints.tcl > $(3)/views_$${mode}_sdc.log; \
+	        $(STA_RUN) flow/view_constraints.tcl > $(3)/views_$${mode}_sdc.log; \
 	    grep -v '^set_driving_cell' $(4)/bartin_lde_$(1)_$$mode.sdc > $(2)/6_final_$${mode}_model.sdc; \
 	done
 	for model in $(VIEW_MODELS); do \

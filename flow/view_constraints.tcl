@@ -1,6 +1,9 @@
 # CORNERS
 # Every corner is loaded, so that each port budget's reference register is the one nearest the
-# mean clock arrival at all three and one file serves them all.
+# mean clock arrival at all three and one file serves them all. The file is written by OpenSTA
+# from the hand-off netlist and parasitics, as the chip's timer reads them. The router's copy of
+# the port-budget procedures picked another register next to the mean arrival of axi_clk on
+# revision C, so its file no longer matched OpenSTA's reading of the mode's constraints.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_256x64_c2_bm_bist
 set views {
@@ -14,7 +17,8 @@ dict for {corner names} $views {
     read_liberty -corner $corner $platform/lib/$cells.lib
     read_liberty -corner $corner $::env(SRAM_LIB_DIR)/${sram}_$macro.lib
 }
-read_db $::env(LAYOUT_ODB)
+read_verilog $::env(VIEW_NETLIST)
+link_design bartin_lde
 foreach corner [dict keys $views] {
     read_spef -corner $corner $::env(LAYOUT_SPEF_STEM)_$corner.spef
 }
