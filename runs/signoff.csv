@@ -28,3 +28,18 @@ bartin_lde_b,setup_slack_ns,0.807594
 bartin_lde_b,synth_cells,39023
 bartin_lde_b,timed_endpoints,35538
 bartin_lde_b,wire_length_um,3.66256e+06
+bartin_lde_c,bench_image_cycles,377846
+bartin_lde_c,cell_area_um2,930355
+bartin_lde_c,core_area_um2,3.09826e+06
+bartin_lde_c,die_area_um2,3.2545e+06
+bartin_lde_c,eco_changed_pct,0.244612
+bartin_lde_c,excepted_endpoints,2374
+bartin_lde_c,exceptions,12
+bartin_lde_c,hold_slack_ns,0.076563
+bartin_lde_c,max_delays_ns,57.518
+bartin_lde_c,period_ns,7.518
+bartin_lde_c,power_mw,59.8154
+bartin_lde_c,setup_slack_ns,0.801927
+bartin_lde_c,synth_cells,39213
+bartin_lde_c,timed_endpoints,35550
+bartin_lde_c,wire_length_um,3.66843e+06
