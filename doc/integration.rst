@@ -621,6 +621,14 @@ database (specification, Revision C). For the chip it changes the following.
   ``u_regs.threshold`` registers, which makes chain 2 1,039 registers long. A shift pattern for
   revision C must allow for the two extra bits, and the chain order that ``make own-checks``
   writes (``checks_c/scan_shift/chains.order``) gives their places.
+* The timing models differ from revision B's at two ports (run 13 against run 12b, the port times
+  that ``make eco-c-views`` and ``make eco-views`` compute in their view checks). The latest
+  arrival that ``res_ready`` may have comes 0.183 ns earlier at slow, 0.112 ns at typ and 0.069 ns
+  at fast, because the new multiplexer of header bits 22 and 23 follows the logic that
+  ``res_ready`` feeds. The latest arrival of ``rst_n`` comes 0.021 ns earlier in ``func`` and
+  0.310 ns earlier in ``shift`` at slow (0.122 ns at fast), from the recovery check of the two
+  new registers. Every other port time is within 9 ps of revision B's. The port budgets of the
+  specification still hold, and sign-off passes at them.
 * 112 spare cells stand in seven islands, each with one tie cell that holds every input low. They
   are not on a chain and have no clock, so test and timing tools see them as tied-off logic.
 

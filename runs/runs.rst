@@ -202,6 +202,16 @@ that synthesis gave.
      - 0
      - 927,877
      - `Release 1.0 <release_1_0.rst>`_
+   * - 13
+     - run 12b, revision C functional ECO (patched RTL, 39,213 cells)
+     - GDS and views, whole sign-off at the release bars (release 1.1)
+     - +0.802
+     - 0
+     - +0.077 (60 ps uncertainty)
+     - incremental
+     - 0
+     - 930,355
+     - `Release 1.1 <release_1_1.rst>`_
    * - 7
      - 12 lanes, 35,525 cells
      - GDS and views
@@ -229,3 +239,5 @@ congestion <north_channel_congestion.rst>`_ and `North channel overflow
 stages. Run 9 clears the channel and is the signed-off base layout. Runs 10 and 11 add an antenna
 diode at every input. Run 12 adds the flow's corrected parasitics and hold repair after routing,
 and it is the layout of release 1.0, signed off at the release bars in both revisions.
+Run 13 is revision C, the functional ECO on run 12b's routed database, and with runs 12 and 12b
+it makes release 1.1.

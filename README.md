@@ -10,48 +10,58 @@ register stages.
 
 ![Layout of the base database, run 12, with its cells coloured by unit](doc/layout.png)
 
-This is **release 1.0** of the block. Its figures come from run 12, built by `make signoff` from a
-clean checkout of commit a1b3a14 (the layout's inputs) with an empty home folder. Both revisions
-are **signed off**: the base revision (A stepping) and revision B, the ECO on the base's routed
-database for 60 ps of hold uncertainty and a 0.9 ns transition limit, each gave SIGNOFF PASS with
-`--release`, where nothing may be open, and the project's own checks passed on both
-([release record](runs/release_1_0.rst)).
+This is **release 1.1** of the block. Its figures come from run 13, built by `make signoff` from a
+clean checkout of commit ec8acc7 (the layout's inputs) with an empty home folder. All three
+revisions are **signed off**: each gave SIGNOFF PASS with `--release`, where nothing may be open,
+and the project's own checks passed on each ([release record](runs/release_1_1.rst)).
 
-| target (specification) | limit | base, run 12 | revision B, run 12b |
-|---|---|---|---|
-| image time, workload run | at most 738,888 cycles | 377,846 cycles | same RTL |
-| setup, slow corner, 5% OCV, 3% uncertainty, every clock and mode | slack at least 0 | +0.808 ns (`core_clk`) | +0.808 ns |
-| hold, slow and fast corners | slack at least 0 at 40 ps (A), 60 ps (B) | +0.277 ns slow, +0.097 ns fast | +0.257 ns slow, +0.077 ns fast |
-| port budgets: image 3.0, results 3.8, AXI4-Lite 7.5, frame-store 4.5 ns | budgets in the SDC | every port path meets setup and hold | same |
-| maximum transition, signals | 1.2 ns (A), 0.9 ns (B) | worst 0.903 ns | worst 0.843 ns |
-| maximum transition, clock paths | 0.6 ns | 0.344 ns, 0.057 ns at the SRAM clock pins (own check) | same tree |
-| static IR drop | 2% a rail | 0.10% VDD, 0.10% VSS | 0.10%, 0.10% |
-| DRC, LVS, antennas | no marker | 0, clean, 0 | 0, clean, 0 |
-| hold buffers | under 8% of cell area (B) | 0.99% | 0.99% |
-| instances changed by the ECO | at most 4% | | 38 added, none resized or moved (0.07%) |
-| ECO netlist | equivalent to the frozen RTL | | equivalence passes |
-| cells | about 39,000 at 12 lanes (planned size) | 39,023 synthesized | same netlist plus 38 cells |
-| outline | aspect 1.4, 46% starting utilization | 2120.64 x 1534.68 um die (3,254,504 um2) | same outline |
-| scan | full scan, shift at 25 MHz | 8 chains, shift simulation passes | same chains |
-| TopMetal2 | empty, TM2.bR spacing kept | empty; spacing check passes | same |
-| power, workload at the typical corner | | 59.8 mW | 59.8 mW |
+* Revision A (the base) and revision B, the ECO on A's routed database for 60 ps of hold
+  uncertainty and a 0.9 ns transition limit, are release 1.0's. They are rebuilt from the frozen
+  RTL, testbench and scripts, and their final DEFs equal release 1.0's.
+* Revision C is a functional ECO on revision B's routed database. Header bits 22 and 23 flag an
+  image half with more than 16 local peaks, for the lane tracker. The RTL, model and testbench
+  changes stand as a patch (`eco/revision_c.patch`) that make applies to a copy in
+  `build/revision_c`, so the frozen files stay as they are. C also carries 112 spare cells in
+  seven islands for a later metal-only fix.
 
-What is closed: every target above, in both revisions; the hand-off views of both revisions and
-their checks; the stricter antenna deck of the sign-off command's closing notes on both GDS
-(0 markers). What is open: the block carries no metal or active fill, so the kit's density rules
-fail on the block alone (13 minimum-density rules, measured on run 9). Sign-off leaves density
-out, and the chip's fill must supply it. The kit's extra DRC rules were last run on run 9, where
-all passed. The block is 26% above the requirements' 31,000 cells. The planned size in the
-specification is about 39,000 cells at 12 lanes, because the peak finder that the second design
-review asked for is larger than the plan's. Four mutants survive (26 of 30 caught, the bar), each
-with its reason in the testbench note. The integration notes give each revision's hold margin for
-the chip's flat timing.
+| target (specification) | limit | A, run 12 | B, run 12b | C, run 13 |
+|---|---|---|---|---|
+| image time, workload run | at most 738,888 cycles | 377,846 cycles | same RTL | 377,846 cycles |
+| setup, slow corner, 5% OCV, 3% uncertainty, every clock and mode | slack at least 0 | +0.808 ns (`core_clk`) | +0.808 ns | +0.802 ns |
+| hold, slow and fast corners | slack at least 0 at 40 ps (A), 60 ps (B, C) | +0.277 ns slow, +0.097 ns fast | +0.257 ns slow, +0.077 ns fast | +0.257 ns slow, +0.077 ns fast |
+| port budgets: image 3.0, results 3.8, AXI4-Lite 7.5, frame-store 4.5 ns | budgets in the SDC | every port path meets setup and hold | same | same |
+| maximum transition, signals | 1.2 ns (A), 0.9 ns (B, C) | worst 0.903 ns | worst 0.843 ns | worst 0.836 ns |
+| maximum transition, clock paths | 0.6 ns | 0.344 ns, 0.057 ns at the SRAM clock pins (own check) | same tree | 0.344 ns, 0.057 ns (own check) |
+| static IR drop | 2% a rail | 0.10% VDD, 0.10% VSS | 0.10%, 0.10% | 0.10%, 0.10% |
+| DRC, LVS, antennas | no marker | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
+| hold buffers | under 8% of cell area (B, C) | 0.99% | 0.99% | 0.99% |
+| instances changed by the ECO | at most 4% | | 38 added (0.07% of A's) | 137 added, none resized, moved or removed (0.24% of B's), spares included |
+| ECO netlist | equivalent to its RTL | | equivalent to the frozen RTL | equivalent to the patched RTL |
+| cells | about 39,000 at 12 lanes (planned size) | 39,023 synthesized | same netlist plus 38 cells | 39,213 synthesized from the patched RTL; B plus 137 cells |
+| outline | aspect 1.4, 46% starting utilization | 2120.64 x 1534.68 um die (3,254,504 um2) | same outline | same outline |
+| scan | full scan, shift at 25 MHz | 8 chains, shift simulation passes | same chains | chain 2 has 1,039 registers; shift simulation passes |
+| TopMetal2 | empty, TM2.bR spacing kept | empty; spacing check passes | same | same |
+| power, workload at the typical corner | | 59.8 mW | 59.8 mW | 59.8 mW |
+
+What is closed: every target above, in all three revisions; the hand-off views of each revision
+and their checks; the stricter antenna deck of the sign-off command's closing notes on the GDS of
+A and B in release 1.0 (0 markers). What is open: the block carries no metal or active fill, so
+the kit's density rules fail on the block alone (13 minimum-density rules, measured on run 9).
+Sign-off leaves density out, and the chip's fill must supply it. The kit's extra DRC rules were
+last run on run 9, where all passed, and the strict antenna deck was not run on revision C. The
+block is 26% above the requirements' 31,000 cells, because the peak finder that the second design
+review asked for is larger than the plan's. Four drawn mutants survive (26 of 30 caught, the bar),
+each with its reason in the testbench note. The draw has no mutant in revision C's new logic, so
+eight faults of it are planted by sign-off in every whole run, and all are caught. The review of
+revision C found that most images with a marking set the new flags (design review, C1), which is
+what the requested definition gives.
 
 The locked planned size of 62,000 cells is twice the requirements' 31,000, so the configuration
 tightens the size bar to 1.5 times 31,000. The sign-off command cannot tighten the locked hold
-uncertainty or transition limit, so revision B's targets stand in its own constraint files
-(`constraints/func_b.sdc`, `shift_b.sdc`), which sign-off times against, and `make eco` checks
-that they differ from the base's in nothing else and that the ECO keeps to the 4% and 8% budgets.
+uncertainty or transition limit, so the targets of revisions B and C stand in their own
+constraint files (`constraints/func_b.sdc`, `shift_b.sdc`), which sign-off times against, and
+`make eco` checks that they differ from the base's in nothing else. `make eco` and `make eco-c`
+check the 4% and 8% budgets.
 
 Documents: [specification](doc/specification.rst), [interface](doc/interface.rst),
 [design review](doc/design_review.rst), [integration notes](doc/integration.rst),
@@ -63,9 +73,10 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage and mutants), synthesis and
-the flow through global placement with its checks, the equivalence of the placed netlist with the
-RTL, and the early sign-off of the constraints on the placed DEF. Other targets:
+It runs the sign-off command's function checks (lock, design, bench, coverage and mutants) on the
+frozen RTL of revisions A and B and on revision C's patched RTL, synthesis and the flow through
+global placement with its checks, the equivalence of the placed netlist with the RTL, and the
+early sign-off of the constraints on the placed DEF. Other targets:
 
 | target | result |
 |---|---|
@@ -73,13 +84,16 @@ RTL, and the early sign-off of the constraints on the placed DEF. Other targets:
 | `make place`, `make cts`, `make route`, `make final` | the layout up to that stage, in `build/flow` |
 | `make views` | the base's GDS, LEF, netlist, SPEF, an SDC for each mode and a Liberty model for each mode and corner in `build/flow/views`, then their check |
 | `make eco`, `make eco-views` | revision B on the base's routed database, and its views and their check in `build/flow/views_eco` |
+| `make revision-c`, `make synth-c` | revision C's RTL, model and testbench (the patch applied to a copy), and its synthesis |
+| `make eco-c`, `make eco-c-views` | revision C on revision B's routed database with its equivalence run, and its views and their check in `build/flow/views_eco_c` |
 | `make doc-picture` | the layout picture above, with its cells coloured by unit, from the base's final DEF |
 | `make own-checks` | scan shift through every chain, reset X check, clock-path slew, TopMetal2 spacing, figures |
 | `make antenna-strict` | the kit's antenna deck, counting a diode only from the metal that joins it, on a layout's GDS (about 14 minutes) |
 | `make layer-density` | the covered fraction of the die on each layer of the kit's density rules, both revisions |
-| `make signoff` | both revisions and their views from a clean checkout, the sign-off command at the release bars and the own checks on each |
+| `make signoff` | all three revisions and their views from a clean checkout, the sign-off command at the release bars and the own checks on each |
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts in
-`$FLOW_HOME`, OpenROAD, Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. The synthesis,
+`$FLOW_HOME`, OpenROAD, OpenSTA, Verilator, KLayout, `patch` and the IHP SG13G2 kit in
+`$PDK_ROOT`. The synthesis,
 layout, simulation and equivalence tools and which step each runs are listed in
 [tools/README.rst](tools/README.rst). `build/` is a scratch folder and may be a link.
