@@ -8,9 +8,13 @@ saw accepted, with the settings committed at its first beat. Hand values, worked
 interface note's rules, are checked against the beats that the design sent as well as against the
 model, so that a mistake shared by the two still fails.
 
-The sign-off runs the eleven runs of ``design.json`` in Verilator, and ``make bench`` runs the
-same eleven in our own simulator, four-state (Tools, Steps). A run passes when its last line is
-``BENCH PASS``.
+This note describes revision C's testbench, which is release 1.0's with the patch of
+``eco/revision_c.patch`` applied (Revision C below). Revisions A and B are signed off with release
+1.0's testbench as it stands in ``tb/``: the ten runs of ``design.json``, without the peaks run and
+the header flags, and at 7.518 ns only. The sign-off runs the eleven runs of revision C
+(``eco/revision_c.json``) and the ten of release 1.0 in Verilator, and ``make bench`` runs the ten
+of ``design.json`` in our own simulator, four-state (Tools, Steps). A run passes when its last line
+is ``BENCH PASS``.
 
 Checks in every run
 -------------------
@@ -127,7 +131,7 @@ same 376,417 cycles, and 377,720 for the workload image.
 Clocks and run time
 -------------------
 
-The bench runs ``clk`` at the period that ``+period_ns`` gives, 7.518 ns in ``design.json``, with
+The bench runs ``clk`` at the period that ``+period_ns`` gives, 7.518 ns in the design files, with
 constant delays only (Revision C). The frames, directed, engine and peaks runs stop ``fs_clk``
 once both resets have been applied, because they neither drive nor check the frame-store bus.
 The runs with frame-store traffic (random, resets, fs and start) and the workload run, whose
@@ -367,7 +371,7 @@ Clock period
 ~~~~~~~~~~~~
 
 Every delay of ``clk`` is a constant. The clock process reads ``+period_ns`` and waits each half
-period in a task whose table gives 3,759 ps (the 7.518 ns of ``design.json``) a delay of its own.
+period in a task whose table gives 3,759 ps (the 7.518 ns of the design files) a delay of its own.
 Any other half period is made up of its digits, with one constant delay for each digit that is
 not 0, so that a new speed grade runs unchanged and its half period can later get a line of its
 own. A period with an odd number of picoseconds has its extra picosecond in the low phase.
