@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases
 through it. Each finding below has its fix in the specification and a test or run that covers it.
-The last column says what was run and what is still open, as of release 1.0 (run 12).
+The last column says what was run and what is still open, as of release 1.0 (run 12), and for the review of revision C as of release 1.1 (run 13).
 
 .. list-table::
    :header-rows: 1
