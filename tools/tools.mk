@@ -43,6 +43,8 @@ VIEWER = QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -exit -threads 
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real build
 # folder with its inputs in in/. The reference and the netlist both lack the scan outputs.
 EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
+EQUIV_DIR = $(EQCHECK_DIR)
+EQUIV_DIR_C = $(realpath $(BUILD))/eqcheck_c
 KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 
