@@ -282,7 +282,7 @@ eco-c: $(ECO_RESULTS)/6_final.odb $(C_SYNTH_NETLIST)
 	python3 scripts/eco_budget.py --base $(ECO_RESULTS)/6_final.def --eco $(ECO_C_RESULTS)/6_final.def \
 	    --lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef \
 	    --changed-pct $(ECO_CHANGED_PCT) --hold-pct $(ECO_HOLD_PCT)
-	$(call EQUIV_RUN,$(ECO_C_RESULTS)/6_final.odb,$(C_RTL),$(C_SYNTH_STAGES),$(realpath $(BUILD))/eqcheck_c)
+	$(call EQUIV_RUN,$(ECO_C_RESULTS)/6_final.odb,$(C_RTL),$(C_SYNTH_STAGES),$(EQUIV_DIR_C))
 
 # Hand-off views of revision C, made as those of revision B, whose constraints it keeps.
 ECO_C_VIEWS = $(BUILD)/views_eco_c
@@ -303,7 +303,7 @@ ci-flow: synth
 
 equiv:
 	test -f $(RESULTS)/3_3_place_gp.odb || (echo "no global placement: run make ci-flow first"; exit 1)
-	$(call EQUIV_RUN,$(RESULTS)/3_3_place_gp.odb,$(RTL),$(SYNTH_STAGES),$(EQCHECK_DIR))
+	$(call EQUIV_RUN,$(RESULTS)/3_3_place_gp.odb,$(RTL),$(SYNTH_STAGES),$(EQUIV_DIR))
 
 early:
 	timeout 1800 signoff run signoff/bartin_lde.toml --early $(RESULTS)/3_place.def

@@ -85,9 +85,7 @@ cells with their 7 tie cells, and 5 buffers of the repair. The budgets::
     ECO BUDGET 1113 hold cells, 9201 of 930355 um2 (0.99%, under 8%)
 
 The equivalence run at the end of ``make eco-c`` proved the routed netlist equal to the patched
-RTL::
-
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
+RTL, with ``scan_en`` held at 0, and exited 0 (the run's log excerpt is in the tools note).
 
 Verdicts
 --------
