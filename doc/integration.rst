@@ -607,8 +607,8 @@ binds.
      - whole sign-off of run 13
 
 Revision A therefore keeps about 90 ps and revisions B and C about 70 ps beyond the loss seen in
-flat timing. Revision C's worst internal hold end is B's, an SRAM address of bank 0 at +0.110 ns
-in its sign-off report. The worst internal end of each is an SRAM address at +0.126 ns (A) and +0.106 ns (B).
+flat timing. Revision C's worst internal hold end is the write data of bank 0's SRAM, from
+``u_writer.write_data[1]``, at +0.110 ns in its sign-off report. The worst internal end of each is an SRAM address at +0.126 ns (A) and +0.106 ns (B).
 Revision B's ECO repairs hold to its 60 ps with no further margin, and found no end to repair
 beyond one, because the base flow repairs hold to 0.1 ns after routing. A's worst
 end starts at an input port, whose hold at the chip also depends on the chip's own path to the
