@@ -454,7 +454,7 @@ grid where the two cross.
    * - figure
      - value
    * - power, ``func``, workload run, typical corner
-     - 59.8 mW (both revisions)
+     - 59.8 mW (each revision, run 12, 12b and 13)
    * - static drop, ``VDD``
      - 0.10% (1.19 mV)
    * - static drop, ``VSS``

@@ -89,7 +89,7 @@ early sign-off of the constraints on the placed DEF. Other targets:
 | `make doc-picture` | the layout picture above, with its cells coloured by unit, from the base's final DEF |
 | `make own-checks` | scan shift through every chain, reset X check, clock-path slew, TopMetal2 spacing, figures |
 | `make antenna-strict` | the kit's antenna deck, counting a diode only from the metal that joins it, on a layout's GDS (about 14 minutes) |
-| `make layer-density` | the covered fraction of the die on each layer of the kit's density rules, both revisions |
+| `make layer-density` | the covered fraction of the die on each layer of the kit's density rules, revisions A and B |
 | `make signoff` | all three revisions and their views from a clean checkout, the sign-off command at the release bars and the own checks on each |
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts in
