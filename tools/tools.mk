@@ -24,6 +24,13 @@ C_SYNTH_STAGES = $(BUILD)/synth_c/stages
 $(C_SYNTH_NETLIST): $(REVISION_C)/applied constraints/func.sdc tools/synth.tcl
 	$(call SYNTH_RUN,$(BUILD)/synth_c,$(REVISION_C)/rtl)
 
+# Revision D's RTL is revision C's with its own patch applied.
+D_SYNTH_NETLIST = $(BUILD)/synth_d/bartin_lde.v
+D_SYNTH_STAGES = $(BUILD)/synth_d/stages
+
+$(D_SYNTH_NETLIST): $(REVISION_D)/applied constraints/func.sdc tools/synth.tcl
+	$(call SYNTH_RUN,$(BUILD)/synth_d,$(REVISION_D)/rtl)
+
 # PLACE AND ROUTE
 PNR = /usr/local/bin/laypnr
 PNR_RUN = timeout 3600 $(PNR) -exit -no_init -threads $(THREADS)
