@@ -8,6 +8,7 @@ RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/bartin_lde/base
 LOGS = $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/bartin_lde/base
 REPORTS = $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/base
 REVISION_C = build/revision_c
+REVISION_D = build/revision_d
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -21,7 +22,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route final gds doc-picture views eco eco-views ci-flow equiv early clean-flow bench ci signoff \
-    revision-c synth-c eco-c eco-c-views
+    revision-c synth-c eco-c eco-c-views revision-d synth-d
 
 # SRAM VIEWS
 # The flow reads copies of the SRAM's Liberty in which A_DOUT may drive the range of its tables.
@@ -289,6 +290,21 @@ ECO_C_VIEWS = $(BUILD)/views_eco_c
 
 eco-c-views: eco-c
 	$(call VIEWS_RUN,c,$(ECO_C_RESULTS),$(ECO_C_LOGS),$(ECO_C_VIEWS),_b)
+
+# REVISION D
+# Revision D's sources are revision C's with a second patch applied, in a folder of their own.
+REVISION_D_PATCH = eco/revision_d.patch
+
+$(REVISION_D)/applied: $(REVISION_C)/applied $(REVISION_D_PATCH)
+	rm -rf $(REVISION_D)
+	mkdir -p $(REVISION_D)
+	cp -r $(REVISION_C)/rtl $(REVISION_C)/model $(REVISION_C)/tb $(REVISION_D)/
+	patch -d $(REVISION_D) -p1 --no-backup-if-mismatch --forward < $(REVISION_D_PATCH)
+	touch $@
+
+revision-d: $(REVISION_D)/applied
+
+synth-d: $(D_SYNTH_NETLIST)
 
 # CHECKS
 # The CI flow stops after global placement and holds it to its constraints, macros, supplies,

@@ -337,8 +337,8 @@ selects the bytes written. Reset values hold after ``rst_n``.
    * - 0x00
      - ``ID``
      - RO
-     - 0x4C44_0001
-     - block identifier
+     - stepping's own (below)
+     - bits 31:16 block code 0x4C44, bits 15:8 ``STEPPING``, bits 7:0 register map version 0x01
    * - 0x04
      - ``CONTROL``
      - RW
@@ -403,6 +403,25 @@ selects the bytes written. Reset values hold after ``rst_n``.
      - RW
      - 0x0001_0000
      - bits 19:0, lowest score that is reported
+
+``ID`` is a constant of the stepping, and a write to it changes nothing, whatever its strobes.
+``STEPPING`` was added by revision D, so the three steppings before it read 0 there, and software
+can't tell A, B and C apart from ``ID``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stepping
+     - ``STEPPING``
+     - ``ID``
+   * - A, B, C
+     - 0x00
+     - 0x4C44_0001
+   * - D
+     - 0x01
+     - 0x4C44_0101
+
+A later stepping takes the next code, 0x02 for the stepping after D, and so on.
 
 An access to any other address of the 256 is unmapped. Its read returns 0 with ``RRESP = SLVERR``
 (``2'b10``), and its write changes nothing and returns ``BRESP = SLVERR``. Every mapped access

@@ -442,6 +442,33 @@ file and the result sender. Each island holds two scan flops, two each of ``nand
 outputs are open, they are on no scan chain, and ``dont_touch`` keeps them out of timing repair.
 A metal-only fix cuts the tie of the inputs that it needs and wires the cell in.
 
+Revision D
+----------
+
+Revision D is a metal-only ECO on revision C's routed database. It keeps C's function, adds the
+``STEPPING`` field of ``ID`` (interface note, Register file), and reads 0x4C44_0101 there, where
+A, B and C read 0x4C44_0001. Every base layer of C stays as it is: no cell is added, removed,
+moved or resized, fill cells included, and only C's spare cells and tie cells are used.
+
+The read-data register of the register file takes ``read_value`` on the AXI clock edge on which
+``ARREADY`` and ``ARVALID`` are both high (the read fire), and holds otherwise. C's netlist
+already has both signals that the new bit needs. The address decode of ``ID`` (``ARADDR`` equal
+to 0) is the output of one ``nor2`` of the read multiplexer, and the read fire is the output of
+one inverter. The fix takes two spare cells of the register file's island:
+
+- the ``and2`` makes the ID read, high in the fire cycle of a read of ``ID``;
+- the ``or2`` takes the old input of ``axi_rdata[8]`` and the ID read, and drives that register.
+
+The register then loads 1 on a read of ``ID`` and what it loaded before on every other edge. No
+other register's input changes.
+
+A later stepping changes the code in the same way, by metal alone. Each ``STEPPING`` bit that
+goes from 0 to 1 takes one OR function between the ID read and that bit's read-data register,
+and a bit that goes back to 0 has its register rejoined to its old input, which frees its gate.
+After D the register file's island keeps a ``mux2`` (one OR, with its select on the ID read and
+its other data input on the register's own tie-high), two ``nor2`` and two inverters (two more
+ORs), and the other spare gates, so the next three codes need no cell from another island.
+
 Release 1.0
 -----------
 
