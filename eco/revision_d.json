@@ -63,7 +63,8 @@
       "+test=phase",
       "+test=start +seed=6",
       "+test=engine",
-      "+test=peaks"
+      "+test=peaks",
+      "+test=id"
     ]
   },
   "spec": "doc/interface.rst",
