@@ -138,3 +138,39 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the RTL and the synthesized netlist have the scan ports unconnected"
 
 # FAULTS OF THE NEW LOGIC
+# Mutants of the stepping code and of the read-data bit that carries it, planted in the patched RTL
+# that make builds in build/revision_d. Each must fail the testbench.
+[[fault]]
+patch = "tests/cases/fault_d_stepping_02.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_d_old_code.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_d_bit_8_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_d_bit_8_every_read.patch"
+fails = "bench"
+
+# Only the id run's held reads, with ARADDR parked at ID, show this one.
+[[fault]]
+patch = "tests/cases/fault_d_decode_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_d_bit_8_held.patch"
+fails = "bench"
+
+# Only the id run's writes under every strobe pattern show this one.
+[[fault]]
+patch = "tests/cases/fault_d_writable_byte_1.patch"
+fails = "bench"
+
+# C's write response, not new logic, planted because the id run judges it on every ID write
+[[fault]]
+patch = "tests/cases/fault_d_write_slverr.patch"
+fails = "bench"
