@@ -9,12 +9,13 @@ interface note's rules, are checked against the beats that the design sent as we
 model, so that a mistake shared by the two still fails.
 
 This note describes revision C's testbench, which is release 1.0's with the patch of
-``eco/revision_c.patch`` applied (Revision C below). Revisions A and B are signed off with release
+``eco/revision_c.patch`` applied (Revision C below). Revision D's testbench is revision C's with
+its ``ID`` value and one more run (Revision D below). Revisions A and B are signed off with release
 1.0's testbench as it stands in ``tb/``: the ten runs of ``design.json``, without the peaks run and
-the header flags, and at 7.518 ns only. The sign-off runs the eleven runs of revision C
-(``eco/revision_c.json``) and the ten of release 1.0 in Verilator, and ``make bench`` runs the ten
-of ``design.json`` in our own simulator, four-state (Tools, Steps). A run passes when its last line
-is ``BENCH PASS``.
+the header flags, and at 7.518 ns only. The sign-off runs the twelve runs of revision D
+(``eco/revision_d.json``), the eleven of revision C (``eco/revision_c.json``) and the ten of
+release 1.0 in Verilator, and ``make bench`` runs the ten of ``design.json`` in our own simulator,
+four-state (Tools, Steps). A run passes when its last line is ``BENCH PASS``.
 
 Checks in every run
 -------------------
@@ -504,3 +505,115 @@ its 15 cores:
 
 In the run of the bench, coverage and mutants together the figure was 20.3 s. The older runs keep
 their cycle counts, and our own simulator passes the peaks run in 1,710,031 cycles.
+
+Revision D
+----------
+
+Revision D reads 0x4C44_0101 from ``ID``, where A, B and C read 0x4C44_0001 (interface note,
+Register file). The bench's register copy builds ``ID`` from the block code, ``STEPPING`` and the
+map version, so every run that reads ``ID`` expects revision D's value, and every other register
+and response is judged as in revision C. The reference model has no register file and is
+unchanged. Revision C's bench fails all eleven runs on revision D's RTL, each at its first read
+of ``ID``.
+
+The id run
+~~~~~~~~~~
+
+``+test=id`` reads ``ID`` at these points, each read judged against the register copy and against
+the hand value 32'h4C44_0101 written in the test:
+
+* after reset
+* after every write to ``ID`` of its complement, all ones and all zeros under each of the 16
+  ``WSTRB`` patterns, each write answering ``OKAY``, and then every other register
+* in the sweep of an image, and after writes of the complement under the 16 patterns in that sweep
+* after the image's results were all accepted
+
+The run also reads ``CONTROL``, ``STATUS`` and ``SLOPE_STEP`` with ``RREADY`` held low for 3 AXI
+cycles and ``ARADDR`` parked at 0 while ``ARVALID`` is low. The metal fix sets bit 8 of the
+read-data register on a read of ``ID`` (Bartin-LDE specification, Revision D), so an ID read made
+from the decode without the read fire changes the held beat. The other runs drive a random
+``ARADDR`` between requests, and only the regs run holds a read (once), so they would see that
+fault by chance alone. Like the frames, directed, engine and peaks runs, the id run stops
+``fs_clk`` after the resets.
+
+The bench step of the sign-off (``signoff run signoff/bartin_lde_d.toml --only lock,design,bench
+-j 4``) with the machine at a load of about 2 to 5 of its 15 cores, and the older benches run
+unchanged in the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - runs
+     - clk cycles
+     - ``rtl_simulation_s``
+   * - revision D, ``+test=id`` alone
+     - 1
+     - 378,598
+     - 1.1
+   * - revision D
+     - 12
+     - 6,633,222
+     - 21.5
+   * - revision C (``signoff/bartin_lde_c.toml --only bench -j 4``)
+     - 11
+     - 6,254,624
+     - 23.8
+   * - release 1.0 (``signoff/bartin_lde.toml --only bench -j 4``)
+     - 10
+     - 4,544,594
+     - 18.5
+
+All three passed. Each older run keeps its cycle count in every bench. Our own simulator passes
+the id run in 378,599 cycles, and the regs and phase runs of revision D.
+
+Faults of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The faults are patches of the copy in ``build/revision_d`` (``tests/cases/fault_d_*.patch``),
+listed in revision D's sign-off configuration as revision C's are. They change the stepping code
+and the read-data bit that carries it, in the ways that the metal fix can go wrong. Every fault
+was caught by ``signoff run signoff/bartin_lde_d.toml --only lock,design,bench,faults -j 4``
+(faults 8 of 8, 112 s). The table gives the runs that failed in each fault's copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+     - failing runs
+   * - ``stepping_02``
+     - ``STEPPING`` 0x02, the next stepping's code
+     - all twelve
+   * - ``old_code``
+     - ``STEPPING`` 0, so ``ID`` reads 0x4C44_0001
+     - all twelve
+   * - ``bit_8_low``
+     - read-data bit 8 stuck at 0 at every address
+     - all twelve
+   * - ``bit_8_every_read``
+     - bit 8 set by every read, the ID read without its decode
+     - all twelve
+   * - ``decode_only``
+     - bit 8 set at every AXI edge with ``ARADDR`` at 0, the ID read without the read fire
+     - id
+   * - ``bit_8_held``
+     - bit 8 held once a read of ``ID`` set it, the OR taken from the register's output
+     - all twelve
+   * - ``writable_byte_1``
+     - ``STEPPING`` takes the write data under ``WSTRB`` 4'b0010 alone
+     - id
+   * - ``write_slverr``
+     - a write to ``ID`` answers ``SLVERR`` (revision C's logic)
+     - regs, id
+
+Seven of the faults stop the id run at the bench's limit of 20 errors before its sweep. Its
+reads in and after the sweep were therefore seen to fail on two more mutants, run in the same way
+and not listed: ``ID`` reading the old code while ``BUSY`` is high, which the phase run also
+catches, and reading it once a header was sent, which every run catches and the id run first at
+its read after the sweep.
+
+The bench judges revision D's RTL, in which the fix is a constant. The two spare gates of the
+metal fix exist only in the netlist, where gate simulation and the equivalence check of a whole
+sign-off judge them. Neither was run for this note, and none of the faults is planted in the
+netlist. A read and a write of ``ID`` taken on one AXI edge is not part of the id run.
