@@ -52,6 +52,7 @@ VIEWER = QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -exit -threads 
 EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
 EQUIV_DIR = $(EQCHECK_DIR)
 EQUIV_DIR_C = $(realpath $(BUILD))/eqcheck_c
+EQUIV_DIR_D = $(realpath $(BUILD))/eqcheck_d
 KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 
