@@ -22,7 +22,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route final gds doc-picture views eco eco-views ci-flow equiv early clean-flow bench ci signoff \
-    revision-c synth-c eco-c eco-c-views revision-d synth-d
+    revision-c synth-c eco-c eco-c-views revision-d synth-d eco-d eco-d-views mask-compare mask-probe
 
 # SRAM VIEWS
 # The flow reads copies of the SRAM's Liberty in which A_DOUT may drive the range of its tables.
@@ -306,6 +306,73 @@ revision-d: $(REVISION_D)/applied
 
 synth-d: $(D_SYNTH_NETLIST)
 
+# The metal-only ECO on revision C's routed database wires spare cells of C into the read-data
+# register of the stepping's bit and routes only the nets that it touched.
+ECO_D_RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/bartin_lde/eco_d
+ECO_D_LOGS = $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/bartin_lde/eco_d
+ECO_D_REPORTS = $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/eco_d
+ECO_D_FLOW = $(FLOW) FLOW_VARIANT=eco_d
+ECO_D_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_b.sdc LAYOUT_ODB=$(ECO_D_RESULTS)/6_final.odb \
+    SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
+D_RTL = $(patsubst rtl/%,$(REVISION_D)/rtl/%,$(RTL))
+
+$(ECO_C_RESULTS)/6_final.odb:
+	$(MAKE) eco-c
+
+eco-d: $(ECO_C_RESULTS)/6_final.odb $(D_SYNTH_NETLIST) $(C_SYNTH_NETLIST)
+	rm -rf $(ECO_D_RESULTS) $(ECO_D_LOGS) $(ECO_D_REPORTS)
+	mkdir -p $(ECO_D_RESULTS) $(ECO_D_LOGS) $(ECO_D_REPORTS)
+	python3 scripts/stepping_taps.py --old $(C_SYNTH_NETLIST) --new $(D_SYNTH_NETLIST) --layout $(ECO_C_RESULTS)/6_final.v \
+	    --liberty $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/lib/$(SRAM)_slow_1p08V_125C.lib \
+	    -o $(ECO_D_RESULTS)/taps.tcl | tee $(ECO_D_LOGS)/taps.log
+	ECO_BASE=$(ECO_C_RESULTS)/6_final.odb ECO_BASE_SPEF_STEM=$(ECO_C_RESULTS)/6_final ECO_SDC=$(CURDIR)/constraints/func_b.sdc \
+	    ECO_TAPS=$(ECO_D_RESULTS)/taps.tcl \
+	    timeout 3600 $(ECO_D_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/revision_d.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
+	cp $(ECO_D_RESULTS)/6_1_fill.sdc $(ECO_D_RESULTS)/6_final.sdc
+	timeout 1800 $(ECO_D_FLOW) do-6_report
+	timeout 1800 $(ECO_D_FLOW) do-gds
+	LAYOUT_ODB=$(ECO_D_RESULTS)/6_final.odb LAYOUT_SPEF_STEM=$(ECO_D_RESULTS)/6_final $(WIRE_CAP) \
+	    $(PNR_RUN) flow/extract_corners.tcl > $(ECO_D_LOGS)/6_extract_corners.log
+	LAYOUT_DEF=$(ECO_D_RESULTS)/6_final.def LAYOUT_PICTURE=$(ECO_D_REPORTS)/final.png \
+	    DENSITY_PICTURE=$(ECO_D_REPORTS)/final_density.png $(VIEWER) flow/picture.tcl > $(ECO_D_LOGS)/final_picture.log
+	for corner in slow fast typ; do \
+	    for report in report_timing report_tree histograms; do \
+	        $(ECO_D_CORNER_REPORT) LAYOUT_SPEF=$(ECO_D_RESULTS)/6_final_$$corner.spef LAYOUT_CORNER=$$corner \
+	            $(PNR_RUN) flow/$$report.tcl > $(ECO_D_REPORTS)/final_$${report#report_}_$$corner.rpt; \
+	    done; \
+	done
+	grep -h '^ECO' $(ECO_D_LOGS)/6_0_eco.log
+	grep -h -A5 '^TIMING' $(ECO_D_REPORTS)/final_timing_*.rpt
+	grep -h '^FINAL' $(ECO_D_LOGS)/6_report.log
+	$(call EQUIV_RUN,$(ECO_D_RESULTS)/6_final.odb,$(D_RTL),$(D_SYNTH_STAGES),$(EQUIV_DIR_D))
+	$(MAKE) --no-print-directory mask-compare
+
+# CHANGED MASKS
+# Revision D's GDS is compared with C's layer by layer. The comparison lists every layer with a
+# difference and fails on any base layer. The probe shows it failing on a copy of D's GDS with
+# one cell moved.
+KIT_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+mask-compare:
+	timeout 1800 $(PYTHON_EXE) scripts/mask_xor.py $(ECO_C_RESULTS)/6_final.gds $(ECO_D_RESULTS)/6_final.gds \
+	    --layers $(KIT_LAYERS) --threads $(THREADS) | tee $(ECO_D_REPORTS)/masks.txt
+
+mask-probe:
+	mkdir -p $(ECO_D_REPORTS)/mask_probe
+	timeout 600 $(PYTHON_EXE) scripts/moved_cell_gds.py $(ECO_D_RESULTS)/6_final.gds -o $(ECO_D_REPORTS)/mask_probe/moved.gds
+	if timeout 1800 $(PYTHON_EXE) scripts/mask_xor.py $(ECO_C_RESULTS)/6_final.gds $(ECO_D_REPORTS)/mask_probe/moved.gds \
+	    --layers $(KIT_LAYERS) --threads $(THREADS) > $(ECO_D_REPORTS)/mask_probe/masks.txt; then \
+	    echo "MASK PROBE FAIL: the comparison passed a GDS with a moved cell"; exit 1; \
+	fi
+	grep -E 'BASE|FAIL' $(ECO_D_REPORTS)/mask_probe/masks.txt
+	echo "MASK PROBE PASS: the comparison failed on the moved cell"
+
+# Hand-off views of revision D, made as those of revision C, whose constraints it keeps.
+ECO_D_VIEWS = $(BUILD)/views_eco_d
+
+eco-d-views: eco-d
+	$(call VIEWS_RUN,d,$(ECO_D_RESULTS),$(ECO_D_LOGS),$(ECO_D_VIEWS),_b)
+
 # CHECKS
 # The CI flow stops after global placement and holds it to its constraints, macros, supplies,
 # floorplan and scan targets.
@@ -340,27 +407,34 @@ bench:
 SIGNOFF = timeout 5400 signoff run signoff/bartin_lde.toml
 SIGNOFF_B = timeout 5400 signoff run signoff/bartin_lde_b.toml
 SIGNOFF_C = timeout 5400 signoff run signoff/bartin_lde_c.toml
+SIGNOFF_D = timeout 5400 signoff run signoff/bartin_lde_d.toml
 
-ci: revision-c
+ci: revision-c revision-d
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 	$(SIGNOFF_C) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function_c
+	$(SIGNOFF_D) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function_d
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.def
 
 # SIGN-OFF
-# All three revisions from the committed files: the base layout, its hold and slew ECO (B) and its
-# functional ECO (C) with their views, the sign-off command at the release bars on each, then the
-# own checks on each. The record of figures is written by a run of its own (--record), which
+# All four revisions from the committed files: the base layout, its hold and slew ECO (B), its
+# functional ECO (C) and the metal-only ECO on C (D) with their views, the sign-off command at the
+# release bars on each, then the own checks on each and the strict antenna deck on D's GDS. The record of figures is written by a run of its own (--record), which
 # --release does not take.
 signoff:
 	$(MAKE) views
 	$(MAKE) eco-views
 	$(MAKE) eco-c-views
+	$(MAKE) eco-d-views
 	$(SIGNOFF) --release -j 14
 	$(SIGNOFF_B) --release -j 14
 	$(SIGNOFF_C) --release -j 14
+	$(SIGNOFF_D) --release -j 14
 	$(MAKE) own-checks
 	$(MAKE) own-checks CHECKS=build/checks_b CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco
 	$(MAKE) own-checks CHECKS=build/checks_c CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco_c \
 	    CHECK_SYNTH=$(C_SYNTH_NETLIST) CHECK_RTL="$(C_RTL)"
+	$(MAKE) own-checks CHECKS=build/checks_d CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco_d \
+	    CHECK_SYNTH=$(D_SYNTH_NETLIST) CHECK_RTL="$(D_RTL)"
+	$(MAKE) antenna-strict CHECKS=build/checks_d CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco_d
