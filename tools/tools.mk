@@ -36,6 +36,10 @@ PNR = /usr/local/bin/laypnr
 PNR_RUN = timeout 3600 $(PNR) -exit -no_init -threads $(THREADS)
 FLOW_TOOLS = OPENROAD_EXE=$(PNR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) 'CTS_ARGS=$(CTS_ARGS)'
 
+# The ECO of revision D keeps its nets to a layer range through a hook, since the router does it
+# with a command of its own.
+NET_LAYERS_TCL = $(CURDIR)/tools/net_layers.tcl
+
 # CLOCK TREE
 # CTS_ARGS replaces the flow's own tree settings, so the leaf fanout of 8 is given again. laypnr
 # spends skew on data paths unless -max_skew bounds it, and builds the SRAM clock pins' latency
