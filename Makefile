@@ -326,7 +326,7 @@ eco-d: $(ECO_C_RESULTS)/6_final.odb $(D_SYNTH_NETLIST) $(C_SYNTH_NETLIST)
 	    --liberty $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/lib/$(SRAM)_slow_1p08V_125C.lib \
 	    -o $(ECO_D_RESULTS)/taps.tcl | tee $(ECO_D_LOGS)/taps.log
 	ECO_BASE=$(ECO_C_RESULTS)/6_final.odb ECO_BASE_SPEF_STEM=$(ECO_C_RESULTS)/6_final ECO_SDC=$(CURDIR)/constraints/func_b.sdc \
-	    ECO_TAPS=$(ECO_D_RESULTS)/taps.tcl \
+	    ECO_TAPS=$(ECO_D_RESULTS)/taps.tcl NET_LAYERS_TCL=$(NET_LAYERS_TCL) \
 	    timeout 3600 $(ECO_D_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/revision_d.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
 	cp $(ECO_D_RESULTS)/6_1_fill.sdc $(ECO_D_RESULTS)/6_final.sdc
 	timeout 1800 $(ECO_D_FLOW) do-6_report

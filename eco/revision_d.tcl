@@ -85,106 +85,120 @@ proc spares_left {block} {
     return $left
 }
 
-# Of the nets that carry one signal, one whose wires all lie on the ECO's layers is tapped, so
-# that no other mask changes, and of those the one with a pin nearest to the spare.
-proc wire_layers {net} {
-    set layers {}
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return $layers }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
-        dict set layers [[$decoder getLayer] getName] 1
+# Of the nets that carry one signal, a tap must have room for one more load under the fanout
+# limit of 8. A net driven by a buffer or an inverter is preferred, because the new wire to the
+# island is long and a single stage drives it with the least slew, and of those the net with a
+# pin nearest to the spare is taken.
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
     }
-    return [dict keys $layers]
+    return $count
 }
 
-proc nearest_tap {block names point layers} {
+proc nearest_tap {block names point} {
     set best NULL
     foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "tap net $name is not in the layout" }
-        set high [lmap layer [wire_layers $net] { expr {$layer in $layers ? [continue] : $layer} }]
-        if {[llength $high]} {
-            puts "ECO tap $name left out, wired on [join $high {, }]"
+        if {[load_count $net] >= 8} {
+            puts "ECO tap $name left out, [load_count $net] loads"
             continue
         }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [[[$iterm getInst] getMaster] getName] }
+        }
+        set rank [expr {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $driver] ? 0 : 1}]
         foreach iterm [$net getITerms] {
             set gap [distance [center [$iterm getInst]] $point]
-            if {$best eq "NULL" || $gap < $best_distance} {
+            if {$best eq "NULL" || $rank < $best_rank || ($rank == $best_rank && $gap < $best_distance)} {
                 set best $net
+                set best_rank $rank
                 set best_distance $gap
             }
         }
     }
-    if {$best eq "NULL"} { error "no net of $names lies on $layers alone" }
+    if {$best eq "NULL"} { error "no net of $names has room for another load" }
     puts [format "ECO tap %s, %.0f um from the spare" [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
     return $best
 }
 
-proc move_pin {iterm net touched_name} {
-    upvar $touched_name touched
+# A net that loses a pin loses its wires and is routed again. A net that only gains one keeps
+# its wires, and the router adds the branch.
+proc move_pin {iterm net} {
+    global cut_nets joined_nets
     set old [$iterm getNet]
     if {$old ne "NULL"} {
-        dict set touched [$old getName] $old
+        dict set cut_nets [$old getName] $old
         $iterm disconnect
     }
     $iterm connect $net
-    dict set touched [$net getName] $net
+    dict set joined_nets [$net getName] $net
 }
 
-# ECO LAYERS
-# The change is routed on Metal2 and Metal3 alone, the layers of its taps' old wires, so that it
-# changes the masks from Metal1 to Metal3 and their vias and no higher one. The global router
-# takes the range for the touched nets, and the detailed router follows their guides but needs
-# the whole range for the pins of other nets.
-set eco_layers {Metal1 Metal2 Metal3}
-
 # ID READ
-# One and2 of the island gives the ID read, the read fire of a read of address 0. It serves every
-# STEPPING bit of this and any later stepping.
+# One nand2 of the island gives the ID read, low in the read fire of a read of address 0. It
+# serves every STEPPING bit of this and any later stepping.
 global_route -start_incremental
-set touched {}
+set cut_nets {}
+set joined_nets {}
 set island registers
 set registers [lmap name $stepping_registers { $block findInst $name }]
-set first_register [lindex $registers 0]
-set and_gate [free_spare $block $island sg13g2_and2_2 [center $first_register]]
-$and_gate setDoNotTouch 0
-set point [center $and_gate]
-set id_read [odb::dbNet_create $block stepping_id_read]
-move_pin [$and_gate findITerm A] [nearest_tap $block $stepping_taps(id_decode) $point $eco_layers] touched
-move_pin [$and_gate findITerm B] [nearest_tap $block $stepping_taps(read_fire) $point $eco_layers] touched
-move_pin [$and_gate findITerm X] $id_read touched
-set used [list [$and_gate getName]]
+set nand_gate [free_spare $block $island sg13g2_nand2_2 [center [lindex $registers 0]]]
+$nand_gate setDoNotTouch 0
+set point [center $nand_gate]
+set id_read [odb::dbNet_create $block stepping_id_read_n]
+move_pin [$nand_gate findITerm A] [nearest_tap $block $stepping_taps(id_decode) $point]
+move_pin [$nand_gate findITerm B] [nearest_tap $block $stepping_taps(read_fire) $point]
+move_pin [$nand_gate findITerm Y] $id_read
+set used [list [$nand_gate getName]]
 
 # STEPPING BITS
-# Each register whose bit of STEPPING turns to 1 takes an or2 between its old input and its D pin.
+# The cell that drives a stepping register's D pin has an input that sets its output to 1 when
+# low, B1 of an o21ai or either input of a nand2. That input is taken through an and2 of the
+# island with the ID read, so the register loads 1 on a read of ID and its old input otherwise.
+# The register's own input cell stays beside it, because a one-stage o21ai_1 drives the 450 um
+# to the island at 1.2 ns of slew, against the 0.9 ns limit.
+set forcing_pins {sg13g2_o21ai_1 B1 sg13g2_o21ai_2 B1 sg13g2_nand2_1 A sg13g2_nand2_2 A}
 foreach register $registers {
-    set or_gate [free_spare $block $island sg13g2_or2_2 [center $register]]
-    $or_gate setDoNotTouch 0
-    set data [$register findITerm D]
+    set driver ""
+    foreach iterm [[[$register findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set master [[$driver getMaster] getName]
+    if {![dict exists $forcing_pins $master]} { error "[$register getName] is driven by $master, which has no input that forces 1" }
+    set forced [$driver findITerm [dict get $forcing_pins $master]]
+    set and_gate [free_spare $block $island sg13g2_and2_2 [center $driver]]
+    $and_gate setDoNotTouch 0
     regexp {\[([0-9]+)\\?\]} [$register getName] -> index
     set bit [odb::dbNet_create $block stepping_rdata_$index]
-    move_pin [$or_gate findITerm A] [$data getNet] touched
-    move_pin [$or_gate findITerm B] $id_read touched
-    move_pin [$or_gate findITerm X] $bit touched
-    move_pin $data $bit touched
-    lappend used [$or_gate getName]
-    puts "ECO [$register getName]: D through [$or_gate getName]"
+    move_pin [$and_gate findITerm A] [$forced getNet]
+    move_pin [$and_gate findITerm B] $id_read
+    move_pin [$and_gate findITerm X] $bit
+    move_pin $forced $bit
+    lappend used [$and_gate getName]
+    puts "ECO [$register getName]: [$driver getName] ($master) pin [[$forced getMTerm] getName] through [$and_gate getName]"
 }
 puts "ECO spares used: $used"
 puts "ECO spares by island: [spares_left $block]"
 
 # ROUTING
-# Only the touched nets lose their wires: the taps, the old inputs, the tie net of the island and
-# the new nets.
-dict for {name net} $touched {
+# Only the nets that lost a pin lose their wires: the forced input and the tie net of the island.
+# The new wires are kept to Metal2 and Metal3, because left to itself the router takes the long
+# ones up to Metal4 and Metal5. The island's tie net keeps its short Metal4 jump.
+dict for {name net} $cut_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "ECO [dict size $touched] nets routed again: [dict keys $touched]"
-set_net_routing -layers Metal2-Metal3 [dict values [dict remove $touched spare_${island}_low]]
-set_net_routing -layers Metal2-Metal4 [dict get $touched spare_${island}_low]
+set touched [dict merge $cut_nets $joined_nets]
+puts "ECO [dict size $cut_nets] nets routed again: [dict keys $cut_nets]"
+puts "ECO [dict size $joined_nets] nets joined: [dict keys $joined_nets]"
+source $::env(NET_LAYERS_TCL)
+set taps [lmap name [dict keys $joined_nets] { expr {[dict exists $cut_nets $name] || [string match stepping_* $name] ? [continue] : $name} }]
+keep_net_layers Metal2-Metal3 [dict values [dict remove $touched spare_${island}_low {*}$taps]]
+keep_net_layers Metal2-Metal4 [dict get $touched spare_${island}_low]
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 source $::env(FLOW_DIR)/antenna.tcl
