@@ -453,21 +453,48 @@ moved or resized, fill cells included, and only C's spare cells and tie cells ar
 The read-data register of the register file takes ``read_value`` on the AXI clock edge on which
 ``ARREADY`` and ``ARVALID`` are both high (the read fire), and holds otherwise. C's netlist
 already has both signals that the new bit needs. The address decode of ``ID`` (``ARADDR`` equal
-to 0) is the output of one ``nor2`` of the read multiplexer, and the read fire is the output of
-one inverter. The fix takes two spare cells of the register file's island:
+to 0) is a ``nor2`` of the read multiplexer with a buffered copy, and the read fire is an
+inverter output. The fix takes two spare cells of the register file's island:
 
-- the ``and2`` makes the ID read, high in the fire cycle of a read of ``ID``;
-- the ``or2`` takes the old input of ``axi_rdata[8]`` and the ID read, and drives that register.
+- the ``nand2`` makes the ID read, low in the fire cycle of a read of ``ID``;
+- the ``and2`` takes the ID read and the ``B1`` input of the ``o21ai`` that drives the D pin of
+  ``axi_rdata[8]``, and drives that input in its place.
 
-The register then loads 1 on a read of ``ID`` and what it loaded before on every other edge. No
-other register's input changes.
+An ``o21ai`` gives 1 whenever ``B1`` is low, so the register loads 1 on a read of ``ID`` and
+what its input logic gives on every other edge. No other register's input changes.
+
+The ``o21ai`` stays beside its register and drives it as before. Taking the register's input
+itself to the island, about 450 um away, would leave it with a one-stage ``o21ai_1`` driving that
+wire, which gave 1.26 ns of slew at the slow corner against the 0.9 ns limit. The ``B1`` input is
+driven by a ``nand2`` and the long wire back by the ``and2_2``. For the same reason the taps are
+nets driven by a buffer or an inverter, with room under the fanout limit of 8.
 
 A later stepping changes the code in the same way, by metal alone. Each ``STEPPING`` bit that
-goes from 0 to 1 takes one OR function between the ID read and that bit's read-data register,
-and a bit that goes back to 0 has its register rejoined to its old input, which frees its gate.
-After D the register file's island keeps a ``mux2`` (one OR, with its select on the ID read and
-its other data input on the register's own tie-high), two ``nor2`` and two inverters (two more
-ORs), and the other spare gates, so the next three codes need no cell from another island.
+goes from 0 to 1 takes one AND function between the ID read and the forcing input of that bit's
+register input cell (``B1`` of an ``o21ai``, either input of a ``nand2``), and a bit that goes
+back to 0 has that input rejoined to its old net, which frees its gate. After D the register
+file's island keeps a ``mux2``, which is one AND with its other data input on the island's tie-low
+net, and a ``nand2`` and an ``a21oi``, which are one AND each with one of the island's two
+inverters behind it. Three more bits can therefore turn to 1 with no cell from another island.
+
+``make eco-d`` applies the fix to revision C's routed database:
+
+- The patched RTL is synthesized with the base's settings. ``scripts/stepping_taps.py`` compares
+  its netlist with C's by random simulation, with reads of ``ID`` in half of the patterns, and
+  stops unless every register whose next state changes loads its old next state or 1 on the ID
+  read. It then finds the nets of C's routed netlist that carry the ID decode and the read fire,
+  by simulation exhaustive over ``ARADDR``, ``ARVALID`` and ``ARREADY`` and random over the rest.
+- The script (``eco/revision_d.tcl``) rewires the two spare gates and fails if any cell was
+  added, removed, moved or resized. Only the nets that lost a pin lose their wires (the forced
+  input and the island's tie net). The taps keep their wires and get a branch, and the new nets
+  and the forced input are kept to Metal2 and Metal3.
+- Equivalence of the routed netlist with the patched RTL is run on record, and
+  ``scripts/mask_xor.py`` compares D's GDS with C's, layer by layer. It lists every layer with a
+  difference and fails if any base layer (active, poly, implants, wells, contact) has one.
+  ``make mask-probe`` shows it failing on a copy of D's GDS in which one cell has moved.
+
+Revision D keeps revision B's targets. Hold and slew may only be fixed with spare cells, and
+none was needed (Release 1.2).
 
 Release 1.0
 -----------
@@ -484,3 +511,9 @@ Release 1.1
 
 Release 1.1 adds revision C to revisions A and B, which are rebuilt unchanged from release 1.0's
 inputs. Its figures are in the runs records (Release 1.1).
+
+Release 1.2
+-----------
+
+Release 1.2 adds revision D to revisions A, B and C, which are rebuilt unchanged from release
+1.1's inputs. Its figures are in the runs records (Release 1.2).
