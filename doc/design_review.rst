@@ -4,6 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases
 through it. Each finding below has its fix in the specification and a test or run that covers it.
 The last column says what was run and what is still open, as of release 1.0 (run 12), and for the review of revision C as of release 1.1 (run 13).
+The review of revision D came before its layout, so its fixes are still open.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +216,114 @@ and in short runs of the whole design. Three faults were found.
 The reviewer also found the end-of-turn term of the flags' set condition redundant, since a half
 that is full anywhere in the insertion scan is full at its end. The term was taken out, which makes
 the change smaller, and a mutant of it can't survive as an equivalent one.
+
+Review of revision D
+--------------------
+
+Revision D was reviewed before its layout work, from the specification (whole, with Revision C
+and Revision D), the interface note (Register file, the ``ID`` row and ``STEPPING`` table, and
+Handshakes), the patch ``eco/revision_d.patch`` on revision C's sources, the read-data register
+of ``lde_axi_regs`` and the frozen table of ``signoff/bartin_lde_d.toml``. We worked these cases
+through the plan: a read of ``ID`` in the cycle of a write to ``ID``, back-to-back reads of ``ID``
+and other registers, reads of the unmapped bytes 0x01 to 0x03, a read held by ``RREADY`` low,
+``rst_n`` during a read of ``ID``, shift and capture, the new path's timing at both corners, the
+codes of later steppings, and the base layers.
+
+The cases were run in three ways. The 11 bench runs of ``eco/revision_d.json`` ran on the patched
+sources, as they stand and with the bench's two ``ID`` constants set to 0x4C44_0101. The plan's
+wiring and three wrong wirings of it were written as RTL of the read-data register (bit 8 set by
+the ``ID`` read without the fire, by the fire without the decode, and by a decode of ``ARADDR[7:2]``
+alone) and run in the same 11 runs and in a small harness of the register file. Timing was
+estimated on revision C's synthesized netlist (``make synth-c``), since C's routed database was not
+in this build. The ``and2`` and ``or2`` were added there as ``sg13g2_and2_2`` and ``sg13g2_or2_2``,
+and each of the four new nets was given 450 um of wire at the kit's average signal RC (2.07 ohm
+and 0.173 fF per um), with 12% more capacitance at the slow corner and 12% less at the fast one,
+under revision B's clock, uncertainty, derate and port budgets with ideal clocks.
+
+The plan's wiring gives the interface note's answer in every case: 0x4C44_0101 for ``ID``, the other
+registers as in C, 0 with ``SLVERR`` at 0x01 to 0x03, ``RDATA`` steady while ``RVALID`` is held, and
+C's values after a reset in the middle of a read. Shift is unchanged, since the ``or2`` drives the
+functional input and ``scan_en`` still selects the scan input. Hold at ``axi_rdata[8]`` only gains
+at the fast corner (0.148 ns in C, 0.448 ns with the new wires). Every base layer stays as it is,
+because the plan cuts and adds wires on the metals alone and reuses two placed spare cells. After D
+the register file's island still holds four OR functions (the ``or2`` when its bit returns to 0, the
+``mux2``, and two ``nor2`` with an inverter each), and codes 0x02 to 0x04 need at most two at a
+time, so the rule for later steppings holds in count. Not judged here: the masters and routed
+lengths in C's routed database, and antennas on the new wires, which the router must mend by layer
+changes alone because a diode is a cell. Six faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - The patch changes only the RTL. The bench in ``build/revision_d/tb`` still expects
+       0x4C44_0001 from ``ID``, so each of the 11 runs of ``eco/revision_d.json`` fails with 2 to 10
+       errors, every one a read of ``ID``
+       (``read 00: got 4c440101 resp 00, expected 4c440001``).
+     - high
+     - The bench's two ``ID`` constants (its reset value table and its expected read) change in
+       the same patch as the RTL, as in C3. With them changed, all 11 runs pass.
+     - the 11 runs of ``eco/revision_d.json``, which all fail on the patch as it stands
+   * - D2
+     - In revision C's synthesized netlist the ``ID`` decode is an ``sg13g2_nor2_1`` and the old
+       input of ``axi_rdata[8]`` comes from an ``sg13g2_o21ai_1``. With 450 um of wire to the
+       island, the slow corner gives a transition of 1.39 ns at the ``and2`` input and at the
+       decode's seven existing loads, and 1.35 ns at the ``or2`` input, against the 0.9 ns limit of
+       ``func_b.sdc``. Routed on Metal5 and Metal4 alone, the wires still give 1.13 and 1.04 ns.
+       Setup holds (slack to ``axi_rdata[8]`` from 4.64 ns in C to 2.81 ns), and the fast corner's
+       transitions stay under 0.5 ns.
+     - high
+     - Open. Metal alone can add no buffer, and a ``nor2_1`` meets 0.9 ns only within about
+       240 um of wire (less with the ECO's 20% slew margin). The masters and routed lengths must be
+       read on C's routed database before any layout work. If they are as above, this island can't
+       make D within the limit, and the plan needs a driver nearer the read-data registers. Each
+       later stepping's OR takes the same round trip, so the rule for later steppings depends on
+       this too.
+     - to be named
+   * - D3
+     - The bench can't see the read fire in the ``ID`` read. Wired from the decode alone, bit 8
+       passes all 11 runs, yet a read of ``CONTROL`` held by ``RREADY`` low while ``ARADDR`` is 0
+       sees ``RDATA`` change from 0x0000_0001 to 0x0000_0101 before ``RREADY``. The bench's master
+       puts a random address on ``ARADDR`` while it holds ``RREADY`` low, so the case comes up once
+       in 256 held cycles at best. A wiring without the decode fails every run, and a decode of
+       ``ARADDR[7:2]`` alone fails ``test=regs`` at 0x01 to 0x03.
+     - medium
+     - A directed bench case of a read held by ``RREADY`` with ``ARADDR`` at 0, with and without
+       ``ARVALID``, the wiring without the fire as a planted fault in D's sign-off, and equivalence
+       of D's routed netlist with D's RTL on record, as for C.
+     - to be named
+   * - D4
+     - Capture sees the new path. With ``test_mode`` at 1 and ``scan_en`` at 0, a capture pattern
+       made from C's netlist that loads ``ARREADY`` with 1 and drives ``ARADDR`` 0 with ``ARVALID``
+       high expects 0 in ``axi_rdata[8]``, and D captures 1. C's patterns therefore fail on D.
+     - medium
+     - D's patterns are made from D's hand-off netlist, and the integration notes say so. The
+       ``and2`` and ``or2`` are controlled from ports and a scan flop and observed at
+       ``axi_rdata[8]``, so those patterns cover them.
+     - to be named
+   * - D5
+     - The specification's Revision D says that the register loads "what it loaded before on every
+       other edge". Read literally, a read of ``REFINE_OFFSET_STEP`` (0x2000) after a
+       read of ``ID`` keeps bit 8 at 1, where it must load 0. The section also names no
+       equivalence run and no bench for D, and no release carries D, while the interface note
+       says it describes release 1.1 and lists D's ``ID``.
+     - medium
+     - The sentence says that the register loads 1 in the fire cycle of a read of ``ID`` and
+       otherwise exactly what C's register loads. The section names D's proof (equivalence of the
+       routed netlist with D's RTL, and the bench of ``eco/revision_d.json``) and the release
+       that carries D.
+     - to be named
+   * - D6
+     - A, B and C all read 0x4C44_0001. On A and B header bits 22 and 23 are always 0, and on C
+       they are 0 for a half with 16 local peaks or fewer, so software that reads ``STEPPING`` 0
+       can't tell whether a 0 flag was measured.
+     - low
+     - None in silicon. The interface note says that the flags count from ``STEPPING`` 1 on, and
+       that a part with ``STEPPING`` 0 may be A, B or C.
+     - none, a change of the interface note
