@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases
 through it. Each finding below has its fix in the specification and a test or run that covers it.
 The last column says what was run and what is still open, as of release 1.0 (run 12), and for the review of revision C as of release 1.1 (run 13).
-The review of revision D came before its layout, so its fixes are still open.
+The review of revision D came before its layout, and its last column is as of release 1.2 (run 14).
 
 .. list-table::
    :header-rows: 1
@@ -267,9 +267,9 @@ changes alone because a diode is a cell. Six faults were found.
        errors, every one a read of ``ID``
        (``read 00: got 4c440101 resp 00, expected 4c440001``).
      - high
-     - The bench's two ``ID`` constants (its reset value table and its expected read) change in
-       the same patch as the RTL, as in C3. With them changed, all 11 runs pass.
-     - the 11 runs of ``eco/revision_d.json``, which all fail on the patch as it stands
+     - Fixed. The bench change is in the same patch as the RTL, as in C3. The bench builds ``ID``
+       from its fields and expects 0x4C44_0101, and a run of its own (``+test=id``) was added.
+     - the 12 runs of ``eco/revision_d.json``, which pass (run 14)
    * - D2
      - In revision C's synthesized netlist the ``ID`` decode is an ``sg13g2_nor2_1`` and the old
        input of ``axi_rdata[8]`` comes from an ``sg13g2_o21ai_1``. With 450 um of wire to the
@@ -279,13 +279,13 @@ changes alone because a diode is a cell. Six faults were found.
        Setup holds (slack to ``axi_rdata[8]`` from 4.64 ns in C to 2.81 ns), and the fast corner's
        transitions stay under 0.5 ns.
      - high
-     - Open. Metal alone can add no buffer, and a ``nor2_1`` meets 0.9 ns only within about
-       240 um of wire (less with the ECO's 20% slew margin). The masters and routed lengths must be
-       read on C's routed database before any layout work. If they are as above, this island can't
-       make D within the limit, and the plan needs a driver nearer the read-data registers. Each
-       later stepping's OR takes the same round trip, so the rule for later steppings depends on
-       this too.
-     - to be named
+     - Fixed. The first routed D, wired as planned, gave 1.256 ns at the ``or2`` input and 1.182 ns
+       on the decode's net at the slow corner, and a fanout of 9 on the read fire. The register's
+       own ``o21ai`` now stays in place and is forced through its ``B1`` input by an ``and2`` of
+       the island, so the long wires are driven by a ``nand2`` and by the ``and2_2``. The decode
+       comes from its buffered copy and the fire from an inverter with room under the fanout limit.
+       Later steppings follow the same rule (specification, Revision D).
+     - sign-off electrical on revision D (run 14)
    * - D3
      - The bench can't see the read fire in the ``ID`` read. Wired from the decode alone, bit 8
        passes all 11 runs, yet a read of ``CONTROL`` held by ``RREADY`` low while ``ARADDR`` is 0
@@ -294,19 +294,20 @@ changes alone because a diode is a cell. Six faults were found.
        in 256 held cycles at best. A wiring without the decode fails every run, and a decode of
        ``ARADDR[7:2]`` alone fails ``test=regs`` at 0x01 to 0x03.
      - medium
-     - A directed bench case of a read held by ``RREADY`` with ``ARADDR`` at 0, with and without
-       ``ARVALID``, the wiring without the fire as a planted fault in D's sign-off, and equivalence
-       of D's routed netlist with D's RTL on record, as for C.
-     - to be named
+     - Fixed. ``+test=id`` holds reads of ``CONTROL``, ``STATUS`` and ``SLOPE_STEP`` for three AXI
+       cycles with ``ARADDR`` at 0. The wiring without the fire is the planted fault
+       ``fault_d_decode_only``, and D's routed netlist is proved equivalent to D's RTL.
+     - ``+test=id``, the faults of D's sign-off, and the equivalence run of ``make eco-d`` and
+       sign-off's equiv (run 14)
    * - D4
      - Capture sees the new path. With ``test_mode`` at 1 and ``scan_en`` at 0, a capture pattern
        made from C's netlist that loads ``ARREADY`` with 1 and drives ``ARADDR`` 0 with ``ARVALID``
        high expects 0 in ``axi_rdata[8]``, and D captures 1. C's patterns therefore fail on D.
      - medium
      - D's patterns are made from D's hand-off netlist, and the integration notes say so. The
-       ``and2`` and ``or2`` are controlled from ports and a scan flop and observed at
+       ``nand2`` and ``and2`` are controlled from ports and a scan flop and observed at
        ``axi_rdata[8]``, so those patterns cover them.
-     - to be named
+     - none, a note in the integration notes (Revision D)
    * - D5
      - The specification's Revision D says that the register loads "what it loaded before on every
        other edge". Read literally, a read of ``REFINE_OFFSET_STEP`` (0x2000) after a
@@ -314,16 +315,15 @@ changes alone because a diode is a cell. Six faults were found.
        equivalence run and no bench for D, and no release carries D, while the interface note
        says it describes release 1.1 and lists D's ``ID``.
      - medium
-     - The sentence says that the register loads 1 in the fire cycle of a read of ``ID`` and
-       otherwise exactly what C's register loads. The section names D's proof (equivalence of the
-       routed netlist with D's RTL, and the bench of ``eco/revision_d.json``) and the release
-       that carries D.
-     - to be named
+     - Fixed. The specification now says that the register loads 1 on a read of ``ID`` and what
+       its input logic gives on every other edge, names the equivalence run, and Release 1.2
+       carries D. The interface note describes release 1.2.
+     - the equivalence run of ``make eco-d``, and the 12 runs of ``eco/revision_d.json`` (run 14)
    * - D6
      - A, B and C all read 0x4C44_0001. On A and B header bits 22 and 23 are always 0, and on C
        they are 0 for a half with 16 local peaks or fewer, so software that reads ``STEPPING`` 0
        can't tell whether a 0 flag was measured.
      - low
-     - None in silicon. The interface note says that the flags count from ``STEPPING`` 1 on, and
-       that a part with ``STEPPING`` 0 may be A, B or C.
+     - None in silicon. The interface note (Header beat) says that the flags are always measured
+       from ``STEPPING`` 1 on, and that a part with ``STEPPING`` 0 may be A, B or C.
      - none, a change of the interface note

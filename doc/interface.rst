@@ -6,9 +6,9 @@ candidate path through it, refines the best two candidates of each image half wi
 parabolas, and sends a header beat and up to four lane boundaries for every image. This note gives
 everything that is seen at the ports and registers, so that a bench can be written from it. The
 frame-store bus passes through the block on its own clock and has no logical connection to the
-engine. The note describes release 1.1. Revisions A and B (release 1.0) behave alike, since B
+engine. The note describes release 1.2. Revisions A and B (release 1.0) behave alike, since B
 differs from A only in its layout. Revision C adds two flags to the header beat and is otherwise
-the same.
+the same. Revision D is C with the ``STEPPING`` field of ``ID`` (Register file).
 
 Clocks and resets
 -----------------
@@ -186,6 +186,10 @@ Bits 22 and 23 count local peaks as defined under Local peaks, in the coarse swe
 first 2048 beats, so a long frame gives the flags of the image whose boundaries it reports. A
 short frame runs no sweep and gives 0 in both. Exactly 16 local peaks in a half gives 0, and 17
 gives 1. The flags are cleared when the next image starts and by ``rst_n``.
+
+Revisions A and B always send 0 in bits 22 and 23, and they read the same ``ID`` as C. Software
+that reads ``STEPPING`` 0 therefore can't tell whether a flag of 0 was measured. From ``STEPPING``
+1 (revision D) on, the flags are always measured.
 
 Boundary beat
 ~~~~~~~~~~~~~
