@@ -43,3 +43,18 @@ bartin_lde_c,setup_slack_ns,0.801927
 bartin_lde_c,synth_cells,39213
 bartin_lde_c,timed_endpoints,35550
 bartin_lde_c,wire_length_um,3.66843e+06
+bartin_lde_d,bench_image_cycles,377846
+bartin_lde_d,cell_area_um2,930355
+bartin_lde_d,core_area_um2,3.09826e+06
+bartin_lde_d,die_area_um2,3.2545e+06
+bartin_lde_d,eco_changed_pct,0
+bartin_lde_d,excepted_endpoints,2374
+bartin_lde_d,exceptions,12
+bartin_lde_d,hold_slack_ns,0.076563
+bartin_lde_d,max_delays_ns,57.518
+bartin_lde_d,period_ns,7.518
+bartin_lde_d,power_mw,59.8158
+bartin_lde_d,setup_slack_ns,0.802008
+bartin_lde_d,synth_cells,39125
+bartin_lde_d,timed_endpoints,35550
+bartin_lde_d,wire_length_um,3.67022e+06
