@@ -97,13 +97,13 @@ layout-figures: $(CHECKS)/parasitics/slow.spef
 
 # LAYER DENSITY
 # The covered fraction of the die on each layer that the kit's density rules count, for the
-# final GDS of both revisions. The figures feed the integration notes, and no limit is applied here.
+# final GDS of every revision. The figures feed the integration notes, and no limit is applied here.
 DENSITY_RESULTS ?= build/flow/results/ihp-sg13g2/bartin_lde
 
 layer-density:
 	mkdir -p $(CHECKS)/density
 	status=0; \
-	for revision in base eco; do \
+	for revision in base eco eco_c eco_d; do \
 	    echo "DENSITY revision $$revision, $(DENSITY_RESULTS)/$$revision/6_final.gds"; \
 	    timeout 900 $(PYTHON_EXE) scripts/layer_density.py $(DENSITY_RESULTS)/$$revision/6_final.gds \
 	        | tee $(CHECKS)/density/$$revision.log || status=1; \
