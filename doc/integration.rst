@@ -2,23 +2,26 @@ Integration notes
 =================
 
 Bartin-LDE is placed in the camera processor as one flat hard block with eight SRAM macros
-inside, on a die of 2120.64 x 1534.68 um (run 12). Three revisions are delivered to the chip's top
+inside, on a die of 2120.64 x 1534.68 um (run 12). Four revisions are delivered to the chip's top
 level: revision A (the base), revision B, an ECO on A's routed layout for 60 ps of hold
-uncertainty and a 0.9 ns transition limit, and revision C, a functional ECO on B's routed layout
-that adds two header flags and spare cells (Revision C below). The ports and their behaviour are
+uncertainty and a 0.9 ns transition limit, revision C, a functional ECO on B's routed layout
+that adds two header flags and spare cells (Revision C below), and revision D, a metal-only ECO on
+C's routed layout that makes ``ID`` name the stepping (Revision D below). The ports and their behaviour are
 in the interface note (Bartin-LDE interface).
 
 Every figure names the run that made it. Run 12 is the layout of release 1.0 in revisions A and
-B, and run 13 adds revision C on it for release 1.1. The sign-off figures come from the whole
-sign-off of each revision (runs records, Release 1.0 and Release 1.1).
+B, run 13 adds revision C on it for release 1.1, and run 14 adds revision D on run 13 for release
+1.2. The sign-off figures come from the whole sign-off of each revision (runs records, Release
+1.0, Release 1.1 and Release 1.2).
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off set of the base revision (the A stepping) into
 ``build/flow/views``, ``make eco-views`` that of revision B into ``build/flow/views_eco``, and
-``make eco-c-views`` that of revision C into ``build/flow/views_eco_c``, with the file names of A
-and B and the letter ``c``. Each comes from the final database of its revision. Every file name gives the revision, and the
+``make eco-c-views`` that of revision C into ``build/flow/views_eco_c``, and ``make eco-d-views``
+that of revision D into ``build/flow/views_eco_d``, with the file names of A and B and the letters
+``c`` and ``d``. Each comes from the final database of its revision. Every file name gives the revision, and the
 constraints and models also give the mode and the corner:
 
 .. list-table::
@@ -49,7 +52,7 @@ constraints and models also give the mode and the corner:
      - ``bartin_lde_a_shift_slow.lib``, ``_fast.lib``
      - ``bartin_lde_b_shift_slow.lib``, ``_fast.lib``
 
-All three revisions have the same outline, pins, macros, grid and clock tree, so one floorplan
+All four revisions have the same outline, pins, macros, grid and clock tree, so one floorplan
 serves them all.
 
 * The netlist is that of the final database with its antenna diodes and without fill cells, so
@@ -605,10 +608,15 @@ binds.
      - +0.077 ns
      - ``fs_in_data[63]`` to ``u_fs_stage1.skid_data[63]``
      - whole sign-off of run 13
+   * - D
+     - 60 ps
+     - +0.077 ns
+     - ``fs_in_data[63]`` to ``u_fs_stage1.skid_data[63]``
+     - whole sign-off of run 14
 
-Revision A therefore keeps about 90 ps and revisions B and C about 70 ps beyond the loss seen in
-flat timing. Revision C's worst internal hold end is the write data of bank 0's SRAM, from
-``u_writer.write_data[1]``, at +0.110 ns in its sign-off report. The worst internal end of each is an SRAM address at +0.126 ns (A) and +0.106 ns (B).
+Revision A therefore keeps about 90 ps and revisions B, C and D about 70 ps beyond the loss seen in
+flat timing. The worst internal hold end of revisions C and D is the write data of bank 0's SRAM,
+from ``u_writer.write_data[1]``, at +0.110 ns in their sign-off reports. The worst internal end of each is an SRAM address at +0.126 ns (A) and +0.106 ns (B).
 Revision B's ECO repairs hold to its 60 ps with no further margin, and found no end to repair
 beyond one, because the base flow repairs hold to 0.1 ns after routing. A's worst
 end starts at an input port, whose hold at the chip also depends on the chip's own path to the
@@ -679,3 +687,45 @@ Each island has two ``sg13g2_sdfrbpq_1`` flops, two each of ``sg13g2_nand2_2``, 
 ``sg13g2_mux2_2``, ``sg13g2_xor2_1``, ``sg13g2_and2_2`` and ``sg13g2_or2_2``, plus its
 ``sg13g2_tielo``. The ranges in the table are those of the placed cells.
 
+Revision D
+----------
+
+Revision D is revision C with the ``STEPPING`` field of ``ID``, made by a metal-only ECO on C's
+routed database (specification, Revision D). For the chip it changes the following.
+
+* ``ID`` reads 0x4C44_0101, with ``STEPPING`` 0x01 in bits 15:8. A, B and C read 0x4C44_0001, so
+  software tells D from the others by ``ID``, but it can't tell C from A and B that way. C differs
+  from A and B only in header bits 22 and 23, which A and B always send as 0 (interface note,
+  Header beat), and a 0 flag on a part that reads ``STEPPING`` 0 may come from any of the three.
+* Eight masks change against C: Via1 to Via4 and Metal2 to Metal5 (run 14, ``make
+  mask-compare``). Metal1, TopVia1, TopMetal1, TopMetal2 and every base layer are C's, and no cell
+  is added, removed, moved or resized. No pin, port budget, clock, reset or scan chain changes.
+* Two spare cells of the register file's island are used, ``spare_registers_4`` (``nand2_2``)
+  and ``spare_registers_13`` (``and2_2``), and six nets have new wires. The island keeps 14 spare
+  cells and every other island all 16 (table below). C's spare-cell islands table gives their
+  places.
+* Scan capture sees the new gates: with ``test_mode`` at 1 and ``scan_en`` at 0, a capture of a
+  read of ``ID`` loads 1 into ``axi_rdata[8]`` where C loads 0. Test patterns for D must be made
+  from D's hand-off netlist. Shift is unchanged.
+* The timing models differ from revision C's at the AXI read address inputs (run 14 against run
+  13, the port times that ``make eco-d-views`` and ``make eco-c-views`` compute in their view
+  checks). The latest arrival that ``axi_arvalid`` may have comes 0.836 ns earlier at slow,
+  0.417 ns at typ and 0.251 ns at fast, because the read fire now also runs about 560 um to the
+  register file's island and back through the two spare gates to ``axi_rdata[8]``. That of
+  ``axi_araddr[0]`` to ``axi_araddr[3]`` comes up to 40 ps earlier at slow. Every other port time
+  is within 17 ps of C's. ``axi_arvalid`` may still arrive 12.501 ns after the AXI clock edge at
+  slow, against the specification's budget of 7.5 ns, and sign-off passes at the budgets.
+
+.. list-table:: Spare cells left after revision D (run 14)
+   :header-rows: 1
+
+   * - island
+     - used by D
+     - left
+   * - ``spare_registers_*``
+     - ``nand2_2``, ``and2_2``
+     - 14: two flops, ``nand2_2``, two ``nor2_2``, two ``inv_4``, two ``buf_4``, ``a21oi_2``,
+       ``o21ai_1``, ``mux2_2``, ``xor2_1``, ``or2_2``
+   * - the six others
+     - none
+     - 16 each
