@@ -212,6 +212,16 @@ that synthesis gave.
      - 0
      - 930,355
      - `Release 1.1 <release_1_1.rst>`_
+   * - 14
+     - run 13, revision D metal-only ECO (patched RTL, 39,125 cells synthesized; C's cells)
+     - GDS and views, whole sign-off at the release bars (release 1.2)
+     - +0.802
+     - 0
+     - +0.077 (60 ps uncertainty)
+     - incremental, 6 nets
+     - 0
+     - 930,355
+     - `Metal-only ECO of revision D <metal_eco_revision_d.rst>`_, `Release 1.2 <release_1_2.rst>`_
    * - 7
      - 12 lanes, 35,525 cells
      - GDS and views
@@ -240,4 +250,5 @@ stages. Run 9 clears the channel and is the signed-off base layout. Runs 10 and 
 diode at every input. Run 12 adds the flow's corrected parasitics and hold repair after routing,
 and it is the layout of release 1.0, signed off at the release bars in both revisions.
 Run 13 is revision C, the functional ECO on run 12b's routed database, and with runs 12 and 12b
-it makes release 1.1.
+it makes release 1.1. Run 14 is revision D, the metal-only ECO on run 13's routed database, and
+with runs 12 to 13 it makes release 1.2.
