@@ -251,4 +251,4 @@ diode at every input. Run 12 adds the flow's corrected parasitics and hold repai
 and it is the layout of release 1.0, signed off at the release bars in both revisions.
 Run 13 is revision C, the functional ECO on run 12b's routed database, and with runs 12 and 12b
 it makes release 1.1. Run 14 is revision D, the metal-only ECO on run 13's routed database, and
-with runs 12 to 13 it makes release 1.2.
+with runs 12, 12b and 13 it makes release 1.2.
