@@ -614,6 +614,6 @@ catches, and reading it once a header was sent, which every run catches and the 
 its read after the sweep.
 
 The bench judges revision D's RTL, in which the fix is a constant. The two spare gates of the
-metal fix exist only in the netlist, where gate simulation and the equivalence check of a whole
-sign-off judge them. Neither was run for this note, and none of the faults is planted in the
-netlist. A read and a write of ``ID`` taken on one AXI edge is not part of the id run.
+metal fix exist only in the netlist, where the gate simulation and the equivalence checks of
+revision D's whole sign-off judge them, and both passed on run 14. None of the faults is planted
+in the netlist. A read and a write of ``ID`` taken on one AXI edge is not part of the id run.
