@@ -477,7 +477,8 @@ Fill
 ----
 
 The block is delivered without metal or active fill, and the chip's fill step supplies it. The
-table gives the fraction of the die that each layer covers, as the kit's density deck counts it
+table gives the fraction of the die that each layer covers (``make layer-density``), as the kit's
+density deck counts it
 (drawn and fill shapes merged, slits taken away, all hierarchy flattened, the SRAMs included).
 
 .. list-table:: Layer density of the block alone
@@ -485,41 +486,61 @@ table gives the fraction of the die that each layer covers, as the kit's density
 
    * - layer
      - covered, A, run 12
-     - covered, B, run 12
+     - covered, B, run 12b
+     - covered, C, run 13
+     - covered, D, run 14
      - lowest 800 um window, A, run 9
    * - Activ
      - 32.16%
      - 32.16%
+     - 32.17%
+     - 32.17%
      -
    * - GatPoly
      - 23.10%
      - 23.10%
+     - 23.08%
+     - 23.08%
      -
    * - Metal1
      - 25.70%
      - 25.71%
+     - 25.73%
+     - 25.73%
      - 22.24%
    * - Metal2
      - 13.19%
      - 13.19%
+     - 13.19%
+     - 13.20%
      - 5.74%
    * - Metal3
      - 16.16%
      - 16.16%
+     - 16.17%
+     - 16.17%
      - 7.09%
    * - Metal4
      - 16.47%
+     - 16.48%
+     - 16.48%
      - 16.48%
      - 4.68%
    * - Metal5
      - 11.54%
      - 11.54%
+     - 11.56%
+     - 11.56%
      - 4.57%
    * - TopMetal1
      - 6.59%
      - 6.59%
+     - 6.59%
+     - 6.59%
      -
    * - TopMetal2
+     - 0.00%
+     - 0.00%
      - 0.00%
      - 0.00%
      -
