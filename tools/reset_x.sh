@@ -10,8 +10,9 @@ mkdir -p "$out"
 
 # The kit's cell and SRAM models run in four states, without their timing.
 status=0
+id=${CHECK_ID:-4c440001}
 timeout 900 poppy sim --top reset_x_tb --timescale 1ns/1ps --threads "$threads" -nospecify +define+FUNCTIONAL \
-    "$here/scripts/reset_x_tb.sv" "$@" \
+    "+id=$id" "$here/scripts/reset_x_tb.sv" "$@" \
     "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" > "$out/sim.log" 2>&1 || status=$?
 grep '^RESET X' "$out/sim.log" || tail -5 "$out/sim.log"
