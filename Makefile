@@ -436,5 +436,5 @@ signoff:
 	$(MAKE) own-checks CHECKS=build/checks_c CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco_c \
 	    CHECK_SYNTH=$(C_SYNTH_NETLIST) CHECK_RTL="$(C_RTL)"
 	$(MAKE) own-checks CHECKS=build/checks_d CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco_d \
-	    CHECK_SYNTH=$(D_SYNTH_NETLIST) CHECK_RTL="$(D_RTL)"
+	    CHECK_SYNTH=$(D_SYNTH_NETLIST) CHECK_RTL="$(D_RTL)" CHECK_ID=4c440101
 	$(MAKE) antenna-strict CHECKS=build/checks_d CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco_d

@@ -12,8 +12,9 @@ CHECK_SDC_DIR ?= constraints
 CHECK_CONFIG ?= flow/config.mk
 CHECK_RTL ?= rtl/lde_pkg.sv $(filter-out rtl/lde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CHECK_THREADS ?= 3
+CHECK_ID ?= 4c440001
 CHECK_OPENROAD = timeout 1200 openroad -no_init -exit -threads $(CHECK_THREADS)
-export CHECK_THREADS
+export CHECK_THREADS CHECK_ID
 
 OWN_CHECKS = scan-shift reset-x clock-slew topmetal2-spacing layout-figures
 

@@ -190,10 +190,16 @@ module reset_x_tb;
   // SEQUENCE
   initial begin
     int failed;
+    logic [31:0] block_id;
+
+    // ID is the stepping's own value
+    if (!$value$plusargs("id=%h", block_id)) begin
+      block_id = 32'h4c44_0001;
+    end
     wait (rst_n && fs_rst_n);
     repeat (IDLE_CYCLES) @(posedge clk);
 
-    axi_read(8'h00, 2'b00, 32'h4c44_0001);
+    axi_read(8'h00, 2'b00, block_id);
     axi_write(8'h04, 32'h0, 2'b00);
     axi_read(8'h04, 2'b00, 32'h0);
     axi_write(8'h40, 32'hffff_ffff, 2'b10);
