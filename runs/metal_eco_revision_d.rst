@@ -102,7 +102,7 @@ Mask comparison
     MASKS changed: Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4
     MASKS PASS: no base layer differs
 
-``make mask-probe`` moves one ``sg13g2_nand2_1`` by 4.8 um in a copy of D's GDS, and the comparison
+``make mask-probe`` moves one ``sg13g2_nand2_1`` by 4.8 um in a copy of run 14's GDS, and the comparison
 fails on it as it must::
 
     MASKS BASE Activ.drawing (1/0): 4 shapes differ, 4.33 um2
