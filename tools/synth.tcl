@@ -1,6 +1,7 @@
-# Synthesis of bartin_lde with gatesyn: gatesyn tools/synth.tcl OUT_DIR LANES [THREADS [RTL_DIR]]
-lassign $argv out_dir lanes threads rtl_dir
+# Synthesis of bartin_lde with gatesyn: gatesyn tools/synth.tcl OUT_DIR LANES [THREADS [RTL_DIR [SDC]]]
+lassign $argv out_dir lanes threads rtl_dir sdc
 if {$rtl_dir eq ""} { set rtl_dir rtl }
+if {$sdc eq ""} { set sdc constraints/func.sdc }
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_256x64_c2_bm_bist
 file mkdir $out_dir
@@ -23,7 +24,7 @@ set_keep_registers
 set sources [concat $rtl_dir/lde_pkg.sv [lsearch -all -inline -not [lsort [glob $rtl_dir/*.sv]] $rtl_dir/lde_pkg.sv]]
 read_rtl -top bartin_lde -parameter LANES=$lanes {*}$sources
 link_design bartin_lde
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD
 synthesize -stages $out_dir/stages

@@ -6,10 +6,10 @@ THREADS ?= $(or $(NUM_CORES),8)
 SYNTH_NETLIST = $(BUILD)/synth/bartin_lde.v
 SYNTH_STAGES = $(BUILD)/synth/stages
 
-# $(1) output folder, $(2) RTL folder
+# $(1) output folder, $(2) RTL folder, $(3) constraints (the base's when left out)
 define SYNTH_RUN
 	mkdir -p $(1)
-	timeout 1800 gatesyn tools/synth.tcl $(1) $(LANES) $(THREADS) $(2) > $(1)/synth.log 2>&1 \
+	timeout 1800 gatesyn tools/synth.tcl $(1) $(LANES) $(THREADS) $(2) $(3) > $(1)/synth.log 2>&1 \
 	    || (tail -20 $(1)/synth.log; exit 1)
 	grep -A6 '^cells' $(1)/synth.log
 endef
@@ -30,6 +30,13 @@ D_SYNTH_STAGES = $(BUILD)/synth_d/stages
 
 $(D_SYNTH_NETLIST): $(REVISION_D)/applied constraints/func.sdc tools/synth.tcl
 	$(call SYNTH_RUN,$(BUILD)/synth_d,$(REVISION_D)/rtl)
+
+# The speed grade's netlist is the frozen RTL synthesized against its own 150 MHz constraints.
+G150_SYNTH_NETLIST = $(BUILD)/synth_150/bartin_lde.v
+G150_SYNTH_STAGES = $(BUILD)/synth_150/stages
+
+$(G150_SYNTH_NETLIST): $(RTL) constraints/func_150.sdc tools/synth.tcl
+	$(call SYNTH_RUN,$(BUILD)/synth_150,rtl,constraints/func_150.sdc)
 
 # PLACE AND ROUTE
 PNR = /usr/local/bin/laypnr
@@ -57,6 +64,7 @@ EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
 EQUIV_DIR = $(EQCHECK_DIR)
 EQUIV_DIR_C = $(realpath $(BUILD))/eqcheck_c
 EQUIV_DIR_D = $(realpath $(BUILD))/eqcheck_d
+EQUIV_DIR_150 = $(realpath $(BUILD))/eqcheck_150
 KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 
