@@ -55,7 +55,8 @@ place: floorplan
 	for stage in 3_3_place_gp 3_4_place_resized 3_place; do \
 	    LAYOUT_ODB=$(RESULTS)/$$stage.odb LAYOUT_DEF=$(RESULTS)/$$stage.def $(PNR_RUN) flow/write_def.tcl > /dev/null; \
 	done
-	LAYOUT_ODB=$(RESULTS)/3_place.odb $(PNR_RUN) flow/report_place.tcl > $(REPORTS)/place_timing.rpt
+	LAYOUT_ODB=$(RESULTS)/3_place.odb LAYOUT_SDC=constraints/func.sdc $(PNR_RUN) flow/report_place.tcl \
+	    > $(REPORTS)/place_timing.rpt
 	LAYOUT_DEF=$(RESULTS)/3_place.def LAYOUT_PICTURE=$(REPORTS)/place.png \
 	    DENSITY_PICTURE=$(REPORTS)/place_density.png $(VIEWER) flow/picture.tcl > $(LOGS)/place_picture.log
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --netlist $(SYNTH_NETLIST) \
@@ -372,6 +373,129 @@ ECO_D_VIEWS = $(BUILD)/views_eco_d
 
 eco-d-views: eco-d
 	$(call VIEWS_RUN,d,$(ECO_D_RESULTS),$(ECO_D_LOGS),$(ECO_D_VIEWS),_b)
+
+# SPEED GRADE
+# The 150 MHz grade is the frozen RTL synthesized against its own constraints and laid out anew
+# as a flow variant of its own, in the released outline with the released pins.
+G150_RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/bartin_lde/g150
+G150_LOGS = $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/bartin_lde/g150
+G150_REPORTS = $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/g150
+G150_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config_150.mk WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=g150 \
+    $(FLOW_TOOLS) SYNTH_NETLIST_FILES=$(abspath $(G150_SYNTH_NETLIST)) $(WIRE_CAP) \
+    -o $(G150_RESULTS)/1_2_yosys.v -o $(G150_RESULTS)/1_2_yosys.sdc
+G150_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_150.sdc LAYOUT_ODB=$(G150_RESULTS)/$(1).odb \
+    SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
+
+.PHONY: g150-synth g150-floorplan g150-place g150-cts g150-route g150-final g150-eco g150-views
+
+g150-synth: $(G150_RESULTS)/1_2_yosys.v $(KIT_LIBS)
+
+$(G150_RESULTS)/1_2_yosys.v: $(G150_SYNTH_NETLIST)
+	mkdir -p $(G150_RESULTS)
+	rm -f $(G150_RESULTS)/1_synth.* $(G150_RESULTS)/[2-6]_*
+	cp $(G150_SYNTH_NETLIST) $(G150_RESULTS)/1_2_yosys.v
+	cp constraints/func_150.sdc $(G150_RESULTS)/1_2_yosys.sdc
+
+g150-floorplan: g150-synth
+	$(G150_FLOW) floorplan
+	LAYOUT_ODB=$(G150_RESULTS)/2_floorplan.odb LAYOUT_DEF=$(G150_RESULTS)/2_floorplan.def $(PNR_RUN) flow/write_def.tcl
+
+# The outline and pins are the released block's: the floorplan check reads A's netlist for the
+# starting utilization.
+g150-place: g150-floorplan
+	$(G150_FLOW) place
+	for stage in 3_3_place_gp 3_place; do \
+	    LAYOUT_ODB=$(G150_RESULTS)/$$stage.odb LAYOUT_DEF=$(G150_RESULTS)/$$stage.def $(PNR_RUN) flow/write_def.tcl > /dev/null; \
+	done
+	grep -h '^SPARES' $(G150_LOGS)/3_3_place_gp.log
+	LAYOUT_ODB=$(G150_RESULTS)/3_place.odb LAYOUT_SDC=constraints/func_150.sdc $(PNR_RUN) flow/report_place.tcl \
+	    > $(G150_REPORTS)/place_timing.rpt
+	LAYOUT_DEF=$(G150_RESULTS)/3_place.def LAYOUT_PICTURE=$(G150_REPORTS)/place.png \
+	    DENSITY_PICTURE=$(G150_REPORTS)/place_density.png $(VIEWER) flow/picture.tcl > $(G150_LOGS)/place_picture.log
+	python3 scripts/check_floorplan.py --def $(G150_RESULTS)/3_place.def --netlist $(SYNTH_NETLIST) \
+	    --config flow/config.mk flow/config_150.mk --legal
+
+g150-cts: g150-place
+	$(G150_FLOW) cts
+	LAYOUT_ODB=$(G150_RESULTS)/4_cts.odb LAYOUT_DEF=$(G150_RESULTS)/4_cts.def $(PNR_RUN) flow/write_def.tcl > /dev/null
+	for corner in slow fast typ; do \
+	    $(call G150_CORNER_REPORT,4_cts) LAYOUT_CORNER=$$corner $(PNR_RUN) flow/report_tree.tcl > $(G150_REPORTS)/cts_tree_$$corner.rpt; \
+	done
+	grep -h '^TREE' $(G150_REPORTS)/cts_tree_*.rpt
+	grep -A3 '^tns' $(G150_LOGS)/4_1_cts.log
+
+g150-route: g150-cts
+	$(G150_FLOW) $(G150_RESULTS)/5_1_grt.odb
+	LAYOUT_ODB=$(G150_RESULTS)/5_1_grt.odb LAYOUT_DEF=$(G150_RESULTS)/5_1_grt.def $(PNR_RUN) flow/write_def.tcl > /dev/null
+	LAYOUT_DEF=$(G150_RESULTS)/5_1_grt.def LAYOUT_PICTURE=$(G150_REPORTS)/global_route.png \
+	    DENSITY_PICTURE=$(G150_REPORTS)/global_route_density.png CONGESTION_PICTURE=$(G150_REPORTS)/global_route_congestion.png \
+	    $(VIEWER) flow/picture.tcl > $(G150_LOGS)/global_route_picture.log
+	grep -A9 'Final congestion report' $(G150_LOGS)/5_1_grt.log
+	grep -A5 '^wns' $(G150_LOGS)/5_1_grt.log
+	$(G150_FLOW) route
+
+g150-final: g150-route
+	$(G150_FLOW) finish
+	LAYOUT_ODB=$(G150_RESULTS)/6_final.odb LAYOUT_SPEF_STEM=$(G150_RESULTS)/6_final $(WIRE_CAP) \
+	    $(PNR_RUN) flow/extract_corners.tcl > $(G150_LOGS)/6_extract_corners.log
+	for corner in slow fast; do \
+	    $(call G150_CORNER_REPORT,6_final) LAYOUT_SPEF=$(G150_RESULTS)/6_final_$$corner.spef LAYOUT_CORNER=$$corner \
+	        $(PNR_RUN) flow/report_timing.tcl > $(G150_REPORTS)/final_timing_$$corner.rpt; \
+	done
+	grep -h -A5 '^TIMING' $(G150_REPORTS)/final_timing_*.rpt
+
+# TIMING ECO OF THE GRADE
+# The last violations are repaired on the routed database's extracted wires, in a flow variant of
+# its own, which is the grade's final layout. The final report and the GDS are the flow's own steps.
+G150_ECO_RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/bartin_lde/g150_eco
+G150_ECO_LOGS = $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/bartin_lde/g150_eco
+G150_ECO_REPORTS = $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/g150_eco
+G150_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config_150.mk WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=g150_eco \
+    $(FLOW_TOOLS) SYNTH_NETLIST_FILES=$(abspath $(G150_SYNTH_NETLIST)) $(WIRE_CAP)
+G150_ECO_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_150.sdc LAYOUT_ODB=$(G150_ECO_RESULTS)/6_final.odb \
+    SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
+
+# The repair keeps 0.1 ns of setup and hold in hand for the wires that it reroutes, and slews 20%
+# under the 0.9 ns limit, as revision B's ECO does.
+G150_ECO_SETUP_MARGIN = 0.1
+G150_ECO_HOLD_MARGIN = 0.1
+G150_ECO_SLEW_MARGIN = 20
+
+$(G150_RESULTS)/6_final.odb:
+	$(MAKE) g150-final
+
+g150-eco: $(G150_RESULTS)/6_final.odb
+	rm -rf $(G150_ECO_RESULTS) $(G150_ECO_LOGS) $(G150_ECO_REPORTS)
+	mkdir -p $(G150_ECO_RESULTS) $(G150_ECO_LOGS) $(G150_ECO_REPORTS)
+	ECO_BASE=$(G150_RESULTS)/6_final.odb ECO_BASE_SPEF_STEM=$(G150_RESULTS)/6_final ECO_SDC=$(CURDIR)/constraints/func_150.sdc \
+	    ECO_SETUP_MARGIN=$(G150_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(G150_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(G150_ECO_SLEW_MARGIN) \
+	    timeout 3600 $(G150_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
+	cp $(G150_ECO_RESULTS)/6_1_fill.sdc $(G150_ECO_RESULTS)/6_final.sdc
+	timeout 1800 $(G150_ECO_FLOW) do-6_report
+	timeout 1800 $(G150_ECO_FLOW) do-gds
+	LAYOUT_ODB=$(G150_ECO_RESULTS)/6_final.odb LAYOUT_SPEF_STEM=$(G150_ECO_RESULTS)/6_final $(WIRE_CAP) \
+	    $(PNR_RUN) flow/extract_corners.tcl > $(G150_ECO_LOGS)/6_extract_corners.log
+	LAYOUT_DEF=$(G150_ECO_RESULTS)/6_final.def LAYOUT_PICTURE=$(G150_ECO_REPORTS)/final.png \
+	    DENSITY_PICTURE=$(G150_ECO_REPORTS)/final_density.png $(VIEWER) flow/picture.tcl > $(G150_ECO_LOGS)/final_picture.log
+	for corner in slow fast typ; do \
+	    for report in report_timing report_tree histograms; do \
+	        $(call G150_ECO_CORNER_REPORT) LAYOUT_SPEF=$(G150_ECO_RESULTS)/6_final_$$corner.spef LAYOUT_CORNER=$$corner \
+	            $(PNR_RUN) flow/$$report.tcl > $(G150_ECO_REPORTS)/final_$${report#report_}_$$corner.rpt; \
+	    done; \
+	done
+	grep -h '^TIMING ECO [0-9]' $(G150_ECO_LOGS)/6_0_eco.log
+	grep -h -A5 '^TIMING' $(G150_ECO_REPORTS)/final_timing_*.rpt
+	grep -h '^TREE' $(G150_ECO_REPORTS)/final_tree_*.rpt
+	grep -h '^FINAL' $(G150_ECO_LOGS)/6_report.log
+	$(call EQUIV_RUN,$(G150_ECO_RESULTS)/6_final.odb,$(RTL),$(G150_SYNTH_STAGES),$(EQUIV_DIR_150))
+
+# Hand-off views of the grade, made as those of A from the grade's constraints.
+G150_VIEWS = $(BUILD)/views_150
+
+g150-views: g150-eco
+	$(call VIEWS_RUN,150,$(G150_ECO_RESULTS),$(G150_ECO_LOGS),$(G150_VIEWS),_150)
 
 # CHECKS
 # The CI flow stops after global placement and holds it to its constraints, macros, supplies,

@@ -8,7 +8,7 @@ read_liberty -corner slow $platform/lib/${sram}_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $platform/lib/${sram}_fast_1p32V_m55C.lib
 read_db $::env(LAYOUT_ODB)
-read_sdc constraints/func.sdc
+read_sdc $::env(LAYOUT_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -36,12 +36,13 @@ def passed(message):
     print("PASS", message)
 
 
-def read_config(path):
+def read_config(paths):
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -306,7 +307,11 @@ def check_layers(design, config):
 
 def check_scan(design):
     components = design["components"]
-    scan = {name for name, c in components.items() if c["master"].startswith(SCAN_FLOPS)}
+    # Spare flops have every input tied low and stay off the chains on purpose.
+    scan = {name for name, c in components.items()
+            if c["master"].startswith(SCAN_FLOPS) and not name.startswith("spare_")}
+    spares = [name for name, c in components.items()
+              if c["master"].startswith(SCAN_FLOPS) and name.startswith("spare_")]
     plain = [name for name, c in components.items()
              if c["master"].startswith(FLOPS) and "reset_sync" not in name]
     if plain:
@@ -315,6 +320,8 @@ def check_scan(design):
         fail("no scan flops")
         return
     passed(f"{len(scan)} scan flops; only the reset synchronizer stages are plain")
+    if spares:
+        passed(f"{len(spares)} spare flops, kept off the chains")
 
     # A chain may pass buffers and delay cells that the flow adds on the way, and ends in the AND
     # gate that holds scan_out at 0 in functional operation.
@@ -359,14 +366,18 @@ def check_scan(design):
         else:
             passed(f"chain {index}: {len(chain)} registers")
     if len(seen) != len(scan):
-        fail(f"{len(scan) - len(seen)} scan flops on no chain")
+        fail(f"{len(scan - seen)} scan flops on no chain")
+    spares_on_chain = seen.intersection(spares)
+    if spares_on_chain:
+        fail(f"{len(spares_on_chain)} spare flops on a chain")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, nargs="+",
+                        help="flow settings, a later file overriding an earlier one")
     parser.add_argument("--legal", action="store_true", help="the cells are legally placed: check them too")
     args = parser.parse_args()
 
