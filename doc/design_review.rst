@@ -223,7 +223,7 @@ Review of revision D
 Revision D was reviewed before its layout work, from the specification (whole, with Revision C
 and Revision D), the interface note (Register file, the ``ID`` row and ``STEPPING`` table, and
 Handshakes), the patch ``eco/revision_d.patch`` on revision C's sources, the read-data register
-of ``lde_axi_regs`` and the frozen table of ``signoff/bartin_lde_d.toml``. We worked these cases
+of ``lde_axi_regs`` and the frozen table of ``signoff/bartin_lde_d.toml``. These cases were worked
 through the plan: a read of ``ID`` in the cycle of a write to ``ID``, back-to-back reads of ``ID``
 and other registers, reads of the unmapped bytes 0x01 to 0x03, a read held by ``RREADY`` low,
 ``rst_n`` during a read of ``ID``, shift and capture, the new path's timing at both corners, the

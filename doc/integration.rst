@@ -248,8 +248,8 @@ within 1 ps.
      - 0.504
      - 0.547, 0.591, 0.612
 
-Our own layout check, which averages over the registers and the SRAM clock pins of ``core_clk``
-at the slow corner, gives 2.111 ns on run 12.
+The project's layout check, which averages over the registers and the SRAM clock pins of
+``core_clk`` at the slow corner, gives 2.111 ns on run 12.
 
 The eight SRAM clock pins are built 0.8 ns ahead of the registers around them at the slow corner,
 and the lead shrinks with the tree's delay at the faster corners. The lead meets the SRAM inputs'

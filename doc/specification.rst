@@ -44,8 +44,8 @@ Clocks and modes
 The period of ``core_clk`` follows from the image rate: three cameras at 60 frames per second at
 133 MHz leave 133e6 / 180 = 738,888 cycles per image.
 
-We take the AXI clock phase from the chip's clock controller instead of dividing inside the block.
-A divider of our own would leave reset on an even or an odd core edge, depending on how the reset
+The AXI clock phase is taken from the chip's clock controller rather than divided inside the block.
+A divider in the block would leave reset on an even or an odd core edge, depending on how the reset
 synchronizer resolves, and a master on the other phase would then see its inputs at the wrong
 edge. With ``axi_phase`` enabling the gate, the block's AXI edges are the master's. Paths between
 ``core_clk`` and ``axi_clk`` are single-cycle synchronous paths at the core period, with no
@@ -59,7 +59,7 @@ update that takes several writes can therefore never reach an image half done.
 ``fs_clk`` shares no path with the core. Each reset is released through a two-stage synchronizer
 of its own domain (``lde_reset_sync``) with a ``test_mode`` bypass. In ``shift`` mode ``test_mode``
 and ``scan_en`` are 1, every clock gate is held open by its test enable, and both clocks come from
-their pins at 25 MHz. We plan seven ``core_clk`` chains and one ``fs_clk`` chain, never mixed.
+their pins at 25 MHz. The plan has seven ``core_clk`` chains and one ``fs_clk`` chain, never mixed.
 
 Data flow
 ---------
@@ -197,7 +197,7 @@ After the last group up to four more turns of the ring pick the peaks. A turn th
 eligible peak writes it into the pick slot at the peak count and raises the count. A turn that
 finds none ends the picking and writes no slot, so no slot at or above the count is written.
 
-We moved to this order after a second review of the plan found two faults in the first peak
+The design moved to this order after a second review of the plan found two faults in the first peak
 finder, which kept the best candidate of each two-pixel bin in slope-outer order. A marking's
 shoulder could take the bin of a weaker marking next to it, which was then lost or reported as a
 second copy of the first, and ties went to the lower index, so a wide straight marking came out

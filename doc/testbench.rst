@@ -14,8 +14,8 @@ its ``ID`` value and one more run (Revision D below). Revisions A and B are sign
 1.0's testbench as it stands in ``tb/``: the ten runs of ``design.json``, without the peaks run and
 the header flags, and at 7.518 ns only. The sign-off runs the twelve runs of revision D
 (``eco/revision_d.json``), the eleven of revision C (``eco/revision_c.json``) and the ten of
-release 1.0 in Verilator, and ``make bench`` runs the ten of ``design.json`` in our own simulator,
-four-state (Tools, Steps). A run passes when its last line is ``BENCH PASS``.
+release 1.0 in Verilator, and ``make bench`` runs the ten of ``design.json`` in the project's
+simulator, four-state (Tools, Steps). A run passes when its last line is ``BENCH PASS``.
 
 Checks in every run
 -------------------
@@ -126,8 +126,8 @@ Pinned figures
 
 The interface note only bounds the image time, so the directed figure is pinned to show any change
 of arbitration or pipeline timing. It also depends on the number of cycles between the reset and
-the first beat, which sets the phase of the rotating lane priority. Our own simulator gives the
-same 376,417 cycles, and 377,720 for the workload image.
+the first beat, which sets the phase of the rotating lane priority. The project's simulator gives
+the same 376,417 cycles, and 377,720 for the workload image.
 
 Clocks and run time
 -------------------
@@ -140,7 +140,7 @@ activity gives the power figure, keep it running.
 
 The bench's runs took 30.5 s in the sign-off on a quiet machine, and 42 s under the load of the
 last whole sign-off, against the 40 s that the sign-off asks for, since gate simulation and the
-mutants repeat every run many times. We profiled the workload run with callgrind and perf. The
+mutants repeat every run many times. The workload run was profiled with callgrind and perf. The
 reference model took 2% of it and printing nothing measurable, and the bench's own processes were
 small. The time went into the design's logic, which Verilator evaluated more often than it had to:
 
@@ -239,8 +239,8 @@ Lane 1 then takes a pixel for inside the image when bits 28 and 26 to 23 of its 
 whatever bit 27 holds. The two tests differ only for positions from 2^27 to 2^27 + 2^23 - 1. The
 largest position that any register value gives is 127,446,712, held after the last row of a path
 with every setting at its end, against 2^27 = 134,217,728 (Bartin-LDE specification, Data flow).
-No input sequence reaches the difference. We checked the extremes of every field, ``kp`` 511,
-``mp`` 63 and the member steps at both ends.
+No input sequence reaches the difference. The check covered the extremes of every field
+(``kp`` 511, ``mp`` 63 and the member steps at both ends).
 
 Pick slots (17)
 ~~~~~~~~~~~~~~~
@@ -417,8 +417,8 @@ Mutants of the new logic
 
 The sign-off's draw on revision C has no mutant in the new logic (the flags in the peak finder and
 the header bits in the result sender), and the bench still catches 26 of its 30 and 20 of the 20 in
-control logic, with the same four survivors as above. We therefore wrote mutants of the new logic
-by hand. Each is a patch of the copy of the RTL that make builds in ``build/revision_c``
+control logic, with the same four survivors as above. Mutants of the new logic were therefore
+written by hand. Each is a patch of the copy of the RTL that make builds in ``build/revision_c``
 (``tests/cases/fault_c_*.patch``), listed as a fault in revision C's sign-off configuration, so
 that every whole sign-off plants it and needs the bench to fail. The first failing run is the one
 that the sign-off reported on the RTL of the release:
@@ -504,7 +504,7 @@ its 15 cores:
      - 22.4
 
 In the run of the bench, coverage and mutants together the figure was 20.3 s. The older runs keep
-their cycle counts, and our own simulator passes the peaks run in 1,710,031 cycles.
+their cycle counts, and the project's simulator passes the peaks run in 1,710,031 cycles.
 
 Revision D
 ----------
@@ -564,8 +564,8 @@ unchanged in the same way:
      - 4,544,594
      - 18.5
 
-All three passed. Each older run keeps its cycle count in every bench. Our own simulator passes
-the id run in 378,599 cycles, and the regs and phase runs of revision D.
+All three passed. Each older run keeps its cycle count in every bench. The project's simulator
+passes the id run in 378,599 cycles, and the regs and phase runs of revision D.
 
 Faults of the new logic
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,9 +2,9 @@ Revision B ECO on run 8
 =======================
 
 The B stepping asks for 60 ps of hold uncertainty on every clock and a 0.9 ns limit on signal
-transitions. We first timed the routed layout of run 8, unchanged, against the revision's
-constraints (``constraints/func_b.sdc`` and ``shift_b.sdc``, sign-off's slack and electrical
-checks only, 1 minute)::
+transitions. The routed layout of run 8 was first timed, unchanged, against the revision's
+constraints (``constraints/func_b.sdc`` and ``shift_b.sdc``, sign-off's slack and electrical checks
+only, 1 minute)::
 
     FAIL  electrical   17 of 19 items passed
           fail slew/func/slow_1p08V_125C: 21 pins over; worst u_fs_stage1.out_data[107]$_DFFE_PN0P_/D

@@ -3,9 +3,9 @@ Correlation between the flow and sign-off
 
 The flow repairs hold to a margin of 0.1 ns (``HOLD_SLACK_MARGIN``), yet sign-off read +0.033 ns
 at the fast corner on run 9, on a scan hop from ``u_peaks.winner_score[205]`` to
-``u_lane[4].u_unit.result_candidate[11]``. We compared the flow's final reports (one corner a
-session, the same constraint file with sign-off's case analysis set) with sign-off's slack items
-corner by corner, and then timed run 9's routed database with each ingredient swapped in turn.
+``u_lane[4].u_unit.result_candidate[11]``. The flow's final reports (one corner a session, the same
+constraint file with sign-off's case analysis set) were compared with sign-off's slack items corner
+by corner, and run 9's routed database was then timed with each ingredient swapped in turn.
 
 Run 9
 -----
@@ -43,7 +43,7 @@ Run 9
      - +44 ps
 
 The flow read both binding figures, setup at the slow corner and hold at the fast corner, better
-than sign-off. We found four causes.
+than sign-off. Four causes were found.
 
 * **Via resistance.** The platform's RC script sets every via with ``set_layer_rc -via`` to
   0.002 kilohm, 2 ohms, where the kit's technology LEF gives 20 ohms on Via1 to Via4, 4 on
@@ -90,8 +90,8 @@ The first two causes are the flow's, and the flow of run 12 removes them:
 
 The other two are the tools'. The router's extraction reads a little more capacitance than
 sign-off's, which makes the flow's setup figures pessimistic, and the port budgets under the
-router's timer depend on how those procedures find the mean there. We left both as they are and
-list them.
+router's timer depend on how those procedures find the mean there. Both are left as they are and
+listed here.
 
 Run 12
 ------

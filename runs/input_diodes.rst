@@ -14,8 +14,8 @@ Input diodes
 
 ``flow/input_diodes.tcl`` runs before global routing. It finds all 286 input ports by query,
 clocks, resets, ``test_mode``, ``scan_en`` and the scan inputs included, and places a
-``sg13g2_antennanp`` (2.0154 um2 of diffusion) on each port's net beside its pin. We found no
-reason to leave any input out: a diode adds about 2 fF to a net that a port buffer or the clock
+``sg13g2_antennanp`` (2.0154 um2 of diffusion) on each port's net beside its pin. No reason was
+found to leave any input out: a diode adds about 2 fF to a net that a port buffer or the clock
 root already drives. The diodes and the port nets are dont_touch, and ``flow/antenna.tcl`` fails
 the flow, and the ECO, when an input's net has no diode after routing. That check failed as it
 should on run 9's database (282 input ports without a diode).
@@ -130,8 +130,8 @@ times a rule's limit). Each run took 12 to 14 minutes, mostly on one core, in 2.
      - none
 
 The block's own wires break no ratio of the strict deck, with or without the diodes, so no marker
-was left to trace on these layouts. The block holds no wire as long as a chip's, so we also ran the
-deck on a copy of each GDS in which every input pin has a 500 um wire on its own metal, as a
+was left to trace on these layouts. The block holds no wire as long as a chip's, so the deck was
+also run on a copy of each GDS in which every input pin has a 500 um wire on its own metal, as a
 chip's router might draw (``make antenna-strict ANTENNA_CHIP_WIRE=500``).
 
 .. list-table::
@@ -169,10 +169,10 @@ the cells' own LEF. It follows the routed wires of the final DEF from the pin, m
 the bottom, and sums each cell pin's area from the metal that joins it to the pin, so that a diode
 joined only through a higher metal is listed on that metal. On runs 10 and 11 its figures for all
 549 signal pins equal those of the router's own abstract, values and metals alike. From the
-abstracts' figures alone we predicted each of the 162 inputs that the deck flagged on run 9 with
-the chip wires, and the two of run 10. It failed, as it should, on run 9's layout (an unread input has neither a gate
-nor a diode), on an abstract with a renamed pin, on a list of cell LEFs without the standard cells,
-and without the technology LEF::
+abstracts' figures alone the check predicted each of the 162 inputs that the deck flagged on run 9
+with the chip wires, and the two of run 10. It failed, as it should, on run 9's layout (an unread
+input has neither a gate nor a diode), on an abstract with a renamed pin, on a list of cell LEFs
+without the standard cells, and without the technology LEF::
 
     LEF ANTENNA FAIL: pin axi_wdata[20] (input) has neither a gate nor a diffusion area on its net
     LEF ANTENNA FAIL: port img_strobe of the abstract has no net in the DEF
@@ -184,11 +184,11 @@ and without the technology LEF::
 Tried and dropped
 -----------------
 
-Before fixing the diodes in place, we placed each north and south diode in the nearest row whose
-cells left room for it under the pin's track, and let the legalizer keep it there. Two inputs
-again had their diode joined above the buffer's metal (``axi_bready`` and ``axi_wvalid``, on
-Metal4), because the rows in front of the pin were full and the router took Metal4 past the
-crowded Metal2 to diodes five rows in.
+Before the diodes were fixed in place, each north and south diode was placed in the nearest row
+whose cells left room for it under the pin's track, and the legalizer was left to keep it there. Two
+inputs again had their diode joined above the buffer's metal (``axi_bready`` and ``axi_wvalid``, on
+Metal4), because the rows in front of the pin were full and the router took Metal4 past the crowded
+Metal2 to diodes five rows in.
 
 Not run
 -------

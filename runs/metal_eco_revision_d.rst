@@ -16,8 +16,8 @@ long new wires (about 450 um from the read-data registers to the island) up to M
 Metal5, rerouted the decode's buffered copy, which lies on Metal4 and Metal5 in C, and moved two
 neighbours (``_04833_`` and ``net22788``) on Metal4 and Metal5.
 
-We first kept the taps to nets wired on Metal1 to Metal3 in C, and then tried to hold the new wires
-to Metal2 and Metal3:
+The taps were first kept to nets wired on Metal1 to Metal3 in C, and then an attempt was made to
+hold the new wires to Metal2 and Metal3:
 
 * ``set_routing_layers -signal Metal2-Metal3`` for the whole route stopped the detailed router,
   which then found no way into 157 pins on Metal5 (DRT-0073).

@@ -32,12 +32,12 @@ below the north inner row. Of the 147 output registers of stage 1, 118 stood 1,1
 and only 27 level with the outer row. Their bus wires therefore run along the channel, or along
 the top of the centre band, and their repeaters stand there too.
 
-We tried two placement regions for the output registers of both stages, level with the outer row
+Two placement regions were tried for the output registers of both stages, level with the outer row
 alone and level with both north rows. Detailed placement failed in both (624 cells unplaced in
 the second), as the side gaps are too narrow for those registers at those heights. Lowering the
 router's reserve on Metal3 to 0.3 or 0.2 still left 439 to 972 edges over capacity, and more
-congestion rounds did not help either. Once the netlist of run 6 stopped routing, we kept every
-cell out of the side gaps at the channel's height instead (`Channel mouths <channel_mouths.rst>`_),
+congestion rounds did not help either. Once the netlist of run 6 stopped routing, every cell was
+kept out of the side gaps at the channel's height instead (`Channel mouths <channel_mouths.rst>`_),
 which legalized and routed.
 
 Not checked: a region that holds the stage registers to the heights of the macro rows, and the

@@ -6,7 +6,7 @@ east side gap, and leaves on the east edge. Between the stages it should cross t
 Metal5 over the macros. Global routing of the base flow
 on the netlist of run 8 still left 2,675 tracks of overflow on 1,332 gcell edges, 1,986 of them
 on Metal3, nearly all horizontal and in the north channel (`North channel congestion
-<north_channel_congestion.rst>`_). We took the cause apart from the overflowing edges, the route
+<north_channel_congestion.rst>`_). The cause was taken apart from the overflowing edges, the route
 guides that cross the channel and the placement. Three steps cleared the channel, and a fourth
 cleared the south middle gap, which the first ones had crowded. Each step was judged from a run
 from the floorplan to global routing on 4 threads, which repeats exactly.
@@ -46,7 +46,7 @@ Fix
   north row over the macros.
 
 The port buffers and repeaters must stay dont_touch. Without the mark, the removal of buffers
-ahead of timing-driven placement takes them all, and when we released it before the first repair,
+ahead of timing-driven placement takes them all, and when it was released before the first repair,
 the repair after the clock tree removed 93 of the 145 repeaters and buffered those bits through the
 channel again.
 

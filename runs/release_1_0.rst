@@ -151,7 +151,7 @@ Shift mode has the same worst hold paths as ``func``, because its case analysis 
 of these registers at the fast corner. Revision B's hold figures are 20 ps below A's, the rise of
 its hold uncertainty, on the same paths.
 
-What limits each, and what we would try next:
+What limits each, and what would be tried next:
 
 * ``core_clk`` setup is the one-cycle arbitration loop: a lane's request register, the rotating
   priority and per-bank grant in the arbiter, the hit back to the lane and its advance-or-hold
@@ -258,7 +258,7 @@ What was not run
 ----------------
 
 * The kit's extra DRC rules and density rules are outside the sign-off configuration, and a
-  release of over 10,000 cells leaves the extra rules out. We ran both on run 9 (every extra rule
+  release of over 10,000 cells leaves the extra rules out. Both were run on run 9 (every extra rule
   passed; 13 minimum-density rules failed, since the block carries no fill) and not again on run
   12. ``make layer-density`` measured run 12's coverage instead, within 0.13 points of run 9's on
   every layer (integration notes, Fill).

@@ -198,7 +198,7 @@ Extra DRC rules
 ---------------
 
 The kit's extra rules are outside the release configuration, because sign-off leaves them out of
-a release of over 10,000 cells. We ran them once on revision D's GDS of run 14, from a copy of D's
+a release of over 10,000 cells. They were run once on revision D's GDS of run 14, from a copy of D's
 configuration with ``extra_rules`` set (``--only drc``), while the other work went on. The deck ran
 its 862 rules with the extra ones and found no marker::
 

@@ -7,7 +7,7 @@ keeps each offset's winner and picks from local peaks, ties go to the middle, an
 an image only through ``COMMIT``. Synthesis grew from 35,553 to 39,031 cells, so the outline, which
 follows the synthesized area, grew from 2048.64 x 1466.64 um to 2080.32 x 1489.32 um.
 
-We first ran the unchanged flow of run 8 on the new netlist (run 9a). Sign-off of its timing,
+The unchanged flow of run 8 was first run on the new netlist (run 9a). Sign-off of its timing,
 layout, logic and decks passed (setup +0.429 ns, hold +0.060 ns), but global routing again left
 2,675 tracks of overflow in the north channel. The frame-store placement of `North channel
 overflow <north_channel_overflow.rst>`_ then cut that to 47 tracks with no gcell edge over its
@@ -129,8 +129,8 @@ the base's record check too, so run 9 repeats within 2% of ``runs/signoff.csv``:
 Density and extra rules
 -----------------------
 
-The sign-off configuration leaves out the kit's extra DRC rules and its density rules. We ran
-both once on run 9's GDS, from a copy of the configuration with ``extra_rules`` and ``density``
+The sign-off configuration leaves out the kit's extra DRC rules and its density rules. Both were
+run once on run 9's GDS, from a copy of the configuration with ``extra_rules`` and ``density``
 set (``--only drc``, 85 minutes on one core). Every extra rule passed, and 13 density rules
 failed, because the flow inserts no metal or active fill::
 

@@ -3,8 +3,8 @@ SRAM clock lead
 
 The kit's slow Liberty asks 0.85 to 1.36 ns of hold on ``A_ADDR`` and about 1.1 ns on ``A_DIN``,
 while the address and data registers reach the pins about 0.4 ns after their clock. Either the
-inputs get delay cells, or the SRAM clock arrives early on purpose. We built both and compared
-them, first at 14 lanes up to global routing and to GDS, then at 12 lanes to GDS with the final
+inputs get delay cells, or the SRAM clock arrives early on purpose. Both were built and
+compared, first at 14 lanes up to global routing and to GDS, then at 12 lanes to GDS with the final
 flow. The lead is ``SRAM_CLOCK_LEAD`` in ``flow/config.mk``, given to the tree as a negative
 latency on the eight SRAM clock pins.
 
@@ -64,10 +64,10 @@ Without the lead the SRAM inputs hold the worst hold slack of the design at the 
 ps at 14 lanes), so they are the first ends that the later 60 ps uncertainty reopens. With it,
 every SRAM input keeps at least 100 ps at the fast corner and 200 ps at the slow one, and the
 hold cells fall to a third. The lead costs about as much tree area as it saves in hold cells, and
-adds 0.1 to 0.5 ns of insertion delay. We keep 0.8 ns, for the margin at the SRAM inputs and the
-smaller count of hold cells, which the later revision caps. The 14-lane run without the lead also
-failed the sign-off's slew limit at three pins behind hold delay cells (1.22 ns), which the
+adds 0.1 to 0.5 ns of insertion delay. The flow keeps 0.8 ns, for the margin at the SRAM inputs and
+the smaller count of hold cells, which the later revision caps. The 14-lane run without the lead
+also failed the sign-off's slew limit at three pins behind hold delay cells (1.22 ns), which the
 post-route slew repair of run 5 now covers.
 
-We had expected about 1,000 delay cells at the SRAM inputs without the lead. The whole design
+About 1,000 delay cells had been expected at the SRAM inputs without the lead. The whole design
 took 608 to 653 hold cells, since the wires to the pins already give part of the delay.
