@@ -387,7 +387,7 @@ G150_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 G150_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_150.sdc LAYOUT_ODB=$(G150_RESULTS)/$(1).odb \
     SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
 
-.PHONY: g150-synth g150-floorplan g150-place g150-cts g150-route g150-final g150-eco g150-views
+.PHONY: g150-synth g150-floorplan g150-place g150-cts g150-route g150-final g150-eco g150-views g150-clean
 
 g150-synth: $(G150_RESULTS)/1_2_yosys.v $(KIT_LIBS)
 
@@ -490,6 +490,11 @@ g150-eco: $(G150_RESULTS)/6_final.odb
 	grep -h '^TREE' $(G150_ECO_REPORTS)/final_tree_*.rpt
 	grep -h '^FINAL' $(G150_ECO_LOGS)/6_report.log
 	$(call EQUIV_RUN,$(G150_ECO_RESULTS)/6_final.odb,$(RTL),$(G150_SYNTH_STAGES),$(EQUIV_DIR_150))
+
+# The flow redoes no stage whose database exists, so a changed setting or hook starts from a
+# clean variant.
+g150-clean:
+	rm -rf $(G150_RESULTS) $(G150_LOGS) $(G150_REPORTS) $(G150_ECO_RESULTS) $(G150_ECO_LOGS) $(G150_ECO_REPORTS)
 
 # Hand-off views of the grade, made as those of A from the grade's constraints.
 G150_VIEWS = $(BUILD)/views_150

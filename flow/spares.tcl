@@ -5,8 +5,7 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # Islands of spare gates and flops for a later metal-only fix are placed after the chains are
 # stitched, so that no chain takes a spare flop. Each island stands at the median position of the
 # cells that it serves, one of them beside the register file's read-data registers. Their inputs
-# are tied low through one tie cell an island, their outputs are open, and dont_touch keeps them
-# out of repair and timing.
+# are tied low, their outputs are open, and dont_touch keeps them out of repair and timing.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,6 +25,13 @@ set islands {
     sender       {^u_sender\.}
 }
 
+proc place_spare {inst slot x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setLocation [expr {$x + ($slot % 4) * 6 * $dbu}] [expr {$y + ($slot / 4) * 4 * $dbu}]
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+}
+
 set spares 0
 foreach {island pattern} $islands {
     set xs {}
@@ -40,25 +46,32 @@ foreach {island pattern} $islands {
     set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
     set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
 
-    set low [odb::dbNet_create $block spare_${island}_low]
+    # One tie cell drives at most eight inputs, the kit's fanout limit.
+    set ties 0
+    set tie_nets {}
+    set loads 8
     set index 0
-    foreach kind [concat sg13g2_tielo $spare_kinds] {
-        set inst [odb::dbInst_create $block [$db findMaster $kind] spare_${island}_$index]
-        if {$index == 0} {
-            [$inst findITerm L_LO] connect $low
-        } else {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal]} { $iterm connect $low }
+    foreach kind $spare_kinds {
+        set inst [odb::dbInst_create $block [$db findMaster $kind] spare_${island}_[incr index]]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {$loads == 8} {
+                set low [odb::dbNet_create $block spare_${island}_low_$ties]
+                set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_${island}_tie_$ties]
+                [$tie findITerm L_LO] connect $low
+                lappend tie_nets $low
+                place_spare $tie [expr {17 + $ties}] $x $y
+                incr ties
+                set loads 0
             }
+            $iterm connect $low
+            incr loads
         }
-        $inst setLocation [expr {$x + ($index % 4) * 6 * $dbu}] [expr {$y + ($index / 4) * 4 * $dbu}]
-        $inst setPlacementStatus PLACED
-        $inst setDoNotTouch 1
-        incr index
+        place_spare $inst $index $x $y
     }
-    $low setDoNotTouch 1
-    incr spares [expr {$index - 1}]
-    puts "SPARES $island: [expr {$index - 1}] cells at [format {%.1f %.1f} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] um"
+    foreach net $tie_nets { $net setDoNotTouch 1 }
+    incr spares $index
+    puts "SPARES $island: $index cells and $ties tie cells at [format {%.1f %.1f} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] um"
 }
 puts "SPARES $spares spare cells in [expr {[llength $islands] / 2}] islands"
 global_connect
