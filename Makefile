@@ -387,7 +387,7 @@ G150_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 G150_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_150.sdc LAYOUT_ODB=$(G150_RESULTS)/$(1).odb \
     SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
 
-.PHONY: g150-synth g150-floorplan g150-place g150-cts g150-route g150-final g150-eco g150-views g150-clean
+.PHONY: g150-synth g150-floorplan g150-place g150-cts g150-route g150-final g150-eco g150-views g150-clean g150-classes g150-pins g150-pin-probe
 
 g150-synth: $(G150_RESULTS)/1_2_yosys.v $(KIT_LIBS)
 
@@ -491,6 +491,21 @@ g150-eco: $(G150_RESULTS)/6_final.odb
 	grep -h '^FINAL' $(G150_ECO_LOGS)/6_report.log
 	$(call EQUIV_RUN,$(G150_ECO_RESULTS)/6_final.odb,$(RTL),$(G150_SYNTH_STAGES),$(EQUIV_DIR_150))
 
+# WORST PATH OF EACH CLASS
+# Each stage of the grade at the slow corner: placement with ideal clocks, the tree and global
+# route on estimated wires, the routed layout and its ECO on extracted wires.
+g150-classes:
+	LAYOUT_ODB=$(G150_RESULTS)/3_place.odb LAYOUT_IDEAL_CLOCKS=1 $(call G150_CLASSES,place)
+	LAYOUT_ODB=$(G150_RESULTS)/4_cts.odb $(call G150_CLASSES,cts)
+	LAYOUT_ODB=$(G150_RESULTS)/5_1_grt.odb $(call G150_CLASSES,global_route)
+	LAYOUT_ODB=$(G150_RESULTS)/6_final.odb LAYOUT_SPEF=$(G150_RESULTS)/6_final_slow.spef $(call G150_CLASSES,final)
+	LAYOUT_ODB=$(G150_ECO_RESULTS)/6_final.odb LAYOUT_SPEF=$(G150_ECO_RESULTS)/6_final_slow.spef $(call G150_CLASSES,eco)
+	grep -h '^CLASS' $(G150_REPORTS)/classes_*.rpt $(G150_ECO_REPORTS)/classes_eco.rpt
+
+# $(1) stage
+G150_CLASSES = LAYOUT_SDC=$(CURDIR)/constraints/func_150.sdc SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit LAYOUT_CORNER=slow \
+    $(PNR_RUN) flow/report_classes.tcl > $(if $(filter eco,$(1)),$(G150_ECO_REPORTS),$(G150_REPORTS))/classes_$(1).rpt
+
 # The flow redoes no stage whose database exists, so a changed setting or hook starts from a
 # clean variant.
 g150-clean:
@@ -501,6 +516,23 @@ G150_VIEWS = $(BUILD)/views_150
 
 g150-views: g150-eco
 	$(call VIEWS_RUN,150,$(G150_ECO_RESULTS),$(G150_ECO_LOGS),$(G150_VIEWS),_150)
+
+# PINS OF THE GRADE
+# The grade's abstract must have every pin where A's has it: outline, layer, shape, position and
+# order along each edge. The probe shows the comparison failing on a copy with one pin moved.
+g150-pins:
+	python3 scripts/compare_pins.py $(VIEWS)/bartin_lde_a.lef $(G150_VIEWS)/bartin_lde_150.lef \
+	    | tee $(G150_ECO_REPORTS)/pins.txt
+
+g150-pin-probe:
+	mkdir -p $(G150_ECO_REPORTS)/pin_probe
+	python3 scripts/moved_pin_lef.py $(G150_VIEWS)/bartin_lde_150.lef -o $(G150_ECO_REPORTS)/pin_probe/moved.lef
+	if python3 scripts/compare_pins.py $(VIEWS)/bartin_lde_a.lef $(G150_ECO_REPORTS)/pin_probe/moved.lef \
+	    > $(G150_ECO_REPORTS)/pin_probe/pins.txt; then \
+	    echo "PIN PROBE FAIL: the comparison passed an abstract with a moved pin"; exit 1; \
+	fi
+	grep -E 'DIFFER|FAIL' $(G150_ECO_REPORTS)/pin_probe/pins.txt
+	echo "PIN PROBE PASS: the comparison failed on the moved pin"
 
 # CHECKS
 # The CI flow stops after global placement and holds it to its constraints, macros, supplies,
