@@ -562,40 +562,89 @@ bench:
 
 # CONTINUOUS INTEGRATION
 # The function checks of sign-off (with coverage since the RTL freeze) for the frozen RTL of
-# revisions A and B and for revision C's patched RTL, then the flow through global placement, the
-# equivalence of its netlist with the RTL and the early sign-off of its constraints on the placed
-# DEF.
+# revisions A and B and for the patched RTL of revisions C and D, the design file and bench runs of
+# the 150 MHz grade, then the flow through global placement, the equivalence of its netlist with
+# the RTL and the early sign-off of its constraints on the placed DEF. The grade is placed too, and
+# its constraints are judged early on its placed DEF.
 SIGNOFF = timeout 5400 signoff run signoff/bartin_lde.toml
 SIGNOFF_B = timeout 5400 signoff run signoff/bartin_lde_b.toml
 SIGNOFF_C = timeout 5400 signoff run signoff/bartin_lde_c.toml
 SIGNOFF_D = timeout 5400 signoff run signoff/bartin_lde_d.toml
+SIGNOFF_150 = timeout 5400 signoff run signoff/bartin_lde_150.toml
 
 ci: revision-c revision-d
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 	$(SIGNOFF_C) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function_c
 	$(SIGNOFF_D) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function_d
+	$(SIGNOFF_150) --only lock,design,bench -j 8 --out build/signoff/ci_function_150
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.def
+	$(MAKE) g150-place
+	$(SIGNOFF_150) --early $(G150_RESULTS)/3_place.def
 
 # SIGN-OFF
-# All four revisions from the committed files: the base layout, its hold and slew ECO (B), its
-# functional ECO (C) and the metal-only ECO on C (D) with their views, the sign-off command at the
-# release bars on each, then the own checks on each and the strict antenna deck on D's GDS. The record of figures is written by a run of its own (--record), which
-# --release does not take.
+# All four revisions and the 150 MHz grade from the committed files: the base layout, its hold and
+# slew ECO (B), its functional ECO (C), the metal-only ECO on C (D) and the grade, with their
+# views, then the sign-off command at the release bars on each, the grade's pin comparison with A,
+# the own checks on each and the strict antenna deck on D's and the grade's GDS. Every step after
+# the views runs, and the list of those that failed ends the run. The record of figures is written
+# by a run of its own (--record), which --release does not take.
+SIGNOFF_STEPS = signoff-a signoff-b signoff-c signoff-d signoff-150 g150-pins \
+    checks-a checks-b checks-c checks-d checks-150 antenna-d antenna-150
+G150_CHECK_LAYOUT = build/flow/results/ihp-sg13g2/bartin_lde/g150_eco
+
+.PHONY: $(SIGNOFF_STEPS)
+
 signoff:
 	$(MAKE) views
 	$(MAKE) eco-views
 	$(MAKE) eco-c-views
 	$(MAKE) eco-d-views
+	$(MAKE) g150-views
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "SIGNOFF STEP $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF RUN FAIL:$$failed"; exit 1; fi; \
+	echo "SIGNOFF RUN PASS"
+
+signoff-a:
 	$(SIGNOFF) --release -j 14
+
+signoff-b:
 	$(SIGNOFF_B) --release -j 14
+
+signoff-c:
 	$(SIGNOFF_C) --release -j 14
+
+signoff-d:
 	$(SIGNOFF_D) --release -j 14
+
+signoff-150:
+	$(SIGNOFF_150) --release -j 14
+
+checks-a:
 	$(MAKE) own-checks
+
+checks-b:
 	$(MAKE) own-checks CHECKS=build/checks_b CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco
+
+checks-c:
 	$(MAKE) own-checks CHECKS=build/checks_c CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco_c \
 	    CHECK_SYNTH=$(C_SYNTH_NETLIST) CHECK_RTL="$(C_RTL)"
+
+checks-d:
 	$(MAKE) own-checks CHECKS=build/checks_d CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco_d \
 	    CHECK_SYNTH=$(D_SYNTH_NETLIST) CHECK_RTL="$(D_RTL)" CHECK_ID=4c440101
+
+checks-150:
+	$(MAKE) own-checks CHECKS=build/checks_150 CHECK_LAYOUT=$(G150_CHECK_LAYOUT) \
+	    CHECK_SYNTH=$(G150_SYNTH_NETLIST) CHECK_SDC_SUFFIX=_150
+
+antenna-d:
 	$(MAKE) antenna-strict CHECKS=build/checks_d CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco_d
+
+antenna-150:
+	$(MAKE) antenna-strict CHECKS=build/checks_150 CHECK_LAYOUT=$(G150_CHECK_LAYOUT)

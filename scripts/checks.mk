@@ -9,6 +9,7 @@ CHECK_DEF ?= $(CHECK_LAYOUT)/6_final.def
 CHECK_GDS ?= $(CHECK_LAYOUT)/6_final.gds
 CHECK_SYNTH ?= build/flow/synth/bartin_lde.v
 CHECK_SDC_DIR ?= constraints
+CHECK_SDC_SUFFIX ?=
 CHECK_CONFIG ?= flow/config.mk
 CHECK_RTL ?= rtl/lde_pkg.sv $(filter-out rtl/lde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CHECK_THREADS ?= 3
@@ -72,7 +73,7 @@ clock-slew: $(CHECKS)/parasitics/slow.spef $(CHECKS)/parasitics/fast.spef
 	status=0; \
 	for corner in slow fast; do \
 	    for mode in func shift; do \
-	        CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$(CHECK_SDC_DIR)/$$mode.sdc \
+	        CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$(CHECK_SDC_DIR)/$${mode}$(CHECK_SDC_SUFFIX).sdc \
 	            CHECK_SPEF=$(CHECKS)/parasitics/$$corner.spef \
 	            $(CHECK_OPENROAD) scripts/clock_slew.tcl > $(CHECKS)/clock_slew/$${corner}_$$mode.log || status=1; \
 	        grep '^CLOCK SLEW' $(CHECKS)/clock_slew/$${corner}_$$mode.log \
@@ -89,7 +90,7 @@ topmetal2-spacing:
 # UTILIZATION, SKEW AND INSERTION
 layout-figures: $(CHECKS)/parasitics/slow.spef
 	mkdir -p $(CHECKS)/figures
-	CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=slow CHECK_MODE=func CHECK_SDC=$(CHECK_SDC_DIR)/func.sdc \
+	CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=slow CHECK_MODE=func CHECK_SDC=$(CHECK_SDC_DIR)/func$(CHECK_SDC_SUFFIX).sdc \
 	    CHECK_SPEF=$(CHECKS)/parasitics/slow.spef CHECK_CONFIG=$(CHECK_CONFIG) \
 	    $(CHECK_OPENROAD) scripts/layout_figures.tcl > $(CHECKS)/figures/figures.log \
 	    || (grep '^FIGURES' $(CHECKS)/figures/figures.log || tail -3 $(CHECKS)/figures/figures.log; exit 1)
