@@ -387,7 +387,7 @@ G150_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 G150_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_150.sdc LAYOUT_ODB=$(G150_RESULTS)/$(1).odb \
     SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
 
-.PHONY: g150-synth g150-floorplan g150-place g150-cts g150-route g150-final g150-eco g150-views g150-clean g150-classes g150-pins g150-pin-probe
+.PHONY: g150-synth g150-floorplan g150-place g150-cts g150-route g150-final g150-eco g150-views g150-clean g150-classes g150-pins g150-pin-probe g150-picture
 
 g150-synth: $(G150_RESULTS)/1_2_yosys.v $(KIT_LIBS)
 
@@ -516,6 +516,12 @@ G150_VIEWS = $(BUILD)/views_150
 
 g150-views: g150-eco
 	$(call VIEWS_RUN,150,$(G150_ECO_RESULTS),$(G150_ECO_LOGS),$(G150_VIEWS),_150)
+
+# PICTURE OF THE GRADE
+# The grade's layout picture in the documents, with the cells coloured by unit, from its final DEF.
+g150-picture:
+	timeout 600 $(PYTHON_EXE) scripts/unit_picture.py $(G150_ECO_RESULTS)/6_final.def doc/layout_150.png \
+	    --lef $(KIT)/lef/sg13g2_stdcell.lef --lef $(KIT)/lef/$(SRAM).lef | tee $(G150_ECO_LOGS)/doc_picture.log
 
 # PINS OF THE GRADE
 # The grade's abstract must have every pin where A's has it: outline, layer, shape, position and
