@@ -5,6 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
 through it. Each finding below has its fix in the specification and a test or run that covers it.
 The last column says what was run and what is still open, as of release 1.0 (run 12), and for the review of revision C as of release 1.1 (run 13).
 The review of revision D came before its layout, and its last column is as of release 1.2 (run 14).
+The review of the 150 MHz grade came after its first layout run, and its last column is as of
+release 1.3 (run 16).
 
 .. list-table::
    :header-rows: 1
@@ -327,3 +329,69 @@ changes alone because a diode is a cell. Six faults were found.
      - None in silicon. The interface note (Header beat) says that the flags are always measured
        from ``STEPPING`` 1 on, and that a part with ``STEPPING`` 0 may be A, B or C.
      - none, a change of the interface note
+
+Review of the 150 MHz grade
+---------------------------
+
+The plan of the 150 MHz grade (specification, 150 MHz speed grade) was read by one reviewer who had
+no part in it, with the requirements and the plan alone. The plan gave the grade's clocks, budgets
+and targets, the released outline and pins, the floorplan, tree and grid taken over from A, the
+spare islands and the figures that limited A at 133 MHz (release 1.0). The reviewer recomputed the
+budgets from the plan's figures and the kit's Liberty, and ran no tool. The review came after the
+grade's first layout run (run 15), not before it, so its findings were checked against run 15 and
+the layout that followed (run 16). Five faults were found. The AXI read path (+0.60 ns scaled from
+A), the uncertainties, the SRAM read path and input hold, and the throughput bound held up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - ``res_ready`` has 6.666 - 3.8 - 0.2 = 2.666 ns inside the block, less a scan flop's setup of
+       0.22 to 0.35 ns at slow, against about 2.7 ns of logic and wire in A, so the path starts
+       0.25 to 0.35 ns short with A's floorplan, and the plan had no step for it.
+     - serious
+     - The grade's netlist is synthesized against its own constraints, and the path is read at
+       every stage. Placed with ideal clocks it missed by 0.343 ns (into ``u_writer.beat[1]``).
+       The repair after the tree closed it, so no RTL change was made. The reviewer's fallback, a
+       skid buffer behind ``res_ready`` with one cycle more result latency, is not needed.
+     - ``make g150-classes``: ``res_ready`` -0.343 placed, +0.405 after the tree, +0.598 routed
+       (run 16); sign-off setup +0.383 ns (run 16)
+   * - S2
+     - Scaled from A's +0.808 ns, the arbitration loop ends at -0.019 ns at 150 MHz, and the step
+       gate's clock still arrives about 0.85 ns before the launching register's. The plan left that
+       lead in place.
+     - moderate
+     - None in the clock plan. The loop is the worst class after routing, at +0.333 ns on run 16.
+       The same flow with A's netlist left it at -0.004 ns (run 16a), which the timing ECO stage
+       would have had to close. Gate cloning, which the reviewer estimated at about 0.4 ns, was
+       not tried.
+     - ``make g150-classes`` (runs 16 and 16a); sign-off slack (run 16)
+   * - S3
+     - Each spare flop has its clock pin tied low. An ECO that uses one must join its clock pin to
+       a leaf net, which changes the sinks of a tree that an ECO keeps frozen.
+     - moderate
+     - None. The islands are tied as revision C's are, out of timing and off the chains. An ECO
+       that uses a spare flop must list it under its frozen table's exceptions, as revision C's
+       table lists ``spare_*``. D's fix needed gates only.
+     - none; integration notes (150 MHz speed grade)
+   * - S4
+     - One tie cell an island drives all 37 inputs of its 16 spares, against the kit's fanout
+       limit of 8, and the net is dont_touch, so repair can't split it.
+     - minor
+     - Fixed. One tie cell drives at most eight inputs, five tie cells an island.
+     - ``flow/spares.tcl`` (run 16); sign-off electrical passes (run 16)
+   * - S5
+     - The SRAM's ``A_CLK`` allows 0.595 ns of transition at slow and 0.38 ns at fast, under the
+       0.6 ns clock limit that the own clock-slew check applies, so that check alone can pass an
+       SRAM clock pin over the macro's own limit.
+     - minor
+     - None in the own check. Sign-off's electrical check holds every pin to its Liberty limit,
+       and the tree aims at about 0.2 ns at the SRAM clock pins.
+     - own clock-slew check, SRAM clock pins at most 0.113 ns slow and 0.044 ns fast; sign-off
+       electrical passes (run 16)

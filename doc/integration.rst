@@ -6,13 +6,15 @@ inside, on a die of 2120.64 x 1534.68 um (run 12). Four revisions are delivered 
 level: revision A (the base), revision B, an ECO on A's routed layout for 60 ps of hold
 uncertainty and a 0.9 ns transition limit, revision C, a functional ECO on B's routed layout
 that adds two header flags and spare cells (Revision C below), and revision D, a metal-only ECO on
-C's routed layout that makes ``ID`` name the stepping (Revision D below). The ports and their behaviour are
-in the interface note (Bartin-LDE interface).
+C's routed layout that makes ``ID`` name the stepping (Revision D below). A 150 MHz speed grade of
+A's function, laid out anew in the same outline with the same pins, is delivered beside them (150
+MHz speed grade below). The ports and their behaviour are in the interface note (Bartin-LDE
+interface).
 
 Every figure names the run that made it. Run 12 is the layout of release 1.0 in revisions A and
 B, run 13 adds revision C on it for release 1.1, and run 14 adds revision D on run 13 for release
-1.2. The sign-off figures come from the whole sign-off of each revision (runs records, Release
-1.0, Release 1.1 and Release 1.2).
+1.2. Run 16 is the speed grade of release 1.3. The sign-off figures come from the whole sign-off
+of each revision (runs records, Release 1.0 to Release 1.3).
 
 Hand-off views
 --------------
@@ -750,3 +752,148 @@ routed database (specification, Revision D). For the chip it changes the followi
    * - the six others
      - none
      - 16 each
+
+150 MHz speed grade
+-------------------
+
+The speed grade is revision A's function, laid out anew for a chip whose core runs at 150 MHz
+(specification, 150 MHz speed grade). It takes the place of the released block in the chip, and
+for the chip it differs from A in the following.
+
+* ``ID`` reads A's 0x4C44_0001, so software can't tell the grade from A. Every register, port and
+  cycle of behaviour is A's (interface note).
+* Clocks: ``clk`` at 6.666 ns, ``axi_clk`` at 13.332 ns from the same ``axi_phase`` gate, and
+  ``fs_clk`` at 10 ns as before. The port budgets are A's (image 3.0 ns, results 3.8 ns, AXI4-Lite
+  7.5 ns, frame-store bus 4.5 ns), with 3% setup uncertainty and 60 ps of hold uncertainty on
+  every clock, and transitions up to 0.9 ns. The chip times the grade with its own constraints
+  (``bartin_lde_150_func.sdc``, ``bartin_lde_150_shift.sdc``).
+* Pins: every signal and supply pin stands where A has it, on the same layer, with the same shape,
+  and in the same order along each edge. ``make g150-pins`` compares the two abstracts and found
+  all 551 pins and 608 shapes equal (run 16), and ``make g150-pin-probe`` shows it failing on a
+  copy with ``res_ready`` moved by one pitch. The outline is A's die of 2120.64 x 1534.68 um, the
+  supply pins are on TopMetal1, and TopMetal2 is empty.
+* Scan: eight chains, as in A, of 1,037 to 1,038 registers on chains 0 to 6 and 584 on chain 7
+  (run 16). The chain order differs from A's, since the cells stand elsewhere, so test patterns
+  must be made from the grade's netlist. ``make checks-150`` writes the order.
+* The hand-off set is in ``build/flow/views_150`` (``make g150-views``), with the file names of
+  A and the suffix ``150`` in place of the letter, and its view check passes (run 16).
+
+The grade's timing models differ from A's at every port by the shorter periods. The table gives
+the latest arrival that the models allow at an input, and the latest output time, at the slow
+corner, from the block's clock pin edge (so they include the tree's insertion of about 1.9 ns),
+for the worst bit of each group (run 16 against run 12, the port times that ``make g150-views``
+and ``make views`` compute in their view checks).
+
+.. list-table:: Timing models, functional mode, slow corner (ns)
+   :header-rows: 1
+
+   * - port
+     - clock
+     - revision A
+     - grade
+   * - ``img_data``, latest input
+     - ``core_clk``
+     - 8.041
+     - 6.915
+   * - ``img_valid``, latest input
+     - ``core_clk``
+     - 6.346
+     - 5.782
+   * - ``res_ready``, latest input
+     - ``core_clk``
+     - 6.888
+     - 6.244
+   * - ``axi_phase``, latest input
+     - ``core_clk``
+     - 8.023
+     - 6.895
+   * - ``axi_araddr``, latest input
+     - ``axi_clk``
+     - 11.677
+     - 10.873
+   * - ``axi_wdata``, latest input
+     - ``axi_clk``
+     - 13.498
+     - 12.180
+   * - ``fs_in_valid``, latest input
+     - ``fs_clk``
+     - 7.636
+     - 8.096
+   * - ``res_data``, latest output
+     - ``core_clk``
+     - 3.446
+     - 3.154
+   * - ``img_ready``, latest output
+     - ``core_clk``
+     - 3.112
+     - 3.470
+   * - ``axi_rdata``, latest output
+     - ``axi_clk``
+     - 2.948
+     - 2.648
+   * - ``fs_out_data``, latest output
+     - ``fs_clk``
+     - 2.135
+     - 2.451
+
+Inputs on ``core_clk`` must arrive 0.4 to 1.6 ns earlier than in A and those on ``axi_clk`` 0.6 to
+2.2 ns earlier, mostly because of the shorter periods. The frame-store bus keeps its period, and its
+times moved by up to 0.5 ns either way with the new placement. Outputs on ``core_clk`` leave up
+to 0.8 ns earlier, but ``img_ready`` 0.36 ns later. Every port still meets the
+specification's budget, and sign-off passes at the budgets (run 16).
+
+Power and static drop of the grade are estimates. Sign-off can't measure the grade's workload power,
+because the locked testbench runs ``clk`` at 7.518 ns only and sign-off's power check asks for the
+workload at the grade's 6.666 ns, so both checks stand open in ``signoff/pending``. Sign-off's
+power run on the grade's layout, with the workload at 7.518 ns, gave 62.79 mW at the typical corner
+(run 16, the figure of a check that failed on the period). Scaled with the clock, the grade draws at
+most 62.79 x 7.518 / 6.666 = 70.8 mW at 150 MHz, an upper bound, since leakage and the idle
+frame-store bus don't scale. The grade's grid is A's, whose static drop was 0.10% a rail at
+59.8 mW (run 12). The drop scales with the current, which gives about 0.12% a rail at 70.8 mW, an
+estimate, against the specification's 2%.
+
+.. list-table:: Spare-cell islands of the grade, run 16 (die coordinates, um)
+   :header-rows: 1
+
+   * - island
+     - beside
+     - x
+     - y
+   * - ``spare_read_data_*``
+     - the register file's read-data registers (``axi_rdata``, x 122 to 169, y 132 to 359)
+     - 150 to 171
+     - 249 to 276
+   * - ``spare_registers_*``
+     - register file
+     - 314 to 328
+     - 412 to 435
+   * - ``spare_lanes_low_*``
+     - lanes 0 to 5
+     - 971 to 991
+     - 835 to 854
+   * - ``spare_lanes_high_*``
+     - lanes 6 to 11
+     - 1030 to 1052
+     - 801 to 820
+   * - ``spare_arbiter_*``
+     - bank arbiter
+     - 798 to 817
+     - 1047 to 1070
+   * - ``spare_peaks_*``
+     - peak finder
+     - 777 to 798
+     - 507 to 529
+   * - ``spare_sequencer_*``
+     - sweep sequencer
+     - 530 to 568
+     - 609 to 627
+   * - ``spare_sender_*``
+     - result sender
+     - 795 to 827
+     - 374 to 404
+
+Each island holds the 16 spare kinds of revision C's islands and five ``sg13g2_tielo`` cells,
+each of which holds at most eight spare inputs low. The spares are not on a chain, have no clock
+and are held out of repair, so test and timing tools see them as tied-off logic. An ECO that uses
+a spare flop must join its clock pin to a leaf of the tree, which the ECO's frozen table must
+then allow.

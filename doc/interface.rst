@@ -6,9 +6,11 @@ candidate path through it, refines the best two candidates of each image half wi
 parabolas, and sends a header beat and up to four lane boundaries for every image. This note gives
 everything that is seen at the ports and registers, so that a bench can be written from it. The
 frame-store bus passes through the block on its own clock and has no logical connection to the
-engine. The note describes release 1.2. Revisions A and B (release 1.0) behave alike, since B
+engine. The note describes release 1.3. Revisions A and B (release 1.0) behave alike, since B
 differs from A only in its layout. Revision C adds two flags to the header beat and is otherwise
-the same. Revision D is C with the ``STEPPING`` field of ``ID`` (Register file).
+the same. Revision D is C with the ``STEPPING`` field of ``ID`` (Register file). The 150 MHz speed
+grade of release 1.3 is A's RTL laid out for a 6.666 ns ``clk``: its ports, registers, ``ID`` and
+behaviour are A's in every cycle, and only the clock periods differ.
 
 Clocks and resets
 -----------------
@@ -21,7 +23,8 @@ Clocks and resets
      - meaning
    * - ``clk``
      - in
-     - core clock, 133 MHz (7.518 ns), SDC clock ``core_clk``
+     - core clock, 133 MHz (7.518 ns), 150 MHz (6.666 ns) in the speed grade, SDC clock
+       ``core_clk``
    * - ``axi_phase``
      - in
      - high in every core cycle that ends on an AXI clock edge, driven by the chip's clock
@@ -44,9 +47,9 @@ Clocks and resets
 
 The AXI clock ``axi_clk`` is ``clk`` gated by ``axi_phase`` inside the block, so its rising edges
 are the rising edges of ``clk`` at the end of each cycle in which ``axi_phase`` was high. In normal
-operation ``axi_phase`` alternates 1, 0, 1, 0 and ``axi_clk`` runs at 66.5 MHz, in phase with the
-master. Every AXI input is sampled, and every AXI output changes, only on ``axi_clk`` edges. The
-master is clocked on the same edges.
+operation ``axi_phase`` alternates 1, 0, 1, 0 and ``axi_clk`` runs at 66.5 MHz (75 MHz in the speed
+grade), in phase with the master. Every AXI input is sampled, and every AXI output changes, only on
+``axi_clk`` edges. The master is clocked on the same edges.
 
 Both resets are asserted asynchronously and released through a two-stage synchronizer of their own
 clock. While ``rst_n`` is low and for two ``clk`` cycles after it rises, ``img_ready``,

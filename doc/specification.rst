@@ -10,9 +10,10 @@ SRAMs. The block also carries the chip's frame-store write bus from its west edg
 through two register stages, with no logical link to the engine.
 
 What is seen at the ports and registers, with the exact scoring and selection rules, is in the
-interface note (Bartin-LDE interface). This note covers the implementation plan. Release 1.1
-has three revisions: A (the base), B (an ECO for tighter hold and slew) and C (a functional ECO on
-B that adds two header flags and spare cells).
+interface note (Bartin-LDE interface). This note covers the implementation plan. Release 1.3
+has four revisions and a speed grade: A (the base), B (an ECO for tighter hold and slew), C (a
+functional ECO on B that adds two header flags and spare cells), D (a metal-only ECO on C that
+names the stepping in ``ID``) and a 150 MHz grade of A's function, laid out anew in A's outline.
 
 Clocks and modes
 ----------------
@@ -496,6 +497,100 @@ inverters behind it. Three more bits can therefore turn to 1 with no cell from a
 Revision D keeps revision B's targets. Hold and slew may only be fixed with spare cells, and
 none was needed (Release 1.2).
 
+150 MHz speed grade
+-------------------
+
+The speed grade is revision A's function for a chip whose core runs at 150 MHz. It is a new
+base-layer database of A's frozen RTL, not an ECO, and it drops into the place of the released
+block: same outline, same pins, same supply pins and routing layers. ``ID`` reads A's 0x4C44_0001,
+and every port behaves as in A, cycle for cycle.
+
+.. list-table:: Targets of the grade (slow corner for setup, hold at slow and fast)
+   :header-rows: 1
+
+   * - item
+     - grade
+     - revision A
+   * - ``core_clk``
+     - 6.666 ns (150 MHz)
+     - 7.518 ns
+   * - ``axi_clk``
+     - 13.332 ns, ``core_clk`` gated by ``axi_phase``
+     - 15.036 ns
+   * - ``fs_clk``, scan shift
+     - 10.0 ns, 40 ns
+     - 10.0 ns, 40 ns
+   * - setup uncertainty
+     - 3% of each period (0.2, 0.4, 0.3 and 1.2 ns)
+     - 3% of each period
+   * - hold uncertainty
+     - 60 ps
+     - 40 ps
+   * - signal transition
+     - 0.9 ns
+     - 1.2 ns
+   * - port budgets
+     - image 3.0, results 3.8, AXI4-Lite 7.5, frame-store 4.5 ns
+     - the same
+   * - static IR drop
+     - 2% a rail at the grade's workload power
+     - 2% a rail
+
+The grade's constraints are ``constraints/func_150.sdc`` and ``shift_150.sdc``, which differ from
+revision B's only in the periods, setup uncertainties and the bound on test controls and resets
+(one core period). Inside the block the port paths have less room than in A, while the budgets
+outside stay as they are:
+
+.. list-table:: Time inside the block (period less budget less setup uncertainty, ns)
+   :header-rows: 1
+
+   * - path
+     - grade
+     - revision A
+   * - image inputs and ``axi_phase`` to their first register
+     - 3.466
+     - 4.293
+   * - ``res_ready`` to its registers, and registers to the result outputs
+     - 2.666
+     - 3.493
+   * - AXI4-Lite inputs to ``axi_clk`` registers
+     - 5.432
+     - 7.085
+   * - frame-store bus
+     - 5.200
+     - 5.200
+
+A's release record names what limited it at 133 MHz: the one-cycle arbitration loop into the
+lanes' step clock gates, whose clock arrives about 0.85 ns before the launching register's
+(+0.808 ns), ``res_ready`` into the result sender, and the register file's read multiplexer behind
+the AXI budget. Scaled to 150 MHz the loop would end at -0.019 ns and ``res_ready`` 0.25 to 0.35
+ns short. The plan therefore closes the grade by synthesis and layout alone: the frozen RTL is
+synthesized against the grade's own constraints (39,078 cells, A's netlist has 39,031), and the
+floorplan, tree, grid and repair of A are kept. An RTL change would be made only where placed or
+routed paths show that layout can't close a path, as a patch on a copy. None was needed (run 16).
+
+The outline is A's die of 2120.64 x 1534.68 um, given to the flow as it stands
+(``flow/config_150.mk``) rather than sized from the grade's netlist. The macros come out where A's
+are, so the pin script, which places every pin from the bank positions, puts each pin where A has
+it. ``make g150-pins`` compares the grade's abstract with A's, pin by pin (layer, shape, position
+and order along each edge, and the supply pins), and fails on any difference.
+
+The grade is a base-layer database, so it carries spare cells from its first layout. Eight
+islands of 16 spares stand at the median position of the cells that each serves: one beside the
+register file's read-data registers (``axi_rdata``), and one each for the register file, lanes 0
+to 5, lanes 6 to 11, the bank arbiter, the peak finder, the sweep sequencer and the result sender.
+They are added after the scan chains are stitched, so no chain takes a spare flop, and every input
+is tied low through a tie cell that drives at most eight inputs. Their kinds are those of revision
+C's islands.
+
+The layout ends with a timing ECO on the routed database (``flow/timing_eco.tcl``): setup and hold
+are repaired on the extracted wires of the slow and fast corners with 0.1 ns in hand, and slews
+20% under the 0.9 ns limit. Only new, resized or moved cells move, and only their nets are routed
+again. The grade's netlist is proved equivalent to the frozen RTL after the ECO.
+
+The throughput bound stays at 738,888 cycles an image, and the grade takes A's 377,846. At 150 MHz
+three cameras at 60 frames per second would leave 833,333 cycles, so the bound holds with room.
+
 Release 1.0
 -----------
 
@@ -517,3 +612,10 @@ Release 1.2
 
 Release 1.2 adds revision D to revisions A, B and C, which are rebuilt unchanged from release
 1.1's inputs. Its figures are in the runs records (Release 1.2).
+
+Release 1.3
+-----------
+
+Release 1.3 adds the 150 MHz speed grade (run 16) to revisions A, B, C and D, which are rebuilt
+unchanged from release 1.2's inputs. Its figures, and what is still open for the grade, are in
+the runs records (Release 1.3).
