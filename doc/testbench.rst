@@ -138,6 +138,15 @@ once both resets have been applied, because they neither drive nor check the fra
 The runs with frame-store traffic (random, resets, fs and start) and the workload run, whose
 activity gives the power figure, keep it running.
 
+The frozen bench (``tb/lde_tb.sv`` as locked, which judges revisions A and B and the 150 MHz
+grade) has ``clk`` at a constant 7.518 ns and fails a run asked for any other period at its
+first cycle. The grade's design file therefore runs the bench at 7.518 ns, with the grade's
+6.666 ns as its target. Every check of function is cycle for cycle, so bench, coverage, mutants
+and gate simulation judge the grade's netlists fully at that period. The workload's power is the
+exception: sign-off asks for it at the SDC's 6.666 ns, so the grade's power and IR drop stand open
+(integration notes, 150 MHz speed grade). Revision C's patch lets the clock follow ``+period_ns``
+(Revision C, Clock period), but that bench is not the locked one.
+
 The bench's runs took 30.5 s in the sign-off on a quiet machine, and 42 s under the load of the
 last whole sign-off, against the 40 s that the sign-off asks for, since gate simulation and the
 mutants repeat every run many times. The workload run was profiled with callgrind and perf. The

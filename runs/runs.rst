@@ -222,6 +222,36 @@ that synthesis gave.
      - 0
      - 930,355
      - `Metal-only ECO of revision D <metal_eco_revision_d.rst>`_, `Release 1.2 <release_1_2.rst>`_
+   * - 15
+     - 150 MHz grade: A's RTL, its own netlist (39,078 cells), A's outline and floorplan
+     - GDS after the timing ECO, whole sign-off
+     - +0.172
+     - 0
+     - +0.096 (60 ps uncertainty)
+     - 50
+     - 0
+     - 970,096
+     - `150 MHz speed grade <speed_grade_150.rst>`_
+   * - 16
+     - as run 15, one tie cell for every eight spare inputs
+     - GDS and views after the timing ECO, whole sign-off (release 1.3)
+     - +0.383
+     - 0
+     - +0.113 (60 ps uncertainty)
+     - 35 (0)
+     - 0
+     - 970,298
+     - `150 MHz speed grade <speed_grade_150.rst>`_, `Release 1.3 <release_1_3.rst>`_
+   * - 16a
+     - as run 16 with A's netlist (39,031 cells)
+     - routed, flow's own report only
+     - -0.023 (flow)
+     - not read
+     - not read
+     - 138 (0)
+     - 0
+     - not read
+     - `150 MHz speed grade <speed_grade_150.rst>`_
    * - 7
      - 12 lanes, 35,525 cells
      - GDS and views
@@ -251,4 +281,6 @@ diode at every input. Run 12 adds the flow's corrected parasitics and hold repai
 and it is the layout of release 1.0, signed off at the release bars in both revisions.
 Run 13 is revision C, the functional ECO on run 12b's routed database, and with runs 12 and 12b
 it makes release 1.1. Run 14 is revision D, the metal-only ECO on run 13's routed database, and
-with runs 12, 12b and 13 it makes release 1.2.
+with runs 12, 12b and 13 it makes release 1.2. Runs 15 and 16 lay out A's RTL anew as the 150 MHz
+speed grade in A's outline, and run 16 joins runs 12 to 14 in release 1.3. The grade's figures are
+the sign-off's at 6.666 ns, with the grade's own uncertainties.
