@@ -16,7 +16,8 @@ from a clean checkout of commit 6944237 (the layout's inputs) with an empty home
 SIGNOFF PASS with `--release`, where nothing may be open, and the project's own checks passed on
 each. The 150 MHz speed grade is **not signed off**: every check of the sign-off command passes on
 it at 150 MHz except power and IR drop, which stand open in `signoff/pending` because the locked
-testbench can't run the workload at the grade's 6.666 ns (see below), so `--release` fails on it.
+testbench can't run the workload at the grade's 6.666 ns (see below), so `--release` fails on it
+and the release run ended with `SIGNOFF RUN FAIL: signoff-150`.
 
 * Revision A (the base) and revision B, the ECO on A's routed database for 60 ps of hold
   uncertainty and a 0.9 ns transition limit, are release 1.0's. Revision C, a functional ECO on
@@ -70,7 +71,7 @@ What is closed: every target above in revisions A to D, and in the 150 MHz grade
 but power and IR drop; the hand-off views of each revision and of the grade, and their checks; the
 grade's pins against A's; the stricter antenna deck of the sign-off command's closing notes on the
 GDS of all four revisions and the grade (0 markers). The kit's extra DRC rules ran once on
-revision D's GDS, with no marker (71 minutes).
+revision D's GDS and once on the grade's, with no marker (71 and 79 minutes).
 
 What is open:
 
