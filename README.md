@@ -34,7 +34,9 @@ and the release run ended with `SIGNOFF RUN FAIL: signoff-150`.
 The grade's layout picture, coloured by unit, is [doc/layout_150.png](doc/layout_150.png).
 
 The repository keeps each revision's inputs apart. `rtl/`, `model/`, `tb/`, `constraints/func.sdc`
-and `shift.sdc`, `flow/` and `signoff/bartin_lde.toml` are revision A's and stay frozen. Revision
+and `shift.sdc`, `flow/config.mk` with its hooks in `flow/` and `signoff/bartin_lde.toml` are
+revision A's and stay frozen, and a shared script that changes must leave A's final DEF as it was,
+which the release run compares. Revision
 B adds `eco/eco.tcl`, its own constraints (`constraints/func_b.sdc`, `shift_b.sdc`) and
 `signoff/bartin_lde_b.toml`. Revision C adds the patch `eco/revision_c.patch`, which make applies
 to a copy of the frozen RTL, model and testbench in `build/revision_c`, the script
