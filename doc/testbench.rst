@@ -8,11 +8,11 @@ saw accepted, with the settings committed at its first beat. Hand values, worked
 interface note's rules, are checked against the beats that the design sent as well as against the
 model, so that a mistake shared by the two still fails.
 
-This note describes revision C's testbench, which is release 1.0's with the patch of
+This note describes revision C's testbench, which is the one in ``tb/`` with the patch of
 ``eco/revision_c.patch`` applied (Revision C below). Revision D's testbench is revision C's with
-its ``ID`` value and one more run (Revision D below). Revisions A and B are signed off with release
-1.0's testbench as it stands in ``tb/``: the ten runs of ``design.json``, without the peaks run and
-the header flags, and at 7.518 ns only. The sign-off runs the twelve runs of revision D
+its ``ID`` value and one more run (Revision D below). Revisions A and B and the 150 MHz grade are
+signed off with the testbench as it stands in ``tb/``: the ten runs of ``design.json``, without the
+peaks run and the header flags. The sign-off runs the twelve runs of revision D
 (``eco/revision_d.json``), the eleven of revision C (``eco/revision_c.json``) and the ten of
 release 1.0 in Verilator, and ``make bench`` runs the ten of ``design.json`` in the project's
 simulator, four-state (Tools, Steps). A run passes when its last line is ``BENCH PASS``.
@@ -132,20 +132,60 @@ the same 376,417 cycles, and 377,720 for the workload image.
 Clocks and run time
 -------------------
 
-The bench runs ``clk`` at the period that ``+period_ns`` gives, 7.518 ns in the design files, with
-constant delays only (Revision C). The frames, directed, engine and peaks runs stop ``fs_clk``
+The bench runs ``clk`` at the period that ``+period_ns`` gives, 7.518 ns by default and in the
+design files of revisions A to D, and 6.666 ns in the grade's. Every delay of ``clk`` is a
+constant. The clock process waits each half period in a task that gives 3,333 ps and 3,759 ps a
+delay of their own, and steps any other half period in constant delays of 1 ns, 0.1 ns, 0.01 ns
+and 1 ps. A period with an odd number of picoseconds has its extra picosecond in the high phase.
+The bench takes periods from 2 to 40 ns. Outside that range no clock starts, and the run fails at
+its first cycle (``ERROR 1000 cycle 0: clk period of 1.500 ns asked for, the bench runs from 2.0 to
+40.0 ns``). ``fs_clk`` keeps its own 10 ns at every ``+period_ns``, because it is asynchronous to
+``clk`` and its checks count its own edges. The frames, directed, engine and peaks runs stop ``fs_clk``
 once both resets have been applied, because they neither drive nor check the frame-store bus.
 The runs with frame-store traffic (random, resets, fs and start) and the workload run, whose
 activity gives the power figure, keep it running.
 
-The frozen bench (``tb/lde_tb.sv`` as locked, which judges revisions A and B and the 150 MHz
-grade) has ``clk`` at a constant 7.518 ns and fails a run asked for any other period at its
-first cycle. The grade's design file therefore runs the bench at 7.518 ns, with the grade's
-6.666 ns as its target. Every check of function is cycle for cycle, so bench, coverage, mutants
-and gate simulation judge the grade's netlists fully at that period. The workload's power is the
-exception: sign-off asks for it at the SDC's 6.666 ns, so the grade's power and IR drop stand open
-(integration notes, 150 MHz speed grade). Revision C's patch lets the clock follow ``+period_ns``
-(Revision C, Clock period), but that bench is not the locked one.
+Up to release 1.3 the bench ran ``clk`` at a constant 7.518 ns and failed a run asked for any
+other period, so the grade's workload could not run at 6.666 ns for its power. The clock process
+is the only change since then, with the period check at the start of a run. A delay computed at
+run time would have cost every run: once one delay is not a constant, Verilator allows for a zero
+delay and evaluates much of the design in its active region. The workload run, built as sign-off
+builds it (Verilator 5.046, one thread, ``-O1``), on the same machine and core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` process
+     - ``+period_ns``
+     - instructions (billion, callgrind)
+     - wall time (s, median of 5)
+   * - constant 7.518 ns (release 1.3)
+     - 7.518
+     - 13.07
+     - 1.72
+   * - half period in a ``real`` variable (not taken)
+     - 7.518
+     - 15.92
+     - 2.26 (own series)
+   * - table and steps (release 1.3.1)
+     - 7.518
+     - 13.08
+     - 1.68
+   * - table and steps (release 1.3.1)
+     - 6.666
+     - 12.72
+     - 1.66
+   * - table and steps (release 1.3.1), 8 steps a half period
+     - 7.0
+     - 36.78
+     - 4.53 (one run)
+
+The wall times of the two benches at 7.518 ns were taken in turn on one idle core. The ``real``
+variable was timed in a series of its own, against 1.53 s for release 1.3's bench. A period off
+the table costs each extra time step about as much as a ``clk`` edge, so a new grade's half period
+should get a delay of its own. Every run of ``design.json`` prints the same lines at 7.518 ns with
+both benches, apart from the wall time and the source line of ``$finish``, and every run passes at
+6.666 ns.
 
 The bench's runs took 30.5 s in the sign-off on a quiet machine, and 42 s under the load of the
 last whole sign-off, against the 40 s that the sign-off asks for, since gate simulation and the
@@ -380,46 +420,11 @@ a short frame.
 Clock period
 ~~~~~~~~~~~~
 
-Every delay of ``clk`` is a constant. The clock process reads ``+period_ns`` and waits each half
-period in a task whose table gives 3,759 ps (the 7.518 ns of the design files) a delay of its own.
-Any other half period is made up of its digits, with one constant delay for each digit that is
-not 0, so that a new speed grade runs unchanged and its half period can later get a line of its
-own. A period with an odd number of picoseconds has its extra picosecond in the low phase.
-``fs_clk`` keeps its own 10 ns at every ``+period_ns``, because it is asynchronous to ``clk`` and
-its checks count its own edges.
-
-The instructions of the workload run, counted with callgrind:
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``clk`` process
-     - ``+period_ns``
-     - instructions (billion)
-   * - constant half period (release 1.0)
-     - 7.518
-     - 13.08
-   * - half period in a ``real`` variable
-     - 7.518
-     - 15.93
-   * - half period in integer picoseconds, ``#(half_ps)`` in a 1 ps module
-     - 7.518
-     - 15.90
-   * - digits for every half period (four delays)
-     - 7.518
-     - 23.49
-   * - table, own delay
-     - 7.518
-     - 13.08
-   * - table, digits (one delay)
-     - 8.0
-     - 13.36
-   * - table, digits (four delays)
-     - 6.667
-     - 23.13
-
-A delay computed at run time costs 22% whether it is real or integer, and every extra time step
-costs about as much as a ``clk`` edge. All eleven runs pass at ``+period_ns=8.0``.
+Up to release 1.3 revision C's patch carried a clock process of its own that followed
+``+period_ns``, with a delay for 3,759 ps and one constant delay for each other digit of the half
+period. The bench in ``tb/`` now follows ``+period_ns`` itself (Clocks and run time), so the patch
+no longer touches the clock or the period check, and revision C's runs at 7.518 ns take the same
+3,759 ps delay as before.
 
 Mutants of the new logic
 ~~~~~~~~~~~~~~~~~~~~~~~~
