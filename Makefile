@@ -457,10 +457,12 @@ G150_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 G150_ECO_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_150.sdc LAYOUT_ODB=$(G150_ECO_RESULTS)/6_final.odb \
     SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
 
-# The repair keeps 0.1 ns of setup and hold in hand for the wires that it reroutes, and slews 20%
-# under the 0.9 ns limit, as revision B's ECO does.
+# Setup keeps 0.1 ns in hand for the wires that the repair reroutes, and slews are repaired 20%
+# under the 0.9 ns limit, as in revision B's ECO. The hold margin covers the flow's largest
+# optimism against sign-off at the fast corner, 19 ps on frame-store inputs of run 16 (specification,
+# 150 MHz speed grade).
 G150_ECO_SETUP_MARGIN = 0.1
-G150_ECO_HOLD_MARGIN = 0.1
+G150_ECO_HOLD_MARGIN = 0.02
 G150_ECO_SLEW_MARGIN = 20
 
 $(G150_RESULTS)/6_final.odb:

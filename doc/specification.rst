@@ -583,10 +583,26 @@ They are added after the scan chains are stitched, so no chain takes a spare flo
 is tied low through a tie cell that drives at most eight inputs. Their kinds are those of revision
 C's islands.
 
-The layout ends with a timing ECO on the routed database (``flow/timing_eco.tcl``): setup and hold
-are repaired on the extracted wires of the slow and fast corners with 0.1 ns in hand, and slews
-20% under the 0.9 ns limit. Only new, resized or moved cells move, and only their nets are routed
+The layout ends with a timing ECO on the routed database (``flow/timing_eco.tcl``). Setup, hold
+and slew are repaired on the extracted wires of the slow and fast corners: setup with 0.1 ns in
+hand for the wires that the repair reroutes, hold with 0.02 ns, and slews 20% under the 0.9 ns
+limit. Only new, resized or moved cells move, and only their nets are routed
 again. The grade's netlist is proved equivalent to the frozen RTL after the ECO.
+
+The hold margin covers the amount by which the flow's timer can read a hold end better than
+sign-off does. The runs records give that amount at the fast corner, where hold binds:
+
+- On run 12 of revision A, the flow read every corner's worst hold 1 to 13 ps below sign-off
+  (correlation between the flow and sign-off).
+- On run 16 of the grade, 3,813 ends that sign-off reads under 0.2 ns were timed again in the
+  flow. Register-to-register ends read from 64 ps below to 6 ps above sign-off, and ends from
+  ports 19 ps above at most, all of them frame-store inputs. The port ends move because the port
+  budgets count from a reference register that sign-off and the flow pick apart.
+
+A margin of 0.02 ns therefore covers the largest optimism seen, 19 ps. The routing of the
+repaired nets has not lowered hold so far (run 16 read +0.109 ns after the repair and +0.116 ns
+routed), so it needs no share of the margin. Run 16 was repaired with 0.1 ns, which added 520
+hold buffers to ends that the fast corner already held at +0.088 ns.
 
 The throughput bound stays at 738,888 cycles an image, and the grade takes A's 377,846. At 150 MHz
 three cameras at 60 frames per second would leave 833,333 cycles, so the bound holds with room.
