@@ -595,10 +595,11 @@ ci: revision-c revision-d
 # All four revisions and the 150 MHz grade from the committed files: the base layout, its hold and
 # slew ECO (B), its functional ECO (C), the metal-only ECO on C (D) and the grade, with their
 # views, then the sign-off command at the release bars on each, the grade's pin comparison with A,
-# the own checks on each and the strict antenna deck on D's and the grade's GDS. Every step after
-# the views runs, and the list of those that failed ends the run. The record of figures is written
-# by a run of its own (--record), which --release does not take.
-SIGNOFF_STEPS = signoff-a signoff-b signoff-c signoff-d signoff-150 g150-pins \
+# the power of A and the grade by group, the own checks on each and the strict antenna deck on D's
+# and the grade's GDS. Every step after the views runs, and the list of those that failed ends the
+# run. The record of figures is written by a run of its own (--record), which --release does not
+# take.
+SIGNOFF_STEPS = signoff-a signoff-b signoff-c signoff-d signoff-150 g150-pins power-groups \
     checks-a checks-b checks-c checks-d checks-150 antenna-d antenna-150
 G150_CHECK_LAYOUT = build/flow/results/ihp-sg13g2/bartin_lde/g150_eco
 
@@ -650,6 +651,11 @@ checks-d:
 checks-150:
 	$(MAKE) own-checks CHECKS=build/checks_150 CHECK_LAYOUT=$(G150_CHECK_LAYOUT) \
 	    CHECK_SYNTH=$(G150_SYNTH_NETLIST) CHECK_SDC_SUFFIX=_150
+
+# Power of A and of the grade by group, from the workload power of each one's sign-off run.
+power-groups:
+	python3 scripts/power_groups.py A=build/signoff/bartin_lde/power/instances.tsv \
+	    grade=build/signoff/bartin_lde_150/power/instances.tsv
 
 antenna-d:
 	$(MAKE) antenna-strict CHECKS=build/checks_d CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco_d
