@@ -14,18 +14,19 @@ bartin_lde,synth_cells,39023
 bartin_lde,timed_endpoints,35538
 bartin_lde,wire_length_um,3.66182e+06
 bartin_lde_150,bench_image_cycles,377846
-bartin_lde_150,cell_area_um2,970298
+bartin_lde_150,cell_area_um2,966475
 bartin_lde_150,core_area_um2,3.09826e+06
 bartin_lde_150,die_area_um2,3.2545e+06
 bartin_lde_150,excepted_endpoints,2370
 bartin_lde_150,exceptions,12
-bartin_lde_150,hold_slack_ns,0.112825
+bartin_lde_150,hold_slack_ns,0.112045
 bartin_lde_150,max_delays_ns,56.666
 bartin_lde_150,period_ns,6.666
-bartin_lde_150,setup_slack_ns,0.383272
+bartin_lde_150,power_mw,71.5134
+bartin_lde_150,setup_slack_ns,0.383249
 bartin_lde_150,synth_cells,39070
 bartin_lde_150,timed_endpoints,35538
-bartin_lde_150,wire_length_um,3.79736e+06
+bartin_lde_150,wire_length_um,3.79193e+06
 bartin_lde_b,bench_image_cycles,377846
 bartin_lde_b,cell_area_um2,927877
 bartin_lde_b,core_area_um2,3.09826e+06
