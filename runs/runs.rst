@@ -252,6 +252,16 @@ that synthesis gave.
      - 0
      - not read
      - `150 MHz speed grade <speed_grade_150.rst>`_
+   * - 17
+     - run 16's routed layout, timing ECO with a hold margin of 0.02 ns
+     - GDS and views after the timing ECO, whole sign-off (release 1.3.1)
+     - +0.383
+     - 0
+     - +0.112 (60 ps uncertainty)
+     - 35 (0)
+     - 0
+     - 966,475
+     - `150 MHz speed grade <speed_grade_150.rst>`_, `Release 1.3.1 <release_1_3_1.rst>`_
    * - 7
      - 12 lanes, 35,525 cells
      - GDS and views

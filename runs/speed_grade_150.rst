@@ -226,12 +226,89 @@ and netlist, clock-path transitions at most 0.355 ns at slow and 0.197 ns at fas
 and repair. The strict antenna deck found 0 markers on the grade's GDS, and the pin comparison
 found every pin and shape equal to A's (``make g150-pins``).
 
+Run 17: hold margin of the timing ECO
+-------------------------------------
+
+Run 16's ECO repaired hold to 0.1 ns and added 520 hold buffers at the fast corner, where the
+routed layout already read +0.088 ns over the 60 ps of uncertainty. That margin was the base
+flow's, not revision B's. The margin that the ECO needs is the amount by which the flow's timer
+can read a hold end better than sign-off. Run 16's final layout was timed at the fast corner in
+the flow (the final report's loading, ``report_checks -path_delay min -format end``) and
+compared end by end with sign-off's slack table of the same layout (run 16's ``--record`` run):
+
+.. list-table:: Flow minus sign-off, hold at the fast corner, run 16, ends under 0.2 ns at sign-off
+   :header-rows: 1
+
+   * - ends
+     - count
+     - largest (flow better)
+     - median
+     - smallest
+   * - from registers
+     - 3,582
+     - +5.9 ps
+     - +0.6 ps
+     - -63.6 ps
+   * - from ports (all frame-store inputs)
+     - 231
+     - +19.1 ps
+     - +16.4 ps
+     - -56.0 ps
+
+The port ends read better in the flow because their budgets count from a reference register that
+the flow and sign-off pick apart (correlation between the flow and sign-off). On run 12 the same
+cause went the other way, 13 ps. The hold margin is therefore 0.02 ns, the largest gap seen
+(specification, 150 MHz speed grade). Run 17 is run 16's routed database with the ECO at that
+margin and nothing else changed::
+
+    TIMING ECO routed       worst slack max 0.333  worst slack min 0.088
+    TIMING ECO repaired     worst slack max 0.333  worst slack min 0.092
+    TIMING ECO 4 cells new, resized or moved, 0 removed
+    TIMING ECO 8 nets routed again
+
+.. list-table:: What the derived margin saved (sign-off, power and drop at 150 MHz, typical)
+   :header-rows: 1
+
+   * - figure
+     - run 16 (0.1 ns)
+     - run 17 (0.02 ns)
+   * - cells added by the ECO
+     - 603 (520 hold buffers)
+     - 4
+   * - hold cells, area
+     - 2,779, 21,956 um2 (2.26% of cell area)
+     - 2,262, 18,131 um2 (1.88%)
+   * - cell area
+     - 970,298 um2
+     - 966,475 um2
+   * - hold, ``func``, fast
+     - +0.113 ns
+     - +0.112 ns
+   * - setup, ``func``, slow
+     - +0.383 ns
+     - +0.383 ns
+   * - workload power at 6.666 ns
+     - 71.63 mW
+     - 71.51 mW
+   * - static drop, VDD and VSS
+     - 0.127%, 0.147%
+     - 0.127%, 0.143%
+
+The 520 buffers moved the worst hold end by under 1 ps and cost 0.38% of the cell area and
+0.12 mW. Run 16's power and drop come from a sign-off run on its layout with the bench at
+6.666 ns (``--only lock,design,bench,power,ir``). Run 17 passed the whole sign-off with
+``--release`` at the first try except for the record, which had no power figure yet (the grade's
+power had never been measured), and the ``--record`` run then wrote its figures.
+
 What was not run
 ----------------
 
-* Power and static IR drop at 6.666 ns, for the locked testbench's reason above. Both are
-  estimates.
+* Power and static IR drop at 6.666 ns on runs 15 and 16 as first signed off, for the locked
+  testbench's reason above. Both were measured once the bench followed ``+period_ns`` (run 16
+  and run 17 above).
 * The review of the grade's plan came after run 15, not before the first layout.
 * Gate cloning of the step gates, which the review proposed for the loop (S2), and a skid buffer
   behind ``res_ready`` (S1): neither was needed.
-* The kit's extra DRC rules, left out above 10,000 cells as for A.
+* The kit's extra DRC rules in the release runs, which leave them out above 10,000 cells as for A.
+  They were run once outside the release run on run 16's GDS (0 markers in 79 minutes, release
+  1.3 record) and once on run 17's (release 1.3.1 record).
