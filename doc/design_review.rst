@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases
+The plan was reviewed before design work, independently of its writing, by working concrete cases
 through it. Each finding below has its fix in the specification and a test or run that covers it.
 The last column says what was run and what is still open, as of release 1.0 (run 12), and for the review of revision C as of release 1.1 (run 13).
 The review of revision D came before its layout, and its last column is as of release 1.2 (run 14).
 The review of the 150 MHz grade came after its first layout run, and its last column is as of
-release 1.3 (run 16).
+release 1.3 (run 16). The review of release 1.3 came after that release, and its last column is
+as of release 1.3.1 (run 17).
 
 .. list-table::
    :header-rows: 1
@@ -167,8 +168,8 @@ cases. Each was worked through the design as built, and each now has a directed 
 Review of revision C
 --------------------
 
-Before the RTL of revision C, a reviewer who had no part in the change read the requirements, the
-specification and the change, and worked cases through it: 16 and 17 local peaks in each half, a
+Before the RTL of revision C, the change was reviewed against the requirements and the
+specification, independently of its writing, by working cases through it: 16 and 17 local peaks in each half, a
 plateau across the 16th place, ties at the 16th score, a run whose capped middle lands in the
 other half, runs across the centre and at both image ends, short and long frames, ``rst_n`` during
 the sweep, an image with no boundary but a flag set, and the flags under result backpressure and at
@@ -215,7 +216,7 @@ and in short runs of the whole design. Three faults were found.
        RTL.
      - sign-off's bench, coverage and mutant checks of revision C in CI
 
-The reviewer also found the end-of-turn term of the flags' set condition redundant, since a half
+The review also found the end-of-turn term of the flags' set condition redundant, since a half
 that is full anywhere in the insertion scan is full at its end. The term was taken out, which makes
 the change smaller, and a mutant of it can't survive as an equivalent one.
 
@@ -333,10 +334,10 @@ changes alone because a diode is a cell. Six faults were found.
 Review of the 150 MHz grade
 ---------------------------
 
-The plan of the 150 MHz grade (specification, 150 MHz speed grade) was read by one reviewer who had
-no part in it, with the requirements and the plan alone. The plan gave the grade's clocks, budgets
+The plan of the 150 MHz grade (specification, 150 MHz speed grade) was reviewed independently of
+its writing, with the requirements and the plan alone. The plan gave the grade's clocks, budgets
 and targets, the released outline and pins, the floorplan, tree and grid taken over from A, the
-spare islands and the figures that limited A at 133 MHz (release 1.0). The reviewer recomputed the
+spare islands and the figures that limited A at 133 MHz (release 1.0). The review recomputed the
 budgets from the plan's figures and the kit's Liberty, and ran no tool. The review came after the
 grade's first layout run (run 15), not before it, so its findings were checked against run 15 and
 the layout that followed (run 16). Five faults were found. The AXI read path (+0.60 ns scaled from
@@ -358,7 +359,7 @@ A), the uncertainties, the SRAM read path and input hold, and the throughput bou
      - serious
      - The grade's netlist is synthesized against its own constraints, and the path is read at
        every stage. Placed with ideal clocks it missed by 0.343 ns (into ``u_writer.beat[1]``).
-       The repair after the tree closed it, so no RTL change was made. The reviewer's fallback, a
+       The repair after the tree closed it, so no RTL change was made. The review's fallback, a
        skid buffer behind ``res_ready`` with one cycle more result latency, is not needed.
      - ``make g150-classes``: ``res_ready`` -0.343 placed, +0.405 after the tree, +0.598 routed
        (run 16); sign-off setup +0.383 ns (run 16)
@@ -369,7 +370,7 @@ A), the uncertainties, the SRAM read path and input hold, and the throughput bou
      - moderate
      - None in the clock plan. The loop is the worst class after routing, at +0.333 ns on run 16.
        The same flow with A's netlist left it at -0.004 ns (run 16a), which the timing ECO stage
-       would have had to close. Gate cloning, which the reviewer estimated at about 0.4 ns, was
+       would have had to close. Gate cloning, which the review estimated at about 0.4 ns, was
        not tried.
      - ``make g150-classes`` (runs 16 and 16a); sign-off slack (run 16)
    * - S3
@@ -395,3 +396,48 @@ A), the uncertainties, the SRAM read path and input hold, and the throughput bou
        and the tree aims at about 0.2 ns at the SRAM clock pins.
      - own clock-slew check, SRAM clock pins at most 0.113 ns slow and 0.044 ns fast; sign-off
        electrical passes (run 16)
+
+Review of release 1.3
+---------------------
+
+Release 1.3 was reviewed after it landed: the grade's constraints, its flow variant and timing
+ECO script, the spare islands, the pin comparison, the runs record, the picture and the README.
+Four points were found, none of which changes the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - The Makefile gave the grade's ECO margins as revision B's, but B repairs hold with no margin
+       beyond its uncertainty. With A's 0.1 ns the ECO added 520 hold buffers on run 16 where the
+       fast corner already held +0.088 ns, and hold cells rose to 2.26% of cell area.
+     - minor
+     - The margin is derived from the flow's hold correlation with sign-off at the fast corner
+       (0.02 ns, specification, 150 MHz speed grade), and the comment says where each margin
+       comes from.
+     - run 17: 4 cells changed, hold cells 1.88%, sign-off hold +0.112 ns (runs records, 150 MHz
+       speed grade)
+   * - T2
+     - The grade's runs record said that the kit's extra DRC rules were left out, while the README
+       and the release record said that they ran once with 0 markers.
+     - minor
+     - The grade's record states both, and each release record names the GDS they ran on.
+     - runs records (150 MHz speed grade, release 1.3.1)
+   * - T3
+     - Runs 15 and 16 differ by 0.39 ns of routed slack for 32 tie cells, so a later run of the
+       same flow can land on the wrong side, which only the ECO stage catches.
+     - moderate
+     - The ECO stage stays in ``make g150-eco`` and in the release run, and the slack before and
+       after it is recorded there.
+     - release 1.3.1 record
+   * - T4
+     - Sentences in the documents said that a person reviewed, estimated or ran something.
+     - minor
+     - Those sentences are impersonal now, as release 1.3's other wording is.
+     - none, a change of the documents

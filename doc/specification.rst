@@ -635,3 +635,12 @@ Release 1.3
 Release 1.3 adds the 150 MHz speed grade (run 16) to revisions A, B, C and D, which are rebuilt
 unchanged from release 1.2's inputs. Its figures, and what is still open for the grade, are in
 the runs records (Release 1.3).
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 signs off the 150 MHz grade with its workload power and static IR drop. The
+testbench's core clock follows ``+period_ns`` (testbench note, Clocks and run time), the grade's
+design file runs it at 6.666 ns, and the grade's timing ECO repairs hold with the 0.02 ns margin
+derived above (run 17). Nothing else in the design changes, and revisions A to D are rebuilt
+unchanged from release 1.3's inputs. Its figures are in the runs records (Release 1.3.1).

@@ -432,8 +432,8 @@ Mutants of the new logic
 The sign-off's draw on revision C has no mutant in the new logic (the flags in the peak finder and
 the header bits in the result sender), and the bench still catches 26 of its 30 and 20 of the 20 in
 control logic, with the same four survivors as above. Mutants of the new logic were therefore
-written by hand. Each is a patch of the copy of the RTL that make builds in ``build/revision_c``
-(``tests/cases/fault_c_*.patch``), listed as a fault in revision C's sign-off configuration, so
+written as patches of the copy of the RTL that make builds in ``build/revision_c``
+(``tests/cases/fault_c_*.patch``), each listed as a fault in revision C's sign-off configuration, so
 that every whole sign-off plants it and needs the bench to fail. The first failing run is the one
 that the sign-off reported on the RTL of the release:
 
@@ -469,7 +469,7 @@ that the sign-off reported on the RTL of the release:
      - frames
 
 The peaks run also fails on each of the eight, on its own hand values as well as on the model
-comparison, which was seen when the same changes were run by hand on an earlier form of the RTL,
+comparison, which was seen when the same changes were run outside sign-off on an earlier form of the RTL,
 whose set condition still carried a redundant end-of-turn term.
 
 One more mutant survives: flags that ``rst_n`` does not clear. It changes nothing at the ports.
