@@ -294,6 +294,10 @@ margin and nothing else changed::
      - 0.127%, 0.147%
      - 0.127%, 0.143%
 
+The same comparison on run 17 gave at most +18.7 ps on ports and +5.9 ps on registers. Its worst
+sign-off end, ``img_data[37]`` into ``u_writer.beat_data[37]`` at +0.112 ns, reads 19.5 ps worse
+in the flow, since the image inputs' budgets count from a core register and move the other way.
+
 The 520 buffers moved the worst hold end by under 1 ps and cost 0.38% of the cell area and
 0.12 mW. Run 16's power and drop come from a sign-off run on its layout with the bench at
 6.666 ns (``--only lock,design,bench,power,ir``). Run 17 passed the whole sign-off with
