@@ -13,8 +13,9 @@ interface).
 
 Every figure names the run that made it. Run 12 is the layout of release 1.0 in revisions A and
 B, run 13 adds revision C on it for release 1.1, and run 14 adds revision D on run 13 for release
-1.2. Run 16 is the speed grade of release 1.3. The sign-off figures come from the whole sign-off
-of each revision (runs records, Release 1.0 to Release 1.3).
+1.2. Run 16 is the speed grade of release 1.3, and run 17 is its routed layout with the timing
+ECO at the hold margin of release 1.3.1. The sign-off figures come from the whole sign-off of
+each revision (runs records, Release 1.0 to Release 1.3.1).
 
 Hand-off views
 --------------
@@ -769,19 +770,19 @@ for the chip it differs from A in the following.
   (``bartin_lde_150_func.sdc``, ``bartin_lde_150_shift.sdc``).
 * Pins: every signal and supply pin stands where A has it, on the same layer, with the same shape,
   and in the same order along each edge. ``make g150-pins`` compares the two abstracts and found
-  all 551 pins and 608 shapes equal (run 16), and ``make g150-pin-probe`` shows it failing on a
+  all 551 pins and 608 shapes equal (runs 16 and 17), and ``make g150-pin-probe`` shows it failing on a
   copy with ``res_ready`` moved by one pitch. The outline is A's die of 2120.64 x 1534.68 um, the
   supply pins are on TopMetal1, and TopMetal2 is empty.
 * Scan: eight chains, as in A, of 1,037 to 1,038 registers on chains 0 to 6 and 584 on chain 7
-  (run 16). The chain order differs from A's, since the cells stand elsewhere, so test patterns
+  (runs 16 and 17, which share the routed layout). The chain order differs from A's, since the cells stand elsewhere, so test patterns
   must be made from the grade's netlist. ``make checks-150`` writes the order.
 * The hand-off set is in ``build/flow/views_150`` (``make g150-views``), with the file names of
-  A and the suffix ``150`` in place of the letter, and its view check passes (run 16).
+  A and the suffix ``150`` in place of the letter, and its view check passes (run 17).
 
 The grade's timing models differ from A's at every port by the shorter periods. The table gives
 the latest arrival that the models allow at an input, and the latest output time, at the slow
 corner, from the block's clock pin edge (so they include the tree's insertion of about 1.9 ns),
-for the worst bit of each group (run 16 against run 12, the port times that ``make g150-views``
+for the worst bit of each group (run 17 against run 12, the port times that ``make g150-views``
 and ``make views`` compute in their view checks).
 
 .. list-table:: Timing models, functional mode, slow corner (ns)
@@ -794,7 +795,7 @@ and ``make views`` compute in their view checks).
    * - ``img_data``, latest input
      - ``core_clk``
      - 8.041
-     - 6.915
+     - 7.005
    * - ``img_valid``, latest input
      - ``core_clk``
      - 6.346
@@ -818,7 +819,7 @@ and ``make views`` compute in their view checks).
    * - ``fs_in_valid``, latest input
      - ``fs_clk``
      - 7.636
-     - 8.096
+     - 8.177
    * - ``res_data``, latest output
      - ``core_clk``
      - 3.446
@@ -836,23 +837,62 @@ and ``make views`` compute in their view checks).
      - 2.135
      - 2.451
 
-Inputs on ``core_clk`` must arrive 0.4 to 1.6 ns earlier than in A and those on ``axi_clk`` 0.6 to
-2.2 ns earlier, mostly because of the shorter periods. The frame-store bus keeps its period, and its
-times moved by up to 0.5 ns either way with the new placement. Outputs on ``core_clk`` leave up
-to 0.8 ns earlier, but ``img_ready`` 0.36 ns later. Every port still meets the
-specification's budget, and sign-off passes at the budgets (run 16).
+Over all bits, inputs timed against ``core_clk`` must arrive up to 1.4 ns earlier than in A and
+those on ``axi_clk`` 0.5 to 2.2 ns earlier, mostly because of the shorter periods. The frame-store
+bus keeps its period, and its times moved by up to 0.55 ns either way with the new placement.
+Outputs on ``core_clk`` leave up to 1.3 ns earlier, but ``img_ready`` 0.36 ns later. Every port
+still meets the specification's budget, and sign-off passes at the budgets (run 17). In the table,
+run 16's models differed only in the image and frame-store inputs, whose hold buffers run 17
+left out (``img_data`` 6.915 ns, ``fs_in_valid`` 8.096 ns).
 
-Power and static drop of the grade are estimates. Sign-off can't measure the grade's workload power,
-because the locked testbench runs ``clk`` at 7.518 ns only and sign-off's power check asks for the
-workload at the grade's 6.666 ns, so both checks stand open in ``signoff/pending``. Sign-off's
-power run on the grade's layout, with the workload at 7.518 ns, gave 62.79 mW at the typical corner
-(run 16, the figure of a check that failed on the period). Scaled with the clock, the grade draws at
-most 62.79 x 7.518 / 6.666 = 70.8 mW at 150 MHz, an upper bound, since leakage and the idle
-frame-store bus don't scale. The grade's grid is A's, whose static drop was 0.10% a rail at
-59.8 mW (run 12). The drop scales with the current, which gives about 0.12% a rail at 70.8 mW, an
-estimate, against the specification's 2%.
+Sign-off measures the grade's power and static drop with the workload at 6.666 ns (run 17). The
+release 1.3 estimates stand beside the measured figures:
 
-.. list-table:: Spare-cell islands of the grade, run 16 (die coordinates, um)
+.. list-table:: Power and static drop of the grade, workload at the typical corner
+   :header-rows: 1
+
+   * - figure
+     - estimate (release 1.3)
+     - measured (run 17)
+   * - workload power at 150 MHz
+     - at most 70.8 mW (62.79 mW at 7.518 ns, scaled with the clock)
+     - 71.51 mW
+   * - static drop, VDD and VSS
+     - about 0.12% a rail (A's 0.10% scaled to 70.8 mW)
+     - 0.127% and 0.143%, against the specification's 2%
+
+The measured power is 1% over the estimate, which scaled an earlier layout's 62.79 mW. Run 16's
+layout drew 63.61 mW at 7.518 ns, and its clock tree is larger than A's (1,547 buffers and
+inverters, 26,031 um2, against A's 1,348 and 19,817 um2), so the clock group grows faster than
+the frequency. The groups
+below come from the sign-off power run's table of instances (``make power-groups``). Sequential
+cells are the flip-flops and latches, macros the eight SRAMs, clock the tree's buffers and
+inverters and the clock gates, and combinational the rest, hold and repair buffers and tie cells
+included. Activity comes from a simulation without cell delays, so glitch power is left out.
+
+.. list-table:: Workload power by group, typical corner (mW)
+   :header-rows: 1
+
+   * - group
+     - revision A at 133 MHz (run 12)
+     - grade at 150 MHz (run 17)
+   * - sequential
+     - 27.91
+     - 31.58
+   * - macros
+     - 12.91
+     - 14.56
+   * - clock
+     - 11.18
+     - 15.86
+   * - combinational
+     - 7.78
+     - 9.51
+   * - total
+     - 59.79
+     - 71.51
+
+.. list-table:: Spare-cell islands of the grade, runs 16 and 17 (die coordinates, um)
    :header-rows: 1
 
    * - island

@@ -6,11 +6,11 @@ candidate path through it, refines the best two candidates of each image half wi
 parabolas, and sends a header beat and up to four lane boundaries for every image. This note gives
 everything that is seen at the ports and registers, so that a bench can be written from it. The
 frame-store bus passes through the block on its own clock and has no logical connection to the
-engine. The note describes release 1.3. Revisions A and B (release 1.0) behave alike, since B
+engine. The note describes release 1.3.1. Revisions A and B (release 1.0) behave alike, since B
 differs from A only in its layout. Revision C adds two flags to the header beat and is otherwise
 the same. Revision D is C with the ``STEPPING`` field of ``ID`` (Register file). The 150 MHz speed
-grade of release 1.3 is A's RTL laid out for a 6.666 ns ``clk``: its ports, registers, ``ID`` and
-behaviour are A's in every cycle, and only the clock periods differ.
+grade (release 1.3, signed off in 1.3.1) is A's RTL laid out for a 6.666 ns ``clk``: its ports,
+registers, ``ID`` and behaviour are A's in every cycle, and only the clock periods differ.
 
 Clocks and resets
 -----------------

@@ -10,7 +10,7 @@ SRAMs. The block also carries the chip's frame-store write bus from its west edg
 through two register stages, with no logical link to the engine.
 
 What is seen at the ports and registers, with the exact scoring and selection rules, is in the
-interface note (Bartin-LDE interface). This note covers the implementation plan. Release 1.3
+interface note (Bartin-LDE interface). This note covers the implementation plan. Release 1.3.1
 has four revisions and a speed grade: A (the base), B (an ECO for tighter hold and slew), C (a
 functional ECO on B that adds two header flags and spare cells), D (a metal-only ECO on C that
 names the stepping in ``ID``) and a 150 MHz grade of A's function, laid out anew in A's outline.
