@@ -10,14 +10,12 @@ the chip's frame-store write bus from west to east through two register stages.
 
 ![Layout of the base database, run 12, with its cells coloured by unit](doc/layout.png)
 
-This is **release 1.3** of the block. Its figures come from runs 12 to 16, built by `make signoff`
-from a clean checkout of commit 6944237 (the layout's inputs) with an empty home folder
-([release record](runs/release_1_3.rst)). Revisions A, B, C and D are **signed off**: each gave
-SIGNOFF PASS with `--release`, where nothing may be open, and the project's own checks passed on
-each. The 150 MHz speed grade is **not signed off**: every check of the sign-off command passes on
-it at 150 MHz except power and IR drop, which stand open in `signoff/pending` because the locked
-testbench can't run the workload at the grade's 6.666 ns (see below), so `--release` fails on it
-and the release run ended with `SIGNOFF RUN FAIL: signoff-150`.
+This is **release 1.3.1** of the block. Its figures come from runs 12 to 14 and 17, built by
+`make signoff` from a clean checkout of commit 74772cf (the layout's inputs) with an empty home
+folder ([release record](runs/release_1_3_1.rst)). Revisions A, B, C and D and the 150 MHz speed
+grade are **signed off**: each gave SIGNOFF PASS with `--release`, where nothing may be open, and
+the project's own checks passed on each. The release run took 111 minutes and ended with
+`SIGNOFF RUN PASS`.
 
 * Revision A (the base) and revision B, the ECO on A's routed database for 60 ps of hold
   uncertainty and a 0.9 ns transition limit, are release 1.0's. Revision C, a functional ECO on
@@ -25,17 +23,23 @@ and the release run ended with `SIGNOFF RUN FAIL: signoff-150`.
   and 23 and carries 112 spare cells, is release 1.1's. Revision D, a metal-only ECO on C's routed
   database that makes `ID` read 0x4C44_0101 with the stepping in bits 15:8, is release 1.2's. All
   four are rebuilt from their own inputs, and their final DEFs equal release 1.2's.
-* The 150 MHz grade (run 16) is A's frozen RTL synthesized against its own constraints and laid
-  out anew at 6.666 ns, with 60 ps of hold uncertainty and a 0.9 ns transition limit, in A's die
-  with every pin where A has it. It carries 128 spare cells in eight islands, one beside the
-  register file's read-data registers, and ends with a timing ECO on its routed database. `ID`
-  reads A's value. No RTL change was needed ([record](runs/speed_grade_150.rst)).
+* The 150 MHz grade (release 1.3, run 16; run 17 in 1.3.1) is A's frozen RTL synthesized against
+  its own constraints and laid out anew at 6.666 ns, with 60 ps of hold uncertainty and a 0.9 ns
+  transition limit, in A's die with every pin where A has it. It carries 128 spare cells in eight
+  islands, one beside the register file's read-data registers, and ends with a timing ECO on its
+  routed database, whose hold margin of 0.02 ns comes from the flow's correlation with sign-off.
+  `ID` reads A's value. No RTL change was needed ([record](runs/speed_grade_150.rst)).
+* Release 1.3.1 changes only the testbench's clock, which now follows `+period_ns` (2 to 40 ns,
+  constant delays, as fast as before at 7.518 ns), the grade's design file, which runs the bench
+  at 6.666 ns, and the grade's ECO hold margin. Sign-off then measures the grade's workload power
+  and IR drop, and the grade's ECO adds 4 cells where run 16's added 603.
 
 The grade's layout picture, coloured by unit, is [doc/layout_150.png](doc/layout_150.png).
 
 The repository keeps each revision's inputs apart. `rtl/`, `model/`, `tb/`, `constraints/func.sdc`
 and `shift.sdc`, `flow/config.mk` with its hooks in `flow/` and `signoff/bartin_lde.toml` are
-revision A's and stay frozen, and a shared script that changes must leave A's final DEF as it was,
+revision A's and stay frozen (the testbench's clock process changed in release 1.3.1, and its runs
+print the same lines at 7.518 ns), and a shared script that changes must leave A's final DEF as it was,
 which the release run compares. Revision
 B adds `eco/eco.tcl`, its own constraints (`constraints/func_b.sdc`, `shift_b.sdc`) and
 `signoff/bartin_lde_b.toml`. Revision C adds the patch `eco/revision_c.patch`, which make applies
@@ -48,42 +52,37 @@ settings (`flow/config_150.mk`, which takes A's and changes the clock, the outli
 spare-cell hook), `flow/spares.tcl`, `flow/timing_eco.tcl`, `design_150.json` and
 `signoff/bartin_lde_150.toml`.
 
-| target (specification) | limit | A, run 12 | B, run 12b | C, run 13 | D, run 14 | 150 MHz grade, run 16 |
+| target (specification) | limit | A, run 12 | B, run 12b | C, run 13 | D, run 14 | 150 MHz grade, run 17 |
 |---|---|---|---|---|---|---|
 | core clock | 133 MHz (A to D), 150 MHz (grade) | 7.518 ns | 7.518 ns | 7.518 ns | 7.518 ns | 6.666 ns |
-| image time, workload run | at most 738,888 cycles | 377,846 cycles | same RTL | 377,846 cycles | 377,846 cycles | 377,846 cycles (bench at 7.518 ns) |
+| image time, workload run | at most 738,888 cycles | 377,846 cycles | same RTL | 377,846 cycles | 377,846 cycles | 377,846 cycles (bench at 6.666 ns) |
 | setup, slow corner, 5% OCV, 3% uncertainty, every clock and mode | slack at least 0 | +0.808 ns (`core_clk`) | +0.808 ns | +0.802 ns | +0.802 ns | +0.383 ns at 6.666 ns |
-| hold, slow and fast corners | slack at least 0 at 40 ps (A), 60 ps (B, C, D, grade) | +0.277 ns slow, +0.097 ns fast | +0.257 ns slow, +0.077 ns fast | +0.257 ns slow, +0.077 ns fast | +0.257 ns slow, +0.077 ns fast | +0.386 ns slow, +0.113 ns fast (60 ps) |
+| hold, slow and fast corners | slack at least 0 at 40 ps (A), 60 ps (B, C, D, grade) | +0.277 ns slow, +0.097 ns fast | +0.257 ns slow, +0.077 ns fast | +0.257 ns slow, +0.077 ns fast | +0.257 ns slow, +0.077 ns fast | +0.366 ns slow, +0.112 ns fast (60 ps) |
 | port budgets: image 3.0, results 3.8, AXI4-Lite 7.5, frame-store 4.5 ns | budgets in the SDC | every port path meets setup and hold | same | same | same | same budgets at 6.666 ns; every port path meets setup and hold |
 | maximum transition, signals | 1.2 ns (A), 0.9 ns (B, C, D, grade) | worst 0.903 ns | worst 0.843 ns | worst 0.836 ns | worst 0.836 ns | worst 0.676 ns (limit 0.9 ns) |
 | maximum transition, clock paths | 0.6 ns | 0.344 ns, 0.057 ns at the SRAM clock pins (own check) | same tree | 0.344 ns, 0.057 ns (own check) | 0.344 ns, 0.057 ns (own check) | 0.355 ns, 0.113 ns at the SRAM clock pins (own check) |
-| static IR drop | 2% a rail | 0.10% VDD, 0.10% VSS | 0.10%, 0.10% | 0.10%, 0.10% | 0.10%, 0.10% | open: not computed, as power is open; estimate about 0.12% |
+| static IR drop | 2% a rail | 0.10% VDD, 0.10% VSS | 0.10%, 0.10% | 0.10%, 0.10% | 0.10%, 0.10% | 0.127% VDD, 0.143% VSS at 150 MHz |
 | DRC, LVS, antennas | no marker | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0; strict deck 0 markers | 0, clean, 0; strict deck 0 markers |
-| hold buffers | under 8% of cell area (B, C, D) | 0.99% | 0.99% | 0.99% | 0.99% | 2.26% |
-| instances changed by the ECO | at most 4% | | 38 added (0.07% of A's) | 137 added, none resized, moved or removed (0.24% of B's), spares included | none added, resized, moved or removed; 2 spare cells wired in, 6 nets routed again | (its own timing ECO: 603 cells new, resized or moved) |
+| hold buffers | under 8% of cell area (B, C, D) | 0.99% | 0.99% | 0.99% | 0.99% | 1.88% |
+| instances changed by the ECO | at most 4% | | 38 added (0.07% of A's) | 137 added, none resized, moved or removed (0.24% of B's), spares included | none added, resized, moved or removed; 2 spare cells wired in, 6 nets routed again | (its own timing ECO: 4 cells new, resized or moved) |
 | base layers | unchanged by a metal-only ECO (D) | | | | unchanged: frozen base_layers, and no base layer in the GDS comparison | |
 | ECO netlist | equivalent to its RTL | | equivalent to the frozen RTL | equivalent to the patched RTL | equivalent to the patched RTL | equivalent to the frozen RTL |
 | cells | about 39,000 at 12 lanes (planned size) | 39,023 synthesized | same netlist plus 38 cells | 39,213 synthesized from the patched RTL; B plus 137 cells | 39,125 synthesized from the patched RTL; C's cells | 39,078 synthesized against its own constraints |
 | outline | aspect 1.4, 46% starting utilization | 2120.64 x 1534.68 um die (3,254,504 um2) | same outline | same outline | same outline | A's die, every pin equal to A's (551 pins, 608 shapes) |
 | scan | full scan, shift at 25 MHz | 8 chains, shift simulation passes | same chains | chain 2 has 1,039 registers; shift simulation passes | C's chains; shift simulation passes | 8 chains, shift simulation passes |
 | TopMetal2 | empty, TM2.bR spacing kept | empty; spacing check passes | same | same | same | empty; spacing check passes |
-| power, workload at the typical corner | | 59.8 mW | 59.8 mW | 59.8 mW | 59.8 mW | open: 62.79 mW with the workload at 7.518 ns; at most 70.8 mW at 150 MHz (estimate) |
+| power, workload at the typical corner | | 59.8 mW | 59.8 mW | 59.8 mW | 59.8 mW | 71.5 mW at 150 MHz (the release 1.3 estimate was at most 70.8 mW) |
 
-What is closed: every target above in revisions A to D, and in the 150 MHz grade every target
-but power and IR drop; the hand-off views of each revision and of the grade, and their checks; the
-grade's pins against A's; the stricter antenna deck of the sign-off command's closing notes on the
-GDS of all four revisions and the grade (0 markers). The kit's extra DRC rules ran once on
-revision D's GDS and once on the grade's, with no marker (71 and 79 minutes).
+What is closed: every target above in revisions A to D and in the 150 MHz grade, the grade's
+power and IR drop included; the hand-off views of each revision and of the grade, and their
+checks; the grade's pins against A's; the stricter antenna deck of the sign-off command's closing
+notes on the GDS of all four revisions and the grade (0 markers). The kit's extra DRC rules ran
+once on revision D's GDS (run 14) and on the grade's (runs 16 and 17), outside the release runs,
+which leave them out above 10,000 cells, and found no marker (71 minutes on D, 79 on run 16 and
+73 on run 17).
 
 What is open:
 
-* The grade's workload power and static IR drop. The locked testbench clocks `clk` at a constant
-  7.518 ns and fails a run asked for another period, while sign-off's power check asks for the
-  workload at the grade's 6.666 ns. The grade's design file runs the bench at 7.518 ns, so every
-  function check judges the grade, but power and IR stand open in `signoff/pending`. Sign-off
-  measured 62.79 mW with the workload at 7.518 ns; at 150 MHz the grade draws at most 70.8 mW and
-  drops about 0.12% a rail, both estimates (integration notes, 150 MHz speed grade). A bench that
-  takes its period from `+period_ns`, as revision C's patched bench does, would close both.
 * The block carries no metal or active fill, so the kit's density rules fail on the block alone
   (13 minimum-density rules, measured on run 9). Sign-off leaves density out, and the chip's fill
   must supply it.
@@ -141,7 +140,8 @@ DEF, and the grade's placement with the early sign-off of its constraints. Other
 | `make g150-classes` | the worst setup path of each class at every stage of the grade |
 | `make g150-pins`, `make g150-pin-probe` | the grade's abstract against A's, pin by pin, and the same comparison on a copy with one pin moved, which must fail |
 | `make g150-picture` | the grade's layout picture, with its cells coloured by unit |
-| `make signoff` | all four revisions and the grade with their views from a clean checkout, the sign-off command at the release bars on each, the grade's pin comparison, the own checks on each, and the strict antenna deck on D's and the grade's GDS; every step runs, and those that failed are listed at the end |
+| `make signoff` | all four revisions and the grade with their views from a clean checkout, the sign-off command at the release bars on each, the grade's pin comparison, the power of A and the grade by group, the own checks on each, and the strict antenna deck on D's and the grade's GDS; every step runs, and those that failed are listed at the end |
+| `make power-groups` | the workload power of A and the grade by group (sequential, macros, clock, combinational), from their sign-off runs' power tables |
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenROAD, OpenSTA, Verilator, KLayout, `patch` and the IHP SG13G2 kit in
