@@ -374,6 +374,15 @@ ECO_D_VIEWS = $(BUILD)/views_eco_d
 eco-d-views: eco-d
 	$(call VIEWS_RUN,d,$(ECO_D_RESULTS),$(ECO_D_LOGS),$(ECO_D_VIEWS),_b)
 
+# LOAD RATES
+# The share of the workload's cycles in which each register group of revision D loads, and in
+# which the gate planned for it would be open (specification, Revision E).
+.PHONY: load-rates
+
+load-rates: $(REVISION_D)/applied
+	mkdir -p build/load_rates
+	tools/load_rates.sh eco/revision_d.json build/load_rates | tee build/load_rates/rates.txt
+
 # SPEED GRADE
 # The 150 MHz grade is the frozen RTL synthesized against its own constraints and laid out anew
 # as a flow variant of its own, in the released outline with the released pins.

@@ -607,6 +607,311 @@ hold buffers to ends that the fast corner already held at +0.088 ns.
 The throughput bound stays at 738,888 cycles an image, and the grade takes A's 377,846. At 150 MHz
 three cameras at 60 frames per second would leave 833,333 cycles, so the bound holds with room.
 
+Revision E
+----------
+
+Revision E is the stepping after D. It carries D's function and pins, reads 0x4C44_0201 in ``ID``
+(``STEPPING`` 0x02), and is a new base-layer database laid out for lower workload power. It is
+signed off as level ``bartin_lde_e`` at the B stepping's targets: 133 MHz, setup uncertainty 3% of
+each period, hold uncertainty 60 ps, signal transition 0.9 ns, clock-path transition 0.6 ns, the
+released port budgets, A's outline and every pin where A has it. Its workload power at the typical
+corner, with the core clock at 7.518 ns, must be at most 50.0 mW, against 59.79 mW for A in release
+1.3.1. Hold buffers stay under 8% of cell area, and the workload's image time does not change,
+because nothing in the schedule does.
+
+The change is ``eco/revision_e.patch``, applied to a copy of D's patched files in
+``build/revision_e``, as D's patch is applied to C's. It changes the RTL for power and, in the
+testbench, only the expected ``ID``. The reference model is unchanged.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+A's sign-off power table of release 1.3.1 (run 12's layout, typical corner, workload) splits the
+59.79 mW into 27.91 mW of flip-flops, 12.91 mW of macros, 11.18 mW of clock tree and gates, and
+7.78 mW of other logic. A flip-flop whose clock runs in every cycle draws about 4.4 uW even when
+its data never changes, and a clock gate about 4.9 uW.
+
+The table below lists the register groups that hold their value in most cycles. The share of
+cycles comes from ``make load-rates``, which binds ``scripts/load_rates.sv`` into the testbench
+and runs the workload on D's RTL: it counts the core cycles in which each group takes a new value,
+and those in which the gate planned for it would be open. Lane and winner groups are counted per
+lane, the register file's AXI-side groups per AXI cycle.
+
+.. list-table:: Register groups of revision D in the workload
+   :header-rows: 1
+
+   * - group
+     - registers
+     - flops
+     - mW in A
+     - new value (% of cycles)
+     - load (% of cycles)
+   * - lane velocity
+     - ``velocity``
+     - 264
+     - 1.322
+     - 3.02
+     - 3.02
+   * - lane path constants
+     - ``curve2``, ``candidate``
+     - 324
+     - 1.582
+     - 0.74
+     - 0.74
+   * - lane result index
+     - ``result_candidate``
+     - 180
+     - 0.789
+     - 0.74
+     - 0.74
+   * - lane result score
+     - ``result_score``
+     - 240
+     - 1.122
+     - 0.74
+     - 0.74
+   * - offset winners
+     - ``winner_score``, ``winner_low``, ``winner_high``, ``winner_open``
+     - 396
+     - 1.756
+     - 0.19
+     - 0.72
+   * - staged result
+     - ``staged_lane``, ``staged_score``, ``staged_candidate``
+     - 39
+     - 0.224
+     - 9.66
+     - 8.91
+   * - family best members
+     - ``family_score``, ``family_member``
+     - 120
+     - 0.675
+     - 0.03
+     - 0.24
+   * - pick
+     - ``pick_offset``, ``pick_slope``, ``best_score``, ``best_offset``, ``best_slope``
+     - 95
+     - 0.531
+     - 0.003
+     - 0.034
+   * - peak insertion
+     - ``incoming``, ``weakest_*``, ``free_*``, ``half_count``, ``target``
+     - 88
+     - 0.403
+     - 0.07
+     - 0.60
+   * - local-peak run
+     - ``run_last``, ``run_rise``, ``run_score``, ``back``, ``odd_length``
+     - 37
+     - 0.174
+     - 0.14
+     - 0.14
+   * - register file settings (``axi_clk``)
+     - the seven ``*_setting`` fields
+     - 97
+     - 0.278
+     - 0
+     - 0
+   * - committed settings (``axi_clk``)
+     - the seven ``*_committed`` fields
+     - 97
+     - 0.278
+     - 0
+     - 0
+   * - read data (``axi_clk``)
+     - ``axi_rdata``
+     - 32
+     - 0.092
+     - 0.013
+     - 0.015
+   * - shadows (``core_clk``)
+     - ``slope_start`` to ``threshold``
+     - 97
+     - 0.552
+     - 0
+     - 0.0003
+   * - image beat
+     - ``beat_data``, ``write_address``
+     - 72
+     - 0.612
+     - 100
+     - 0.54
+   * - bank write data
+     - ``write_data``
+     - 64
+     - 0.630
+     - 100
+     - 0.54
+   * - result beat, image time and count
+     - ``res_data``, ``image_cycles``, ``image_count``
+     - 112
+     - 0.639
+     - 0.002
+     - 0.002
+   * - bank address
+     - ``memory_address``
+     - 64
+     - 0.377
+     - 13.8
+     - 13.3
+
+For comparison, the lanes' ``position``, ``sum`` and sample tags take a new value in 72 to 96% of
+the cycles. These registers carry the sweep and stay as they are.
+
+The image beat and the bank write data take a new value in every cycle, because the image input
+carries data while ``img_valid`` is low. ``write_data`` drives the data inputs of all eight
+macros, which the kit's Liberty charges 0.235 pJ a rising and 0.099 pJ a falling edge whatever
+the macro does. At half a toggle a cycle on 512 inputs that is about 5.7 mW of the macros'
+12.91 mW, and the reads take the rest (13.2% of the cycles in each bank, at 49.6 pJ a read). This
+figure is an estimate from the Liberty and the simulated toggle rate.
+
+Gating rule
+~~~~~~~~~~~
+
+A gate in front of a group of n flops that loads in a share s of the cycles saves about
+n x 4.4 uW x (1 - s) of flop clock power, plus part of the clock buffers under the gate, and costs
+the gate's own 4.9 uW and its enable logic. It pays off once n x (1 - s) is above about 1.1. We
+gate every group of eight flops or more that loads in under half of the cycles, which leaves at
+least 12 uW a gate over that cost for the enable logic and the gate's share of the tree. Groups
+smaller than eight flops stay on their parent clock.
+
+A gate's clock arrives about 0.4 to 0.9 ns before its registers' clock at the slow corner, so its
+enable has that much less time than a register input. The enables therefore come from registers
+wherever the function allows. Where the load condition depends on an input port (the image accept,
+the AXI write and read fires, the result accept) the enable is the same logic that was the load
+condition before, now timed into the gate, and the port budgets leave it 3.4 ns or more.
+
+Every gate is ``lde_clock_gate``, held open by ``scan_en`` in shift mode, so the scan chains and
+the shift simulation are as before. A register with an asynchronous reset resets under a closed
+gate. The one group with a synchronous clear, the family best members, has the clear in its
+enable.
+
+Gates
+~~~~~
+
+.. list-table:: Clock gates of revision E
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - parent clock
+     - enable
+     - expected saving, mW
+   * - ``u_constant_gate``, each lane
+     - ``curve2``, ``candidate``
+     - lane step clock
+     - ``load``
+     - 1.5
+   * - ``u_velocity_gate``, each lane
+     - ``velocity``
+     - lane step clock
+     - ``load`` or a non-zero ``curve2``
+     - 1.2
+   * - ``u_result_candidate_gate``, each lane
+     - ``result_candidate``
+     - lane step clock
+     - ``running`` and the last row (the last row issues)
+     - 0.7
+   * - ``u_result_score_gate``, each lane
+     - ``result_score``
+     - lane sample clock
+     - ``pixel_valid`` and ``pixel_last`` (the path's last sample)
+     - 1.1
+   * - ``g_winner[l].u_entry_gate``, each lane entry
+     - that entry's score, low and high slope and open flag
+     - ``clk``
+     - ``staged_valid``, not ``refining``, ``staged_lane`` equal to l
+     - 1.7
+   * - ``u_staged_gate``
+     - staged result
+     - ``clk``
+     - any lane's ``result_valid``
+     - 0.2
+   * - ``u_family_gate``
+     - family best members
+     - ``clk``
+     - ``clear``, or ``staged_valid`` and ``refining``
+     - 0.7
+   * - ``u_pick_gate``
+     - pick registers
+     - ``clk``
+     - list in its pick state
+     - 0.5
+   * - ``u_scratch_gate``
+     - peak insertion registers
+     - ``clk``
+     - list in its scan state, or idle with a stream step or the final step
+     - 0.4
+   * - ``u_run_gate``
+     - local-peak run
+     - ``clk``
+     - stream step
+     - 0.2
+   * - ``g_setting[i].u_setting_gate``, seven
+     - one ``*_setting`` field each
+     - ``axi_clk``
+     - write fire with ``AWADDR`` at that field
+     - 0.3
+   * - ``u_commit_gate``
+     - committed settings
+     - ``axi_clk``
+     - the commit (write fire of ``COMMAND`` with bit 1)
+     - 0.3
+   * - ``u_read_data_gate``
+     - ``axi_rdata``
+     - ``axi_clk``
+     - read fire
+     - 0.1
+   * - ``u_shadow_gate``
+     - shadows
+     - ``core_clk``
+     - ``image_start``
+     - 0.5
+   * - writer ``u_beat_gate``
+     - ``beat_data``, ``write_address``
+     - ``clk``
+     - the accept
+     - 0.6
+   * - writer ``u_data_gate``
+     - ``write_data``
+     - ``clk``
+     - any bit of ``write_select``
+     - 0.6, and about 5.7 in the macros
+   * - sender ``u_data_gate``
+     - ``res_data``
+     - ``clk``
+     - ``sweep_done`` or the accept
+     - 0.35
+   * - sender ``u_time_gate``, ``u_count_gate``
+     - ``image_cycles``; ``image_count``
+     - ``clk``
+     - ``image_done``; the count's clear or the header's accept
+     - 0.3
+
+That is 80 gates beside A's 45 (125 with the frame-store stages' two). The gates under a lane's
+step or sample gate sit in series with it, so the arbiter's late advance stays on the step gate
+alone and each enable below it is a register's output. The result registers load at a path's
+end, not its start: ``result_candidate`` as row 127 issues, under the step clock, and
+``result_score`` with the last sample five cycles later, under the sample clock. ``write_data``
+loads in the cycle after an accept, when the bank registers its write select, so the last beat of
+an image, which no accept follows, is written like every other.
+
+The flip-flop savings add up to about 11.2 mW after the gates' own 0.4 mW. With the macros' data
+inputs held still (about 5.7 mW) and the clock buffers under closed gates, revision E is expected
+at about 41 mW, 9 mW under the goal. These figures are estimates from A's table and the
+simulated load rates. Each change is measured with the flow's own power report at placement and
+after the tree, and the final figure is sign-off's.
+
+Two changes of the plan are left out. The bank address registers load in 13.3% of the cycles and
+would save about 0.3 mW, but they drive the macro address inputs, whose hold is closed at the slow
+corner by the early SRAM clock and the hold cells, so they keep their free clock. A bank that
+would read the address that it read last could keep its captured word, but in the workload 19 of
+398,787 reads repeat the bank's last address, so that change saves nothing.
+
+The clock tree is built for the gated design. Each gate is placed by the placer beside its sinks,
+and the tree builder gives every gate output a subtree of its own, so the always-on part of the
+tree runs from the root to the gates and to the registers that stay on the free clock.
+
 Release 1.0
 -----------
 
