@@ -9,6 +9,7 @@ LOGS = $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/bartin_lde/base
 REPORTS = $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/base
 REVISION_C = build/revision_c
 REVISION_D = build/revision_d
+REVISION_E = build/revision_e
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -22,7 +23,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route final gds doc-picture views eco eco-views ci-flow equiv early clean-flow bench ci signoff \
-    revision-c synth-c eco-c eco-c-views revision-d synth-d eco-d eco-d-views mask-compare mask-probe
+    revision-c synth-c eco-c eco-c-views revision-d synth-d eco-d eco-d-views mask-compare mask-probe revision-e
 
 # SRAM VIEWS
 # The flow reads copies of the SRAM's Liberty in which A_DOUT may drive the range of its tables.
@@ -373,6 +374,20 @@ ECO_D_VIEWS = $(BUILD)/views_eco_d
 
 eco-d-views: eco-d
 	$(call VIEWS_RUN,d,$(ECO_D_RESULTS),$(ECO_D_LOGS),$(ECO_D_VIEWS),_b)
+
+# REVISION E
+# Revision E's sources are revision D's with the power patch applied, in a folder of their own.
+REVISION_E_PATCH = eco/revision_e.patch
+E_RTL = $(patsubst rtl/%,$(REVISION_E)/rtl/%,$(RTL))
+
+$(REVISION_E)/applied: $(REVISION_D)/applied $(REVISION_E_PATCH)
+	rm -rf $(REVISION_E)
+	mkdir -p $(REVISION_E)
+	cp -r $(REVISION_D)/rtl $(REVISION_D)/model $(REVISION_D)/tb $(REVISION_E)/
+	patch -d $(REVISION_E) -p1 --no-backup-if-mismatch --forward < $(REVISION_E_PATCH)
+	touch $@
+
+revision-e: $(REVISION_E)/applied
 
 # LOAD RATES
 # The share of the workload's cycles in which each register group of revision D loads, and in

@@ -783,8 +783,11 @@ condition before, now timed into the gate, and the port budgets leave it 3.4 ns 
 
 Every gate is ``lde_clock_gate``, held open by ``scan_en`` in shift mode, so the scan chains and
 the shift simulation are as before. A register with an asynchronous reset resets under a closed
-gate. The one group with a synchronous clear, the family best members, has the clear in its
-enable.
+gate in the layout. A two-state simulation whose reset line starts low sees no falling edge,
+though, and would never reset such a register behind a closed gate, so the gates of the register
+file's settings, commit and shadows and of the result sender's three groups are also open while
+the core reset is low. That costs nothing once the reset ends. The one group with a synchronous
+clear, the family best members, has the clear in its enable.
 
 Gates
 ~~~~~
@@ -850,12 +853,12 @@ Gates
    * - ``g_setting[i].u_setting_gate``, seven
      - one ``*_setting`` field each
      - ``axi_clk``
-     - write fire with ``AWADDR`` at that field
+     - write fire with ``AWADDR`` at that field, or reset
      - 0.3
    * - ``u_commit_gate``
      - committed settings
      - ``axi_clk``
-     - the commit (write fire of ``COMMAND`` with bit 1)
+     - the commit (write fire of ``COMMAND`` with bit 1), or reset
      - 0.3
    * - ``u_read_data_gate``
      - ``axi_rdata``
@@ -865,7 +868,7 @@ Gates
    * - ``u_shadow_gate``
      - shadows
      - ``core_clk``
-     - ``image_start``
+     - ``image_start``, or reset
      - 0.5
    * - writer ``u_beat_gate``
      - ``beat_data``, ``write_address``
@@ -880,12 +883,12 @@ Gates
    * - sender ``u_data_gate``
      - ``res_data``
      - ``clk``
-     - ``sweep_done`` or the accept
+     - ``sweep_done`` or the accept, or reset
      - 0.35
    * - sender ``u_time_gate``, ``u_count_gate``
      - ``image_cycles``; ``image_count``
      - ``clk``
-     - ``image_done``; the count's clear or the header's accept
+     - ``image_done``; the count's clear or the header's accept; each or reset
      - 0.3
 
 That is 80 gates beside A's 45 (125 with the frame-store stages' two). The gates under a lane's
