@@ -566,6 +566,92 @@ g150-pin-probe:
 	grep -E 'DIFFER|FAIL' $(G150_ECO_REPORTS)/pin_probe/pins.txt
 	echo "PIN PROBE PASS: the comparison failed on the moved pin"
 
+# POWER AT A STAGE
+# The workload's activity comes from the RTL's simulation of the bench, traced as SAIF under the
+# design's instance. Its registers' outputs, clock gate enables and input ports annotate a stage's
+# database, and the timer propagates the rest. POWER_RTL names the RTL folder, whose model and
+# bench sit beside it.
+POWER = build/power
+POWER_RTL ?= rtl
+POWER_PERIOD ?= 7.518
+POWER_CLOCK_PORTS = clk fs_clk
+POWER_SOURCES = $(patsubst %rtl,%,$(POWER_RTL))
+POWER_ACTIVITY_DIR = $(POWER)/activity/$(subst /,_,$(POWER_RTL))
+POWER_SAIF = $(POWER_ACTIVITY_DIR)/workload.saif
+POWER_KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+POWER_SIM_FILES = $(patsubst rtl/%,$(POWER_RTL)/%,$(DESIGN_FILES)) \
+    $(POWER_KIT_MODELS)/sg13g2_sram/verilog/$(SRAM).v \
+    $(POWER_KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    -v $(POWER_KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    -v $(POWER_KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(addprefix $(POWER_SOURCES),$(BENCH_FILES)) scripts/workload_dump.sv
+
+# The placement's leaf slew for ideal clocks is the mean at the registers of A's tree at the
+# typical corner (0.060 ns).
+POWER_CLOCK_SLEW = 0.06
+POWER_SDC ?= constraints/func.sdc
+POWER_STAGE = $(basename $(notdir $(POWER_ODB)))
+POWER_OUT ?= $(POWER)/$(POWER_STAGE)
+
+.PHONY: power-activity power-report power-a power-probe
+
+power-activity: $(POWER_SAIF)
+
+$(POWER_SAIF): $(filter-out -v,$(POWER_SIM_FILES)) design.json
+	rm -rf $(POWER_ACTIVITY_DIR)
+	mkdir -p $(POWER_ACTIVITY_DIR)
+	timeout 1800 verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
+	    --timescale 1ns/1ps +define+FUNCTIONAL --top-module lde_tb -Mdir $(POWER_ACTIVITY_DIR)/obj -j $(THREADS) \
+	    $(POWER_SIM_FILES) > $(POWER_ACTIVITY_DIR)/build.log 2>&1 || (tail -20 $(POWER_ACTIVITY_DIR)/build.log; exit 1)
+	timeout 900 $(POWER_ACTIVITY_DIR)/obj/Vlde_tb +test=workload +period_ns=$(POWER_PERIOD) \
+	    +activity_file=$(POWER_ACTIVITY_DIR)/run.saif > $(POWER_ACTIVITY_DIR)/run.log 2>&1 \
+	    || (tail -20 $(POWER_ACTIVITY_DIR)/run.log; exit 1)
+	grep -E '^FIGURE|errors,' $(POWER_ACTIVITY_DIR)/run.log
+	[ "$$(grep -v -e '^- ' -e '^$$' $(POWER_ACTIVITY_DIR)/run.log | tail -1)" = "BENCH PASS" ] \
+	    || (echo "ACTIVITY FAIL: the workload run did not end with BENCH PASS, see $(POWER_ACTIVITY_DIR)/run.log"; exit 1)
+	mv $(POWER_ACTIVITY_DIR)/run.saif $@
+
+# The stage's own netlist names its registers, scan flops included.
+power-report: $(POWER_SAIF)
+	test -f "$(POWER_ODB)" || (echo "POWER FAIL: give POWER_ODB, the stage's database"; exit 1)
+	rm -rf $(POWER_OUT)
+	mkdir -p $(POWER_OUT)
+	LAYOUT_ODB=$(abspath $(POWER_ODB)) LAYOUT_NETLIST=$(abspath $(POWER_OUT))/netlist.v \
+	    $(PNR_RUN) flow/write_netlist.tcl > $(POWER_OUT)/netlist.log
+	python3 scripts/saif_activity.py --saif $(POWER_SAIF) --netlist $(POWER_OUT)/netlist.v --scope lde_tb/dut \
+	    --period $(POWER_PERIOD) --clock-ports $(POWER_CLOCK_PORTS) --unannotated $(POWER_OUT)/unannotated.txt \
+	    -o $(POWER_OUT)/activity.tcl | tee $(POWER_OUT)/activity.log
+	LAYOUT_ODB=$(abspath $(POWER_ODB)) LAYOUT_SDC=$(abspath $(POWER_SDC)) LAYOUT_CORNER=typ \
+	    $(if $(POWER_SPEF),LAYOUT_SPEF=$(abspath $(POWER_SPEF))) SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit \
+	    POWER_ACTIVITY=$(abspath $(POWER_OUT))/activity.tcl POWER_TABLE=$(abspath $(POWER_OUT))/instances.tsv \
+	    POWER_CLOCK_SLEW=$(POWER_CLOCK_SLEW) $(PNR_RUN) flow/report_power.tcl > $(POWER_OUT)/power.rpt
+	grep '^POWER' $(POWER_OUT)/power.rpt
+	python3 scripts/power_groups.py $(POWER_STAGE)=$(POWER_OUT)/instances.tsv | tee $(POWER_OUT)/groups.txt
+
+# A's placement and tree on estimated wires, and its final layout on extracted ones.
+power-a:
+	$(MAKE) --no-print-directory power-report POWER_ODB=$(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory power-report POWER_ODB=$(RESULTS)/4_cts.odb
+	$(MAKE) --no-print-directory power-report POWER_ODB=$(RESULTS)/6_final.odb POWER_SPEF=$(RESULTS)/6_final_typ.spef
+
+# The converter must refuse a truncated SAIF and one whose registers are not the netlist's.
+power-probe: $(POWER_SAIF)
+	test -f $(POWER)/6_final/netlist.v || $(MAKE) --no-print-directory power-report \
+	    POWER_ODB=$(RESULTS)/6_final.odb POWER_SPEF=$(RESULTS)/6_final_typ.spef
+	mkdir -p $(POWER)/probe
+	head -c 1000000 $(POWER_SAIF) > $(POWER)/probe/truncated.saif
+	for probe in truncated.saif:lde_tb/dut wrong_scope:lde_tb/dut/u_peaks; do \
+	    saif=$${probe%:*}; [ $$saif = wrong_scope ] && saif=$(abspath $(POWER_SAIF)) || saif=$(POWER)/probe/$$saif; \
+	    if python3 scripts/saif_activity.py --saif $$saif --netlist $(POWER)/6_final/netlist.v --scope $${probe#*:} \
+	        --period $(POWER_PERIOD) -o $(POWER)/probe/activity.tcl > $(POWER)/probe/$${probe%:*}.log; then \
+	        echo "POWER PROBE FAIL: the converter passed $$probe"; exit 1; \
+	    fi; \
+	    grep 'ACTIVITY FAIL' $(POWER)/probe/$${probe%:*}.log; \
+	done
+	echo "POWER PROBE PASS: the converter failed on both"
+
 # CHECKS
 # The CI flow stops after global placement and holds it to its constraints, macros, supplies,
 # floorplan and scan targets.
