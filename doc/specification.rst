@@ -699,7 +699,7 @@ lane, the register file's AXI-side groups per AXI cycle.
      - 88
      - 0.403
      - 0.07
-     - 0.60
+     - 0.72
    * - local-peak run
      - ``run_last``, ``run_rise``, ``run_score``, ``back``, ``odd_length``
      - 37
@@ -776,18 +776,21 @@ least 12 uW a gate over that cost for the enable logic and the gate's share of t
 smaller than eight flops stay on their parent clock.
 
 A gate's clock arrives about 0.4 to 0.9 ns before its registers' clock at the slow corner, so its
-enable has that much less time than a register input. The enables therefore come from registers
-wherever the function allows. Where the load condition depends on an input port (the image accept,
-the AXI write and read fires, the result accept) the enable is the same logic that was the load
-condition before, now timed into the gate, and the port budgets leave it 3.4 ns or more.
+enable has that much less time than a register input. The enables therefore come from registers,
+or from a few cells of logic on registers, wherever the function allows. Where the load condition
+depends on an input port the enable is the same logic that was the load condition before, now
+timed into the gate. The image accept leaves a gate 3.4 to 3.9 ns inside the block (4.29 ns at a
+register), the AXI write and read fires 6.2 ns or more, and the result accept behind ``res_ready``
+only 2.6 to 3.1 ns (3.49 ns at a register). Sign-off times every gate's enable, and the result
+sender's three gates are the closest (run 19, below).
 
 Every gate is ``lde_clock_gate``, held open by ``scan_en`` in shift mode, so the scan chains and
 the shift simulation are as before. A register with an asynchronous reset resets under a closed
 gate in the layout. A two-state simulation whose reset line starts low sees no falling edge,
 though, and would never reset such a register behind a closed gate, so the gates of the register
 file's settings, commit and shadows and of the result sender's three groups are also open while
-the core reset is low. That costs nothing once the reset ends. The one group with a synchronous
-clear, the family best members, has the clear in its enable.
+the core reset is low. That costs nothing once the reset ends. The two groups with a synchronous
+clear, the family best members and the image count, have the clear in their enables.
 
 Gates
 ~~~~~
@@ -858,7 +861,7 @@ Gates
    * - ``u_commit_gate``
      - committed settings
      - ``axi_clk``
-     - the commit (write fire of ``COMMAND`` with bit 1), or reset
+     - the commit (write fire of ``COMMAND`` with ``WSTRB[0]`` and bit 1), or reset
      - 0.3
    * - ``u_read_data_gate``
      - ``axi_rdata``
@@ -891,9 +894,9 @@ Gates
      - ``image_done``; the count's clear or the header's accept; each or reset
      - 0.3
 
-That is 80 gates beside A's 45 (125 with the frame-store stages' two). The gates under a lane's
-step or sample gate sit in series with it, so the arbiter's late advance stays on the step gate
-alone and each enable below it is a register's output. The result registers load at a path's
+That is 80 gates beside A's 45, 125 in all. The gates under a lane's step or sample gate sit in
+series with it, so the arbiter's late advance stays on the step gate alone, and each enable below
+it is a few cells of logic on the lane's registers and the sequencer's load decode. The result registers load at a path's
 end, not its start: ``result_candidate`` as row 127 issues, under the step clock, and
 ``result_score`` with the last sample five cycles later, under the sample clock. ``write_data``
 loads in the cycle after an accept, when the bank registers its write select, so the last beat of
@@ -910,6 +913,13 @@ would save about 0.3 mW, but they drive the macro address inputs, whose hold is 
 corner by the early SRAM clock and the hold cells, so they keep their free clock. A bank that
 would read the address that it read last could keep its captured word, but in the workload 19 of
 398,787 reads repeat the bank's last address, so that change saves nothing.
+
+Four smaller groups meet the gating rule and stay on the free clock, because the plan's list did
+not name them: the sequencer's path registers (``slope``, ``member_slope``, ``member_curve``,
+``member_offset``, ``slope_countdown``, 84 flops, a new value in 2.0% of the cycles), the peak
+finder's ``stream_lane`` and ``stream_offset`` (13 flops, 0.29%), the writer's ``beat`` (11 flops,
+1.1%) and the sequencer's ``coarse_offset`` (9 flops, 0.02%). Together they would save about 0.5 mW
+(estimate), and revision E meets its goal without them.
 
 The clock tree is built for the gated design. Each gate is placed by the placer beside its sinks,
 and the tree builder gives every gate output a subtree of its own, so the always-on part of the

@@ -8,7 +8,7 @@ module load_rates;
     VELOCITY, CURVE2, CANDIDATE, RESULT_CANDIDATE, RESULT_SCORE, POSITION, SUM, TAG,
     WINNER, STAGED, FAMILY, PICK, BEST, SCRATCH, RUN,
     SHADOW, WRITER_BEAT, WRITER_DATA, RES_DATA, IMAGE_CYCLES, IMAGE_COUNT, MEMORY_ADDRESS,
-    SETTING, COMMITTED, READ_DATA
+    SETTING, COMMITTED, READ_DATA, SEQUENCER, STREAM, BEAT, COARSE_OFFSET
   } group_t;
 
   string  names [GROUPS];
@@ -47,6 +47,10 @@ module load_rates;
     names[SETTING] = "regs settings (axi_clk)";          flops[SETTING] = 97;
     names[COMMITTED] = "regs committed (axi_clk)";       flops[COMMITTED] = 97;
     names[READ_DATA] = "regs axi_rdata (axi_clk)";       flops[READ_DATA] = 32;
+    names[SEQUENCER] = "sequencer path registers";       flops[SEQUENCER] = 84;
+    names[STREAM] = "peaks stream lane and offset";      flops[STREAM] = 13;
+    names[BEAT] = "writer beat";                         flops[BEAT] = 11;
+    names[COARSE_OFFSET] = "sequencer coarse_offset";    flops[COARSE_OFFSET] = 9;
   end
 
   // Counting starts at the first release of the core reset.
@@ -133,7 +137,8 @@ module load_rates;
       enabled[FAMILY] += (lde_tb.dut.u_peaks.clear || (lde_tb.dut.u_peaks.staged_valid && lde_tb.dut.u_peaks.refining));
       enabled[PICK] += (lde_tb.dut.u_peaks.list_state == 3'd4 && lde_tb.dut.u_peaks.turn_end);
       enabled[BEST] += (lde_tb.dut.u_peaks.list_state == 3'd4);
-      enabled[SCRATCH] += ((lde_tb.dut.u_peaks.list_state == 3'd0 && lde_tb.dut.u_peaks.emit) ||
+      enabled[SCRATCH] += ((lde_tb.dut.u_peaks.list_state == 3'd0 &&
+                            (lde_tb.dut.u_peaks.step || lde_tb.dut.u_peaks.final_step)) ||
                            lde_tb.dut.u_peaks.list_state == 3'd2);
       enabled[RUN] += lde_tb.dut.u_peaks.step;
     end
@@ -146,6 +151,29 @@ module load_rates;
     staged <= {lde_tb.dut.u_peaks.staged_lane, lde_tb.dut.u_peaks.staged_score, lde_tb.dut.u_peaks.staged_candidate};
     best <= {lde_tb.dut.u_peaks.best_score, lde_tb.dut.u_peaks.best_offset, lde_tb.dut.u_peaks.best_slope};
     scratch <= {lde_tb.dut.u_peaks.incoming, lde_tb.dut.u_peaks.weakest_score};
+  end
+
+  // FREE-CLOCK GROUPS OUTSIDE THE PLAN
+  // Only their new values are counted.
+  logic [83:0] sequencer;
+  logic [12:0] stream;
+  logic [10:0] beat;
+  logic [8:0]  coarse_offset;
+
+  always @(posedge lde_tb.dut.clk) begin
+    if (counting) begin
+      changed[SEQUENCER] += (sequencer !== {lde_tb.dut.u_sequencer.slope, lde_tb.dut.u_sequencer.member_slope,
+                                            lde_tb.dut.u_sequencer.member_curve, lde_tb.dut.u_sequencer.member_offset,
+                                            lde_tb.dut.u_sequencer.slope_countdown});
+      changed[STREAM] += (stream !== {lde_tb.dut.u_peaks.stream_lane, lde_tb.dut.u_peaks.stream_offset});
+      changed[BEAT] += (beat !== lde_tb.dut.u_writer.beat);
+      changed[COARSE_OFFSET] += (coarse_offset !== lde_tb.dut.u_sequencer.coarse_offset);
+    end
+    sequencer <= {lde_tb.dut.u_sequencer.slope, lde_tb.dut.u_sequencer.member_slope, lde_tb.dut.u_sequencer.member_curve,
+                  lde_tb.dut.u_sequencer.member_offset, lde_tb.dut.u_sequencer.slope_countdown};
+    stream <= {lde_tb.dut.u_peaks.stream_lane, lde_tb.dut.u_peaks.stream_offset};
+    beat <= lde_tb.dut.u_writer.beat;
+    coarse_offset <= lde_tb.dut.u_sequencer.coarse_offset;
   end
 
   // WRITER, SENDER, SHADOWS, BANKS
@@ -228,13 +256,18 @@ module load_rates;
   // Lane and winner counts are summed over the lanes, so their shares are divided by the lane count.
   final begin
     $display("LOAD RATES core cycles %0d, axi cycles %0d", core_cycles, axi_cycles);
-    for (int group = 0; group <= READ_DATA; group++) begin
+    for (int group = 0; group <= COARSE_OFFSET; group++) begin
       longint cycles;
       int     copies;
       cycles = (group >= SETTING) ? axi_cycles : core_cycles;
       copies = (group <= TAG || group == WINNER) ? LANES : ((group == MEMORY_ADDRESS) ? 8 : 1);
-      $display("LOAD RATE %-28s flops %5d changed %8.4f%% enabled %8.4f%%", names[group], flops[group],
-               100.0 * changed[group] / (cycles * copies), 100.0 * enabled[group] / (cycles * copies));
+      if (group >= SEQUENCER) begin
+        $display("LOAD RATE %-28s flops %5d changed %8.4f%% (no gate)", names[group], flops[group],
+                 100.0 * changed[group] / (cycles * copies));
+      end else begin
+        $display("LOAD RATE %-28s flops %5d changed %8.4f%% enabled %8.4f%%", names[group], flops[group],
+                 100.0 * changed[group] / (cycles * copies), 100.0 * enabled[group] / (cycles * copies));
+      end
     end
     $display("LOAD RATE bank reads %0d, same address as the bank's last read %0d (%0.2f%%)", bank_reads,
              bank_repeats, 100.0 * bank_repeats / bank_reads);
