@@ -566,6 +566,173 @@ g150-pin-probe:
 	grep -E 'DIFFER|FAIL' $(G150_ECO_REPORTS)/pin_probe/pins.txt
 	echo "PIN PROBE PASS: the comparison failed on the moved pin"
 
+# REVISION E
+# Revision E is its patched RTL synthesized against revision B's constraints and laid out anew as
+# a flow variant of its own, in the released outline with the released pins.
+E_RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/bartin_lde/e
+E_LOGS = $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/bartin_lde/e
+E_REPORTS = $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/e
+E_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config_e.mk WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=e \
+    $(FLOW_TOOLS) SYNTH_NETLIST_FILES=$(abspath $(E_SYNTH_NETLIST)) $(WIRE_CAP) \
+    -o $(E_RESULTS)/1_2_yosys.v -o $(E_RESULTS)/1_2_yosys.sdc
+E_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_b.sdc LAYOUT_ODB=$(E_RESULTS)/$(1).odb \
+    SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
+
+.PHONY: e-synth e-floorplan e-place e-cts e-route e-final e-eco e-views e-clean e-classes e-pins e-pin-probe e-picture
+
+e-synth: $(E_RESULTS)/1_2_yosys.v $(KIT_LIBS)
+
+$(E_RESULTS)/1_2_yosys.v: $(E_SYNTH_NETLIST)
+	mkdir -p $(E_RESULTS)
+	rm -f $(E_RESULTS)/1_synth.* $(E_RESULTS)/[2-6]_*
+	cp $(E_SYNTH_NETLIST) $(E_RESULTS)/1_2_yosys.v
+	cp constraints/func_b.sdc $(E_RESULTS)/1_2_yosys.sdc
+
+e-floorplan: e-synth
+	$(E_FLOW) floorplan
+	LAYOUT_ODB=$(E_RESULTS)/2_floorplan.odb LAYOUT_DEF=$(E_RESULTS)/2_floorplan.def $(PNR_RUN) flow/write_def.tcl
+
+# The outline and pins are the released block's: the floorplan check reads A's netlist for the
+# starting utilization.
+e-place: e-floorplan
+	$(E_FLOW) place
+	for stage in 3_3_place_gp 3_place; do \
+	    LAYOUT_ODB=$(E_RESULTS)/$$stage.odb LAYOUT_DEF=$(E_RESULTS)/$$stage.def $(PNR_RUN) flow/write_def.tcl > /dev/null; \
+	done
+	grep -h '^SPARES' $(E_LOGS)/3_3_place_gp.log
+	LAYOUT_ODB=$(E_RESULTS)/3_place.odb LAYOUT_SDC=constraints/func_b.sdc $(PNR_RUN) flow/report_place.tcl \
+	    > $(E_REPORTS)/place_timing.rpt
+	LAYOUT_DEF=$(E_RESULTS)/3_place.def LAYOUT_PICTURE=$(E_REPORTS)/place.png \
+	    DENSITY_PICTURE=$(E_REPORTS)/place_density.png $(VIEWER) flow/picture.tcl > $(E_LOGS)/place_picture.log
+	python3 scripts/check_floorplan.py --def $(E_RESULTS)/3_place.def --netlist $(SYNTH_NETLIST) \
+	    --config flow/config.mk flow/config_e.mk --legal
+
+e-cts: e-place
+	$(E_FLOW) cts
+	LAYOUT_ODB=$(E_RESULTS)/4_cts.odb LAYOUT_DEF=$(E_RESULTS)/4_cts.def $(PNR_RUN) flow/write_def.tcl > /dev/null
+	for corner in slow fast typ; do \
+	    $(call E_CORNER_REPORT,4_cts) LAYOUT_CORNER=$$corner $(PNR_RUN) flow/report_tree.tcl > $(E_REPORTS)/cts_tree_$$corner.rpt; \
+	done
+	grep -h '^TREE' $(E_REPORTS)/cts_tree_*.rpt
+	grep -A3 '^tns' $(E_LOGS)/4_1_cts.log
+
+e-route: e-cts
+	$(E_FLOW) $(E_RESULTS)/5_1_grt.odb
+	LAYOUT_ODB=$(E_RESULTS)/5_1_grt.odb LAYOUT_DEF=$(E_RESULTS)/5_1_grt.def $(PNR_RUN) flow/write_def.tcl > /dev/null
+	LAYOUT_DEF=$(E_RESULTS)/5_1_grt.def LAYOUT_PICTURE=$(E_REPORTS)/global_route.png \
+	    DENSITY_PICTURE=$(E_REPORTS)/global_route_density.png CONGESTION_PICTURE=$(E_REPORTS)/global_route_congestion.png \
+	    $(VIEWER) flow/picture.tcl > $(E_LOGS)/global_route_picture.log
+	grep -A9 'Final congestion report' $(E_LOGS)/5_1_grt.log
+	grep -A5 '^wns' $(E_LOGS)/5_1_grt.log
+	$(E_FLOW) route
+
+e-final: e-route
+	$(E_FLOW) finish
+	LAYOUT_ODB=$(E_RESULTS)/6_final.odb LAYOUT_SPEF_STEM=$(E_RESULTS)/6_final $(WIRE_CAP) \
+	    $(PNR_RUN) flow/extract_corners.tcl > $(E_LOGS)/6_extract_corners.log
+	for corner in slow fast; do \
+	    $(call E_CORNER_REPORT,6_final) LAYOUT_SPEF=$(E_RESULTS)/6_final_$$corner.spef LAYOUT_CORNER=$$corner \
+	        $(PNR_RUN) flow/report_timing.tcl > $(E_REPORTS)/final_timing_$$corner.rpt; \
+	done
+	grep -h -A5 '^TIMING' $(E_REPORTS)/final_timing_*.rpt
+
+# TIMING ECO OF REVISION E
+# The last violations are repaired on the routed database's extracted wires, in a flow variant of
+# its own, which is revision E's final layout. The final report and the GDS are the flow's own steps.
+E_ECO_RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/bartin_lde/e_eco
+E_ECO_LOGS = $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/bartin_lde/e_eco
+E_ECO_REPORTS = $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/e_eco
+E_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config_e.mk WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=e_eco \
+    $(FLOW_TOOLS) SYNTH_NETLIST_FILES=$(abspath $(E_SYNTH_NETLIST)) $(WIRE_CAP)
+E_ECO_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_b.sdc LAYOUT_ODB=$(E_ECO_RESULTS)/6_final.odb \
+    SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
+
+# Setup keeps 0.1 ns in hand for the wires that the repair reroutes, and slews are repaired 20%
+# under the 0.9 ns limit, as in the grade's ECO. The hold margin covers the flow's largest
+# optimism against sign-off at the fast corner (specification, Revision E).
+E_ECO_SETUP_MARGIN = 0.1
+E_ECO_HOLD_MARGIN = 0.02
+E_ECO_SLEW_MARGIN = 20
+
+$(E_RESULTS)/6_final.odb:
+	$(MAKE) e-final
+
+e-eco: $(E_RESULTS)/6_final.odb
+	rm -rf $(E_ECO_RESULTS) $(E_ECO_LOGS) $(E_ECO_REPORTS)
+	mkdir -p $(E_ECO_RESULTS) $(E_ECO_LOGS) $(E_ECO_REPORTS)
+	ECO_BASE=$(E_RESULTS)/6_final.odb ECO_BASE_SPEF_STEM=$(E_RESULTS)/6_final ECO_SDC=$(CURDIR)/constraints/func_b.sdc \
+	    ECO_SETUP_MARGIN=$(E_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(E_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(E_ECO_SLEW_MARGIN) \
+	    timeout 3600 $(E_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
+	cp $(E_ECO_RESULTS)/6_1_fill.sdc $(E_ECO_RESULTS)/6_final.sdc
+	timeout 1800 $(E_ECO_FLOW) do-6_report
+	timeout 1800 $(E_ECO_FLOW) do-gds
+	LAYOUT_ODB=$(E_ECO_RESULTS)/6_final.odb LAYOUT_SPEF_STEM=$(E_ECO_RESULTS)/6_final $(WIRE_CAP) \
+	    $(PNR_RUN) flow/extract_corners.tcl > $(E_ECO_LOGS)/6_extract_corners.log
+	LAYOUT_DEF=$(E_ECO_RESULTS)/6_final.def LAYOUT_PICTURE=$(E_ECO_REPORTS)/final.png \
+	    DENSITY_PICTURE=$(E_ECO_REPORTS)/final_density.png $(VIEWER) flow/picture.tcl > $(E_ECO_LOGS)/final_picture.log
+	for corner in slow fast typ; do \
+	    for report in report_timing report_tree histograms; do \
+	        $(call E_ECO_CORNER_REPORT) LAYOUT_SPEF=$(E_ECO_RESULTS)/6_final_$$corner.spef LAYOUT_CORNER=$$corner \
+	            $(PNR_RUN) flow/$$report.tcl > $(E_ECO_REPORTS)/final_$${report#report_}_$$corner.rpt; \
+	    done; \
+	done
+	grep -h '^TIMING ECO [0-9]' $(E_ECO_LOGS)/6_0_eco.log
+	grep -h -A5 '^TIMING' $(E_ECO_REPORTS)/final_timing_*.rpt
+	grep -h '^TREE' $(E_ECO_REPORTS)/final_tree_*.rpt
+	grep -h '^FINAL' $(E_ECO_LOGS)/6_report.log
+	$(call EQUIV_RUN,$(E_ECO_RESULTS)/6_final.odb,$(E_RTL),$(E_SYNTH_STAGES),$(EQUIV_DIR_E))
+
+# WORST PATH OF EACH CLASS
+# Each stage of revision E at the slow corner: placement with ideal clocks, the tree and global
+# route on estimated wires, the routed layout and its ECO on extracted wires.
+e-classes:
+	LAYOUT_ODB=$(E_RESULTS)/3_place.odb LAYOUT_IDEAL_CLOCKS=1 $(call E_CLASSES,place)
+	LAYOUT_ODB=$(E_RESULTS)/4_cts.odb $(call E_CLASSES,cts)
+	LAYOUT_ODB=$(E_RESULTS)/5_1_grt.odb $(call E_CLASSES,global_route)
+	LAYOUT_ODB=$(E_RESULTS)/6_final.odb LAYOUT_SPEF=$(E_RESULTS)/6_final_slow.spef $(call E_CLASSES,final)
+	LAYOUT_ODB=$(E_ECO_RESULTS)/6_final.odb LAYOUT_SPEF=$(E_ECO_RESULTS)/6_final_slow.spef $(call E_CLASSES,eco)
+	grep -h '^CLASS' $(E_REPORTS)/classes_*.rpt $(E_ECO_REPORTS)/classes_eco.rpt
+
+# $(1) stage
+E_CLASSES = LAYOUT_SDC=$(CURDIR)/constraints/func_b.sdc SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit LAYOUT_CORNER=slow \
+    $(PNR_RUN) flow/report_classes.tcl > $(if $(filter eco,$(1)),$(E_ECO_REPORTS),$(E_REPORTS))/classes_$(1).rpt
+
+# The flow redoes no stage whose database exists, so a changed setting or hook starts from a
+# clean variant.
+e-clean:
+	rm -rf $(E_RESULTS) $(E_LOGS) $(E_REPORTS) $(E_ECO_RESULTS) $(E_ECO_LOGS) $(E_ECO_REPORTS)
+
+# Hand-off views of revision E, made as those of B from B's constraints.
+E_VIEWS = $(BUILD)/views_e
+
+e-views: e-eco
+	$(call VIEWS_RUN,e,$(E_ECO_RESULTS),$(E_ECO_LOGS),$(E_VIEWS),_b)
+
+# PICTURE OF REVISION E
+# Revision E's layout picture in the documents, with the cells coloured by unit, from its final DEF.
+e-picture:
+	timeout 600 $(PYTHON_EXE) scripts/unit_picture.py $(E_ECO_RESULTS)/6_final.def doc/layout_e.png \
+	    --lef $(KIT)/lef/sg13g2_stdcell.lef --lef $(KIT)/lef/$(SRAM).lef | tee $(E_ECO_LOGS)/doc_picture.log
+
+# PINS OF REVISION E
+# Revision E's abstract must have every pin where A's has it: outline, layer, shape, position and
+# order along each edge. The probe shows the comparison failing on a copy with one pin moved.
+e-pins:
+	python3 scripts/compare_pins.py $(VIEWS)/bartin_lde_a.lef $(E_VIEWS)/bartin_lde_e.lef \
+	    | tee $(E_ECO_REPORTS)/pins.txt
+
+e-pin-probe:
+	mkdir -p $(E_ECO_REPORTS)/pin_probe
+	python3 scripts/moved_pin_lef.py $(E_VIEWS)/bartin_lde_e.lef -o $(E_ECO_REPORTS)/pin_probe/moved.lef
+	if python3 scripts/compare_pins.py $(VIEWS)/bartin_lde_a.lef $(E_ECO_REPORTS)/pin_probe/moved.lef \
+	    > $(E_ECO_REPORTS)/pin_probe/pins.txt; then \
+	    echo "PIN PROBE FAIL: the comparison passed an abstract with a moved pin"; exit 1; \
+	fi
+	grep -E 'DIFFER|FAIL' $(E_ECO_REPORTS)/pin_probe/pins.txt
+	echo "PIN PROBE PASS: the comparison failed on the moved pin"
+
 # POWER AT A STAGE
 # The workload's activity comes from the RTL's simulation of the bench, traced as SAIF under the
 # design's instance. Its registers' outputs, clock gate enables and input ports annotate a stage's
@@ -652,6 +819,45 @@ power-probe: $(POWER_SAIF)
 	done
 	echo "POWER PROBE PASS: the converter failed on both"
 
+# POWER OF EACH CHANGE
+# Revision D's sources, then one more unit's gates at a time up to revision E (scripts/power_steps.py).
+# Each step is synthesized and laid out through the clock tree in revision E's flow, and reported
+# there with its own workload activity, so that each change is judged before routing.
+POWER_STEPS = build/power_steps
+POWER_STEP_NAMES = 0_before 1_lanes 2_peaks 3_writer 4_regs 5_sender
+POWER_STEP_RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/bartin_lde/step_$(POWER_STEP)
+POWER_STEP_NETLIST = $(POWER_STEPS)/$(POWER_STEP)/synth/bartin_lde.v
+POWER_STEP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config_e.mk WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=step_$(POWER_STEP) \
+    $(FLOW_TOOLS) SYNTH_NETLIST_FILES=$(abspath $(POWER_STEP_NETLIST)) $(WIRE_CAP) \
+    -o $(POWER_STEP_RESULTS)/1_2_yosys.v -o $(POWER_STEP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: power-steps power-step
+
+power-steps: $(REVISION_E)/applied $(KIT_LIBS)
+	python3 scripts/power_steps.py --before $(REVISION_D) --after $(REVISION_E) --out $(POWER_STEPS)
+	rm -rf $(POWER_STEPS)/0_before
+	mkdir -p $(POWER_STEPS)/0_before
+	cp -r $(REVISION_D)/rtl $(REVISION_D)/model $(REVISION_D)/tb $(POWER_STEPS)/0_before/
+	for step in $(POWER_STEP_NAMES); do $(MAKE) --no-print-directory power-step POWER_STEP=$$step || exit 1; done
+	cat $(POWER_STEPS)/*/step.txt
+
+power-step:
+	rm -rf $(POWER_STEPS)/$(POWER_STEP)/synth $(POWER_STEPS)/$(POWER_STEP)/power
+	$(call SYNTH_RUN,$(POWER_STEPS)/$(POWER_STEP)/synth,$(POWER_STEPS)/$(POWER_STEP)/rtl,constraints/func_b.sdc)
+	rm -rf $(POWER_STEP_RESULTS) $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/bartin_lde/step_$(POWER_STEP) \
+	    $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/step_$(POWER_STEP)
+	mkdir -p $(POWER_STEP_RESULTS)
+	cp $(POWER_STEP_NETLIST) $(POWER_STEP_RESULTS)/1_2_yosys.v
+	cp constraints/func_b.sdc $(POWER_STEP_RESULTS)/1_2_yosys.sdc
+	$(POWER_STEP_FLOW) cts > $(POWER_STEPS)/$(POWER_STEP)/flow.log 2>&1 || (tail -20 $(POWER_STEPS)/$(POWER_STEP)/flow.log; exit 1)
+	$(MAKE) --no-print-directory power-report POWER_RTL=$(POWER_STEPS)/$(POWER_STEP)/rtl \
+	    POWER_ODB=$(POWER_STEP_RESULTS)/4_cts.odb POWER_SDC=constraints/func_b.sdc POWER_OUT=$(POWER_STEPS)/$(POWER_STEP)/power \
+	    > $(POWER_STEPS)/$(POWER_STEP)/power.log 2>&1 || (tail -20 $(POWER_STEPS)/$(POWER_STEP)/power.log; exit 1)
+	(echo "POWER STEP $(POWER_STEP)"; grep -h '^POWER 4_cts' $(POWER_STEPS)/$(POWER_STEP)/power/power.rpt; \
+	    grep -A6 '^POWER GROUPS' $(POWER_STEPS)/$(POWER_STEP)/power/groups.txt) > $(POWER_STEPS)/$(POWER_STEP)/step.txt
+	cat $(POWER_STEPS)/$(POWER_STEP)/step.txt
+
 # CHECKS
 # The CI flow stops after global placement and holds it to its constraints, macros, supplies,
 # floorplan and scan targets.
@@ -689,17 +895,21 @@ SIGNOFF_B = timeout 5400 signoff run signoff/bartin_lde_b.toml
 SIGNOFF_C = timeout 5400 signoff run signoff/bartin_lde_c.toml
 SIGNOFF_D = timeout 5400 signoff run signoff/bartin_lde_d.toml
 SIGNOFF_150 = timeout 5400 signoff run signoff/bartin_lde_150.toml
+SIGNOFF_E = timeout 5400 signoff run signoff/bartin_lde_e.toml
 
-ci: revision-c revision-d
+ci: revision-c revision-d revision-e
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 	$(SIGNOFF_C) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function_c
 	$(SIGNOFF_D) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function_d
 	$(SIGNOFF_150) --only lock,design,bench -j 8 --out build/signoff/ci_function_150
+	$(SIGNOFF_E) --only lock,design,bench -j 8 --out build/signoff/ci_function_e
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.def
 	$(MAKE) g150-place
 	$(SIGNOFF_150) --early $(G150_RESULTS)/3_place.def
+	$(MAKE) e-place
+	$(SIGNOFF_E) --early $(E_RESULTS)/3_place.def
 
 # SIGN-OFF
 # All four revisions and the 150 MHz grade from the committed files: the base layout, its hold and
@@ -709,9 +919,10 @@ ci: revision-c revision-d
 # and the grade's GDS. Every step after the views runs, and the list of those that failed ends the
 # run. The record of figures is written by a run of its own (--record), which --release does not
 # take.
-SIGNOFF_STEPS = signoff-a signoff-b signoff-c signoff-d signoff-150 g150-pins power-groups \
-    checks-a checks-b checks-c checks-d checks-150 antenna-d antenna-150
+SIGNOFF_STEPS = signoff-a signoff-b signoff-c signoff-d signoff-150 signoff-e g150-pins e-pins power-groups \
+    checks-a checks-b checks-c checks-d checks-150 checks-e antenna-d antenna-150 antenna-e
 G150_CHECK_LAYOUT = build/flow/results/ihp-sg13g2/bartin_lde/g150_eco
+E_CHECK_LAYOUT = build/flow/results/ihp-sg13g2/bartin_lde/e_eco
 
 .PHONY: $(SIGNOFF_STEPS)
 
@@ -721,6 +932,7 @@ signoff:
 	$(MAKE) eco-c-views
 	$(MAKE) eco-d-views
 	$(MAKE) g150-views
+	$(MAKE) e-views
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "SIGNOFF STEP $$step"; \
@@ -744,6 +956,9 @@ signoff-d:
 signoff-150:
 	$(SIGNOFF_150) --release -j 14
 
+signoff-e:
+	$(SIGNOFF_E) --release -j 14
+
 checks-a:
 	$(MAKE) own-checks
 
@@ -762,13 +977,20 @@ checks-150:
 	$(MAKE) own-checks CHECKS=build/checks_150 CHECK_LAYOUT=$(G150_CHECK_LAYOUT) \
 	    CHECK_SYNTH=$(G150_SYNTH_NETLIST) CHECK_SDC_SUFFIX=_150
 
-# Power of A and of the grade by group, from the workload power of each one's sign-off run.
+checks-e:
+	$(MAKE) own-checks CHECKS=build/checks_e CHECK_LAYOUT=$(E_CHECK_LAYOUT) \
+	    CHECK_SYNTH=$(E_SYNTH_NETLIST) CHECK_RTL="$(E_RTL)" CHECK_ID=4c440201 CHECK_SDC_SUFFIX=_b
+
+# Power of A, the grade and revision E by group, from the workload power of each one's sign-off run.
 power-groups:
 	python3 scripts/power_groups.py A=build/signoff/bartin_lde/power/instances.tsv \
-	    grade=build/signoff/bartin_lde_150/power/instances.tsv
+	    grade=build/signoff/bartin_lde_150/power/instances.tsv E=build/signoff/bartin_lde_e/power/instances.tsv
 
 antenna-d:
 	$(MAKE) antenna-strict CHECKS=build/checks_d CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco_d
 
 antenna-150:
 	$(MAKE) antenna-strict CHECKS=build/checks_150 CHECK_LAYOUT=$(G150_CHECK_LAYOUT)
+
+antenna-e:
+	$(MAKE) antenna-strict CHECKS=build/checks_e CHECK_LAYOUT=$(E_CHECK_LAYOUT)
