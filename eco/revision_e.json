@@ -54,7 +54,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
+      "+test=random +seed=121",
       "+test=regs +seed=2",
       "+test=resets +seed=3",
       "+test=frames",

@@ -72,3 +72,17 @@ bartin_lde_d,setup_slack_ns,0.802008
 bartin_lde_d,synth_cells,39125
 bartin_lde_d,timed_endpoints,35550
 bartin_lde_d,wire_length_um,3.67022e+06
+bartin_lde_e,bench_image_cycles,377846
+bartin_lde_e,cell_area_um2,940973
+bartin_lde_e,core_area_um2,3.09826e+06
+bartin_lde_e,die_area_um2,3.2545e+06
+bartin_lde_e,excepted_endpoints,2398
+bartin_lde_e,exceptions,12
+bartin_lde_e,hold_slack_ns,0.109256
+bartin_lde_e,max_delays_ns,57.518
+bartin_lde_e,period_ns,7.518
+bartin_lde_e,power_mw,37.559
+bartin_lde_e,setup_slack_ns,0.761557
+bartin_lde_e,synth_cells,36548
+bartin_lde_e,timed_endpoints,35686
+bartin_lde_e,wire_length_um,3.75991e+06
