@@ -981,10 +981,12 @@ checks-e:
 	$(MAKE) own-checks CHECKS=build/checks_e CHECK_LAYOUT=$(E_CHECK_LAYOUT) \
 	    CHECK_SYNTH=$(E_SYNTH_NETLIST) CHECK_RTL="$(E_RTL)" CHECK_ID=4c440201 CHECK_SDC_SUFFIX=_b
 
-# Power of A, the grade and revision E by group, from the workload power of each one's sign-off run.
+# Power of A, the grade, D and E by group and by unit, from the workload power of each one's
+# sign-off run.
 power-groups:
-	python3 scripts/power_groups.py A=build/signoff/bartin_lde/power/instances.tsv \
-	    grade=build/signoff/bartin_lde_150/power/instances.tsv E=build/signoff/bartin_lde_e/power/instances.tsv
+	python3 scripts/power_groups.py --units A=build/signoff/bartin_lde/power/instances.tsv \
+	    grade=build/signoff/bartin_lde_150/power/instances.tsv D=build/signoff/bartin_lde_d/power/instances.tsv \
+	    E=build/signoff/bartin_lde_e/power/instances.tsv
 
 antenna-d:
 	$(MAKE) antenna-strict CHECKS=build/checks_d CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco_d

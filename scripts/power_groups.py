@@ -27,6 +27,15 @@ def group_of(instance, cell):
     return "combinational"
 
 
+# The unit is the first level of an instance's name, with the lanes and banks taken together.
+# Buffers, ties and diodes that the flow adds at the top level are counted apart from the tree.
+def unit_of(instance, group):
+    if "." not in instance:
+        return "clock tree" if group == "clock" else "top level"
+    first = instance.split(".", 1)[0]
+    return re.sub(r"\[\d+\]$", "[*]", first)
+
+
 def read_table(path):
     try:
         handle = open(path, newline="")
@@ -39,6 +48,7 @@ def read_table(path):
             sys.exit(f"POWER GROUPS FAIL {path}: header {header}, expected {COLUMNS}")
         totals = dict.fromkeys(GROUPS, 0.0)
         counts = dict.fromkeys(GROUPS, 0)
+        units = {}
         for number, row in enumerate(reader, start=2):
             if len(row) != len(COLUMNS):
                 sys.exit(f"POWER GROUPS FAIL {path}:{number}: {len(row)} fields")
@@ -49,27 +59,34 @@ def read_table(path):
             group = group_of(row[0], row[1])
             totals[group] += total
             counts[group] += 1
+            unit = unit_of(row[0], group)
+            units[unit] = units.get(unit, 0.0) + total
     if counts["sequential"] == 0 or counts["macros"] == 0 or counts["clock"] == 0:
         sys.exit(f"POWER GROUPS FAIL {path}: a group has no instance ({counts})")
-    return totals, counts
+    return totals, counts, units
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("tables", nargs="+", metavar="NAME=instances.tsv")
+    parser.add_argument("--units", action="store_true", help="also the power of each unit")
     args = parser.parse_args()
 
     for item in args.tables:
         name, _, path = item.partition("=")
         if not path:
             sys.exit(f"POWER GROUPS FAIL argument {item!r}: expected NAME=PATH")
-        totals, counts = read_table(path)
+        totals, counts, units = read_table(path)
         whole = sum(totals.values())
         print(f"POWER GROUPS {name} ({path})")
         for group in GROUPS:
             share = 100.0 * totals[group] / whole
             print(f"  {group:14s} {counts[group]:7d} cells {1e3 * totals[group]:8.2f} mW {share:5.1f}%")
         print(f"  {'total':14s} {sum(counts.values()):7d} cells {1e3 * whole:8.2f} mW")
+        if args.units:
+            print(f"POWER UNITS {name}")
+            for unit, total in sorted(units.items(), key=lambda item: -item[1]):
+                print(f"  {unit:18s} {1e3 * total:8.2f} mW")
 
 
 if __name__ == "__main__":
