@@ -262,6 +262,26 @@ that synthesis gave.
      - 0
      - 966,475
      - `150 MHz speed grade <speed_grade_150.rst>`_, `Release 1.3.1 <release_1_3_1.rst>`_
+   * - 18
+     - revision E, 12 lanes, 36,548 cells (sign-off's count), laid out anew in A's outline, ECO at 0.02 ns
+     - GDS after the timing ECO, whole sign-off
+     - +0.738
+     - 0
+     - +0.109 (60 ps uncertainty)
+     - 122 (0)
+     - 0
+     - 940,975
+     - `Revision E <revision_e.rst>`_
+   * - 19
+     - as run 18, with the port-buffer hook
+     - GDS and views after the timing ECO, whole sign-off (release 1.4)
+     - +0.762
+     - 0
+     - +0.109 (60 ps uncertainty)
+     - 122 (0)
+     - 0
+     - 940,973
+     - `Revision E <revision_e.rst>`_
    * - 7
      - 12 lanes, 35,525 cells
      - GDS and views
@@ -293,4 +313,5 @@ Run 13 is revision C, the functional ECO on run 12b's routed database, and with 
 it makes release 1.1. Run 14 is revision D, the metal-only ECO on run 13's routed database, and
 with runs 12, 12b and 13 it makes release 1.2. Runs 15 and 16 lay out A's RTL anew as the 150 MHz
 speed grade in A's outline, and run 16 joins runs 12 to 14 in release 1.3. The grade's figures are
-the sign-off's at 6.666 ns, with the grade's own uncertainties.
+the sign-off's at 6.666 ns, with the grade's own uncertainties. Runs 18 and 19 lay out revision E anew
+in A's outline, and run 19 joins runs 12 to 14 and 17 in release 1.4.
