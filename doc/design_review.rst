@@ -441,3 +441,104 @@ Four points were found, none of which changes the architecture.
      - minor
      - Those sentences are impersonal now, as release 1.3's other wording is.
      - none, a change of the documents
+
+Review of revision E
+--------------------
+
+The plan of revision E (specification, Revision E) was reviewed before its RTL, against the
+released RTL and revision A's sign-off power table. Four findings, E1 to E4, were fixed in the plan
+before the specification's gate list was written.
+
+Once the list stood, with every gate and its enable, it was reviewed again by working
+cycle-by-cycle cases through it against revision D's RTL, and the patched RTL of
+``build/revision_e`` against the list. The cases covered the ends of paths and back-to-back paths
+in the lanes, every state of the peak list and the stream's final step, the register file under
+both phases of ``axi_phase`` with every strobe, commits and shadows, the image writer's last beat,
+gaps, long, short and dropped frames, the result sender with the count's clear in every position,
+resets under closed gates and the shift mode. A simulation ran revisions D and E side by side on
+the same stimulus for three seeds of 3,000,000 cycles (147 images, 23 resets, about a million AXI
+writes) and compared every output at every edge, with no mismatch. No case made a port differ.
+Six points in the plan's text and margins were found, E5 to E10, all minor. Scan shift was checked
+by reading the code only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - ``result_candidate`` loads on the step clock as row 127 issues (edge T), and ``result_score``
+       on the sample clock with the path's last sample (edge T+5). A gate opened only at a path's
+       start is closed at both edges, so the peak finder takes every result with the previous
+       path's score and index.
+     - serious
+     - Each result register has a gate of its own: ``result_candidate`` under the step gate,
+       opened as the last row issues, and ``result_score`` under the sample gate, opened by the
+       last sample.
+     - the workload and random runs against the model; planted faults
+       ``fault_e_candidate_on_load`` (caught by the engine run) and ``fault_e_score_every_sample``
+   * - E2
+     - Beat k is accepted at edge k, and the bank writes ``write_data`` at edge k+2, so
+       ``write_data`` loads at edge k+1. Gated by the accept, it loads only when beat k+1 follows
+       at once, so bank 7 address 255 gets beat 2046 in every image and any input gap writes the
+       previous beat.
+     - serious
+     - ``beat_data`` loads on the accept and ``write_data`` on the write select.
+     - the random, frames and resets runs with gaps, the workload's last row; planted fault
+       ``fault_e_write_data_on_accept`` (caught by the frames, peaks, random and resets runs)
+   * - E3
+     - The first list of savings left about 0.7 mW of margin on the 50.0 mW goal, and left the
+       0.55 mW of shadow registers on ``core_clk`` out.
+     - moderate
+     - The result gates (about 2.8 mW) and a gate on the shadows opened at image start were
+       added, and each item was budgeted with what its registers still draw and its gate's cost.
+     - the flow's power report of each change after the tree (runs records, Revision E) and
+       sign-off's ``power_mw``
+   * - E4
+     - D's ``id`` test compares ``ID`` against the literal 0x4C44_0101, so a testbench change of
+       ``ID_STEPPING`` alone fails after reset.
+     - minor
+     - The testbench change of revision E is ``ID_STEPPING`` and the ``id`` test comparing
+       against ``ID_VALUE``.
+     - the ``id`` run on E (reads 4c440201) and on D (4c440101)
+   * - E5
+     - The plan gave every port-driven enable 3.4 ns or more, but ``res_ready``'s 3.8 ns budget
+       leaves 3.49 ns at a register and 2.6 to 3.1 ns at the result sender's three gates.
+     - minor
+     - The specification gives each port's figure.
+     - sign-off's gating setup on those gates: +1.34 ns or more at the slow corner (run 19)
+   * - E6
+     - The gating rule, as stated, also takes four groups that stay on the free clock: the
+       sequencer's path registers (84 flops), the stream's lane and offset (13), the writer's
+       ``beat`` (11) and ``coarse_offset`` (9), about 0.5 mW.
+     - minor
+     - The specification names them as left out, with their load rates.
+     - ``make load-rates``
+   * - E7
+     - The plan said that each enable of a gate in series is a register's output. They are a few
+       cells of logic on registers (``load | (|curve2)``, ``running & last_row``,
+       ``pixel_valid & pixel_last``), though none carries the advance or a port.
+     - minor
+     - Text changed.
+     - none, a change of the specification
+   * - E8
+     - The plan named the family members as the one group with a synchronous clear, but the
+       image count has one too, and the commit also needs ``WSTRB[0]``. Both gates are right.
+     - minor
+     - Text changed.
+     - planted faults ``fault_e_family_no_clear`` and ``fault_e_count_no_clear``
+   * - E9
+     - The gate count said 125 "with the frame-store stages' two", but A's 45 already include them.
+     - minor
+     - Text changed: 80 beside A's 45, 125 in all.
+     - none, a change of the specification
+   * - E10
+     - The load-rate count took the insertion gate as open on an emit or a scan, while the built
+       gate also opens on every stream step and the final step (0.72% of the cycles, not 0.60%).
+     - minor
+     - ``scripts/load_rates.sv`` counts the enable as built.
+     - ``make load-rates``

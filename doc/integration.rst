@@ -8,14 +8,15 @@ uncertainty and a 0.9 ns transition limit, revision C, a functional ECO on B's r
 that adds two header flags and spare cells (Revision C below), and revision D, a metal-only ECO on
 C's routed layout that makes ``ID`` name the stepping (Revision D below). A 150 MHz speed grade of
 A's function, laid out anew in the same outline with the same pins, is delivered beside them (150
-MHz speed grade below). The ports and their behaviour are in the interface note (Bartin-LDE
+MHz speed grade below), and so is revision E, D's function laid out anew for lower power (Revision
+E below). The ports and their behaviour are in the interface note (Bartin-LDE
 interface).
 
 Every figure names the run that made it. Run 12 is the layout of release 1.0 in revisions A and
 B, run 13 adds revision C on it for release 1.1, and run 14 adds revision D on run 13 for release
 1.2. Run 16 is the speed grade of release 1.3, and run 17 is its routed layout with the timing
-ECO at the hold margin of release 1.3.1. The sign-off figures come from the whole sign-off of
-each revision (runs records, Release 1.0 to Release 1.3.1).
+ECO at the hold margin of release 1.3.1. Run 19 is revision E of release 1.4. The sign-off figures come from the whole sign-off of
+each revision (runs records, Release 1.0 to Release 1.4).
 
 Hand-off views
 --------------
@@ -937,3 +938,99 @@ each of which holds at most eight spare inputs low. The spares are not on a chai
 and are held out of repair, so test and timing tools see them as tied-off logic. An ECO that uses
 a spare flop must join its clock pin to a leaf of the tree, which the ECO's frozen table must
 then allow.
+
+Revision E
+----------
+
+Revision E is revision D's function with clock gates for power, laid out anew (specification,
+Revision E). It drops into the place of revision D, and for the chip it differs from D in the
+following.
+
+* ``ID`` reads 0x4C44_0201, with ``STEPPING`` 0x02. Every other register, port and cycle of
+  behaviour is D's (interface note), so software tells E from D by ``ID`` alone.
+* Clocks, budgets and limits are revision B's: ``clk`` at 7.518 ns, ``axi_clk`` at 15.036 ns from
+  the ``axi_phase`` gate, ``fs_clk`` at 10 ns, 60 ps of hold uncertainty and a 0.9 ns transition
+  limit, with A's port budgets. The chip times E with its own views, which take B's constraint
+  files (``bartin_lde_e_func.sdc``, ``bartin_lde_e_shift.sdc``).
+* Pins: every signal and supply pin stands where A, and so D, has it. ``make e-pins`` found all 551
+  pins and 608 shapes of E's abstract equal to A's (run 19), and ``make e-pin-probe`` shows the
+  comparison failing on a copy with ``res_ready`` moved by one pitch. The outline is A's die, the
+  supply pins are on TopMetal1, and TopMetal2 is empty.
+* Every mask is new, since E is a new base-layer database. Its cells stand elsewhere, so the
+  spare-cell islands are E's own: eight islands of 16 spare cells, as the grade's (specification,
+  150 MHz speed grade).
+* Scan: eight chains, of 1,037 to 1,038 registers on chains 0 to 6 and 584 on chain 7 (run 19),
+  and the order differs from D's. Test patterns must be made from E's hand-off netlist. The 80 new
+  clock gates are held open by ``scan_en`` in shift, and in capture they load as in mission mode.
+* Power: 37.56 mW with the workload at the typical corner, against D's 59.82 mW, and a static drop
+  of 0.089% on VDD and 0.092% on VSS (run 19).
+* The hand-off set is in ``build/flow/views_e`` (``make e-views``), with the file names of D and
+  the letter ``e``, and its view check passes (run 19).
+
+E's timing models differ from D's by the new placement. The table gives the latest arrival that
+the models allow at an input, and the latest output time, at the slow corner, from the block's
+clock pin edge, for the worst bit of each group (run 19 against run 14, the port times that ``make
+e-views`` and ``make eco-d-views`` compute in their view checks).
+
+.. list-table:: Timing models, functional mode, slow corner (ns)
+   :header-rows: 1
+
+   * - port
+     - clock
+     - revision D
+     - revision E
+   * - ``img_data``, latest input
+     - ``core_clk``
+     - 8.041
+     - 7.575
+   * - ``img_valid``, latest input
+     - ``core_clk``
+     - 6.346
+     - 6.315
+   * - ``res_ready``, latest input
+     - ``core_clk``
+     - 6.706
+     - 6.669
+   * - ``axi_phase``, latest input
+     - ``core_clk``
+     - 8.024
+     - 7.431
+   * - ``axi_araddr``, latest input
+     - ``axi_clk``
+     - 11.796
+     - 12.344
+   * - ``axi_arvalid``, latest input
+     - ``axi_clk``
+     - 12.501
+     - 14.795
+   * - ``axi_wdata``, latest input
+     - ``axi_clk``
+     - 13.490
+     - 14.694
+   * - ``fs_in_valid``, latest input
+     - ``fs_clk``
+     - 7.637
+     - 8.615
+   * - ``res_data``, latest output
+     - ``core_clk``
+     - 3.446
+     - 3.060
+   * - ``img_ready``, latest output
+     - ``core_clk``
+     - 3.112
+     - 2.662
+   * - ``axi_rdata``, latest output
+     - ``axi_clk``
+     - 2.949
+     - 2.780
+   * - ``fs_out_data``, latest output
+     - ``fs_clk``
+     - 2.135
+     - 2.616
+
+Inputs on ``core_clk`` must arrive up to 0.78 ns earlier than in D (``img_data[13]``), and
+``axi_phase`` 0.59 ns earlier. The AXI inputs may arrive later, ``axi_arvalid`` 2.29 ns later,
+because D's metal fix no longer runs to the register file's island. ``fs_out_data`` leaves up to
+0.48 ns later. Every port still meets the specification's budget, and sign-off passes at the
+budgets (run 19). A chip that closed its paths to D with less margin than these differences must
+time them again with E's models.

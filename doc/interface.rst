@@ -6,11 +6,13 @@ candidate path through it, refines the best two candidates of each image half wi
 parabolas, and sends a header beat and up to four lane boundaries for every image. This note gives
 everything that is seen at the ports and registers, so that a bench can be written from it. The
 frame-store bus passes through the block on its own clock and has no logical connection to the
-engine. The note describes release 1.3.1. Revisions A and B (release 1.0) behave alike, since B
+engine. The note describes release 1.4. Revisions A and B (release 1.0) behave alike, since B
 differs from A only in its layout. Revision C adds two flags to the header beat and is otherwise
-the same. Revision D is C with the ``STEPPING`` field of ``ID`` (Register file). The 150 MHz speed
-grade (release 1.3, signed off in 1.3.1) is A's RTL laid out for a 6.666 ns ``clk``: its ports,
-registers, ``ID`` and behaviour are A's in every cycle, and only the clock periods differ.
+the same. Revision D is C with the ``STEPPING`` field of ``ID`` (Register file). Revision E
+(release 1.4) is D laid out anew with clock gates for lower power: its ports, registers and
+behaviour are D's in every cycle, and only ``ID`` differs. The 150 MHz speed grade (release 1.3,
+signed off in 1.3.1) is A's RTL laid out for a 6.666 ns ``clk``: its ports, registers, ``ID`` and
+behaviour are A's in every cycle, and only the clock periods differ.
 
 Clocks and resets
 -----------------
@@ -427,8 +429,11 @@ can't tell A, B and C apart from ``ID``:
    * - D
      - 0x01
      - 0x4C44_0101
+   * - E
+     - 0x02
+     - 0x4C44_0201
 
-A later stepping takes the next code, 0x02 for the stepping after D, and so on.
+A later stepping takes the next code, 0x03 for the stepping after E, and so on.
 
 An access to any other address of the 256 is unmapped. Its read returns 0 with ``RRESP = SLVERR``
 (``2'b10``), and its write changes nothing and returns ``BRESP = SLVERR``. Every mapped access

@@ -925,6 +925,27 @@ The clock tree is built for the gated design. Each gate is placed by the placer 
 and the tree builder gives every gate output a subtree of its own, so the always-on part of the
 tree runs from the root to the gates and to the registers that stay on the free clock.
 
+Layout
+~~~~~~
+
+Revision E is a flow variant of A's (``flow/config_e.mk``), as the grade is: A's floorplan, macro
+places, grid, pins and tree settings, A's die given as it stands, and the grade's eight spare-cell
+islands. The pins therefore come out where A has them, and ``make e-pins`` compares E's abstract
+with A's. The constraints are revision B's files, ``constraints/func_b.sdc`` and ``shift_b.sdc``,
+unchanged: E has B's clocks, uncertainties, transition limit and port budgets, and no line
+differs. The new gates need no constraint of their own, since each clock propagates through them.
+
+E's flow adds one hook before global routing, ``flow/port_buffers.tcl``. Timing-driven placement
+can split an input port's net so that a buffer takes some of its loads and the port keeps the
+rest, which leaves a port meeting logic with no buffer between. The hook moves every such load
+behind the port's buffer before the input diodes freeze the port's net (run 19).
+
+The layout ends with the grade's timing ECO on the routed database, with the same margins: setup
+0.1 ns, slews 20% under the limit, and hold 0.02 ns. The hold margin covers the flow's largest
+optimism against sign-off at the fast corner, derived on E's own routed layout as on the grade's.
+Of the ends that sign-off read under 0.2 ns before the ECO on run 19, those from registers read at
+most 7.3 ps better in the flow and those from ports at most 18.3 ps better, all frame-store inputs.
+
 Release 1.0
 -----------
 
@@ -962,3 +983,10 @@ testbench's core clock follows ``+period_ns`` (testbench note, Clocks and run ti
 design file runs it at 6.666 ns, and the grade's timing ECO repairs hold with the 0.02 ns margin
 derived above (run 17). Nothing else in the design changes, and revisions A to D are rebuilt
 unchanged from release 1.3's inputs. Its figures are in the runs records (Release 1.3.1).
+
+Release 1.4
+-----------
+
+Release 1.4 adds revision E (run 19) to revisions A to D and the 150 MHz grade, which are rebuilt
+unchanged from release 1.3.1's inputs. Its figures, and what is still open for E, are in the runs
+records (Release 1.4).

@@ -10,10 +10,11 @@ model, so that a mistake shared by the two still fails.
 
 This note describes revision C's testbench, which is the one in ``tb/`` with the patch of
 ``eco/revision_c.patch`` applied (Revision C below). Revision D's testbench is revision C's with
-its ``ID`` value and one more run (Revision D below). Revisions A and B and the 150 MHz grade are
-signed off with the testbench as it stands in ``tb/``: the ten runs of ``design.json``, without the
-peaks run and the header flags. The sign-off runs the twelve runs of revision D
-(``eco/revision_d.json``), the eleven of revision C (``eco/revision_c.json``) and the ten of
+its ``ID`` value and one more run (Revision D below), and revision E's is D's with its own ``ID``
+value (Revision E below). Revisions A and B and the 150 MHz grade are signed off with the
+testbench as it stands in ``tb/``: the ten runs of ``design.json``, without the peaks run and the
+header flags. The sign-off runs the twelve runs of revisions D and E (``eco/revision_d.json``,
+``eco/revision_e.json``), the eleven of revision C (``eco/revision_c.json``) and the ten of
 release 1.0 in Verilator, and ``make bench`` runs the ten of ``design.json`` in the project's
 simulator, four-state (Tools, Steps). A run passes when its last line is ``BENCH PASS``.
 
@@ -631,3 +632,138 @@ The bench judges revision D's RTL, in which the fix is a constant. The two spare
 metal fix exist only in the netlist, where the gate simulation and the equivalence checks of
 revision D's whole sign-off judge them, and both passed on run 14. None of the faults is planted
 in the netlist. A read and a write of ``ID`` taken on one AXI edge is not part of the id run.
+
+Revision E
+----------
+
+Revision E reads 0x4C44_0201 from ``ID`` and is otherwise revision D at every port (interface
+note). Its testbench is D's with two changes in the patch ``eco/revision_e.patch``: ``ID_STEPPING``
+is 0x02, and the id run compares ``ID`` against ``ID_VALUE`` instead of D's literal 0x4C44_0101,
+with the value in its messages. The reference model is unchanged. The id run then reads
+``4c440201`` after reset, after the writes under every strobe pattern, in a sweep and after it.
+
+E's design file (``eco/revision_e.json``) runs the twelve runs of D's, with the random run at seed
+121 in place of seed 1. Seed 121 draws an image and settings in which a family's best member has
+``curve2`` of 8, the one value that mutant 2 of the sign-off's draw turns off (Mutants below). The
+design file allows twelve runs, so seed 1 gave way. All twelve pass in Verilator (run 19, bench
+``16 of 16 items``, 37 s of simulation) and in the project's simulator, four-state, with the
+workload at 377,846 cycles as in D. Coverage is 99.75% of lines and 98.83% of branches.
+
+Faults of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The faults are patches of the copy in ``build/revision_e`` (``tests/cases/fault_e_*.patch``). Each
+one is a gate enable that misses a load that the function needs, or opens on the wrong edge, with
+at least one in every changed unit. Twelve are listed in E's sign-off configuration, and all
+twelve were caught in run 19 (``faults 12 of 12``). The table gives the runs that failed in each
+fault's copy in the project's simulator (seed 1 of the random run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - unit
+     - change
+     - failing runs
+   * - ``candidate_on_load``
+     - lane
+     - ``result_candidate``'s gate opens on the path's load, not its last row (design review, E1)
+     - engine
+   * - ``candidate_every_row``
+     - lane
+     - ``result_candidate``'s gate opens on every row
+     - directed, engine, frames, id, peaks, random, resets, workload
+   * - ``score_every_sample``
+     - lane
+     - ``result_score``'s gate opens on every sample, not only the last
+     - directed, engine, frames, id, peaks, random, resets, workload
+   * - ``velocity_load_only``
+     - lane
+     - the velocity gate loses its ``curve2`` term
+     - engine, id, random, resets, workload
+   * - ``write_data_on_accept``
+     - writer
+     - ``write_data``'s gate opens on the accept, not the write select (design review, E2)
+     - frames, peaks, random, resets
+   * - ``winner_any_lane``
+     - peak finder
+     - a winner entry's gate ignores ``staged_lane``
+     - directed, engine, frames, id, peaks, random, resets, workload
+   * - ``family_no_clear``
+     - peak finder
+     - the family gate loses ``clear``
+     - directed, engine, frames, id, peaks, random, resets, workload
+   * - ``scratch_no_final_step``
+     - peak finder
+     - the insertion gate loses the stream's final step
+     - directed, engine
+   * - ``setting_wrong_address``
+     - register file
+     - ``CURVE_STEP``'s gate opens on a write to 0x2C
+     - engine, random, regs, resets, start
+   * - ``shadow_late``
+     - register file
+     - the shadow gate opens a cycle after ``image_start``
+     - frames
+   * - ``count_no_clear``
+     - sender
+     - the image count's gate loses the count's clear
+     - phase, regs
+   * - ``time_late``
+     - sender
+     - the image time's gate opens a cycle after ``image_done``
+     - all twelve
+
+Two more faults of the set are missed by every run, and they stay in ``tests/cases`` as misses,
+out of the sign-off configuration, whose planted faults must all be caught:
+
+* ``commit_any_command``, the commit gate opening on every ``COMMAND`` write: with it, a
+  ``CLEAR_IMAGE_COUNT`` write also commits pending settings. The regs and phase runs write
+  ``COMMAND`` that way while settings are pending, but then run only short frames, which never
+  sweep, so the settings never reach a result.
+* ``time_every_accept``, the image time's gate opening on every result accept: ``CYCLES`` then
+  holds the elapsed count from the header's accept until the last boundary's, and ends right. No
+  run reads ``CYCLES`` in that window.
+
+Both show at a port, and a test that reads ``CYCLES`` between the beats of an image, or sweeps an
+image after such a command write, would catch them. Revision E may change the bench only in its
+expected ``ID``, so the tests are not written.
+
+Mutants
+~~~~~~~
+
+The sign-off's draw over E's RTL holds 30 mutants, of which the twelve runs catch 25, against the
+bar of 26, and all 20 of the control-logic draw (run 19). The five survivors change no port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - in short
+   * - 5
+     - ``lde_peak_finder.sv:546``, ``take`` stuck at 1 in the pick slots' write condition
+     - the end of a turn that finds no peak writes the slot at the peak count, which nothing reads
+       (A's survivor 17)
+   * - 10
+     - ``lde_bank.sv:28``, bank 7's ``memory_enable`` loses its reset
+     - as A's survivor 9
+   * - 15
+     - ``lde_gather_lane.sv:147``, lane 1's inside test ignores position bit 27
+     - as A's survivor 14: no position reaches 2^27
+   * - 19
+     - ``lde_peak_finder.sv:546``, bit 3 of pick slot 1's slope inverted on its hold path
+     - the bit flips at every edge of the pick clock that does not write slot 1. The pick clock
+       runs only in the pick state, in turns of 32 edges, and slot 1 is written at the end of the
+       second turn, so from then on it flips an even number of times before the picks end and is
+       read
+   * - 26
+     - ``lde_gather_lane.sv:216``, lane 7's sample clock gate is always open
+     - as A's survivor 25
+
+Mutant 2, bit 3 of ``curve2`` inverted in the velocity gate's enable, keeps the gate closed on a
+path whose ``curve2`` is 8. Only a family whose best member has that curvature shows it, and of the
+random run's seeds 1 to 400 only seed 121 gives one, which the design file now runs. The
+sign-off's own proof left 5, 10, 15 and 19 undecided at its bound of eight frames and read 26 as
+not equivalent, so the five count as survivors, one more than the bar allows, and the item stands
+open in ``signoff/pending``.
