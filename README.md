@@ -73,7 +73,7 @@ spare-cell hook and the port-buffer hook `flow/port_buffers.tcl`) and `signoff/b
 | maximum transition, signals | 1.2 ns (A), 0.9 ns (B, C, D, grade, E) | worst 0.903 ns | worst 0.843 ns | worst 0.836 ns | worst 0.836 ns | worst 0.676 ns (limit 0.9 ns) | worst 0.681 ns (limit 0.9 ns) |
 | maximum transition, clock paths | 0.6 ns | 0.344 ns, 0.057 ns at the SRAM clock pins (own check) | same tree | 0.344 ns, 0.057 ns (own check) | 0.344 ns, 0.057 ns (own check) | 0.355 ns, 0.113 ns at the SRAM clock pins (own check) | 0.401 ns, 0.106 ns at the SRAM clock pins (own check) |
 | static IR drop | 2% a rail | 0.10% VDD, 0.10% VSS | 0.10%, 0.10% | 0.10%, 0.10% | 0.10%, 0.10% | 0.127% VDD, 0.143% VSS at 150 MHz | 0.089% VDD, 0.092% VSS |
-| DRC, LVS, antennas | no marker | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0; strict deck 0 markers | 0, clean, 0; strict deck 0 markers | 0, clean, 0; strict deck ANTENNA |
+| DRC, LVS, antennas | no marker | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0; strict deck 0 markers | 0, clean, 0; strict deck 0 markers | 0, clean, 0; strict deck 0 markers |
 | hold buffers | under 8% of cell area (B, C, D, E) | 0.99% | 0.99% | 0.99% | 0.99% | 1.88% | 2.69% |
 | instances changed by the ECO | at most 4% | | 38 added (0.07% of A's) | 137 added, none resized, moved or removed (0.24% of B's), spares included | none added, resized, moved or removed; 2 spare cells wired in, 6 nets routed again | (its own timing ECO: 4 cells new, resized or moved) | (its own timing ECO: 2 cells new, resized or moved) |
 | base layers | unchanged by a metal-only ECO (D) | | | | unchanged: frozen base_layers, and no base layer in the GDS comparison | |  |
