@@ -734,11 +734,13 @@ e-pin-probe:
 	echo "PIN PROBE PASS: the comparison failed on the moved pin"
 
 # POWER AT A STAGE
-# The workload's activity comes from the RTL's simulation of the bench, traced as SAIF under the
-# design's instance. Its registers' outputs, clock gate enables and input ports annotate a stage's
-# database, and the timer propagates the rest. POWER_RTL names the RTL folder, whose model and
-# bench sit beside it.
+# The workload runs on the stage's own netlist in the simulator, traced as SAIF, and every pin of
+# the netlist gets the activity of its net. The report is made in OpenROAD from the stage's DEF,
+# which prices the flops as sign-off does. POWER_RTL names the RTL folder, whose model and bench
+# sit beside it. POWER_MODE=rtl gives the former report instead: the RTL's SAIF on the registers,
+# clock gate enables and inputs of the stage's database, the rest propagated by the layout tool.
 POWER = build/power
+POWER_MODE ?= gates
 POWER_RTL ?= rtl
 POWER_PERIOD ?= 7.518
 POWER_CLOCK_PORTS = clk fs_clk
@@ -746,14 +748,23 @@ POWER_SOURCES = $(patsubst %rtl,%,$(POWER_RTL))
 POWER_ACTIVITY_DIR = $(POWER)/activity/$(subst /,_,$(POWER_RTL))
 POWER_SAIF = $(POWER_ACTIVITY_DIR)/workload.saif
 POWER_KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+POWER_SRAM_MODELS = $(POWER_KIT_MODELS)/sg13g2_sram/verilog/$(SRAM).v \
+    $(POWER_KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-POWER_SIM_FILES = $(patsubst rtl/%,$(POWER_RTL)/%,$(DESIGN_FILES)) \
-    $(POWER_KIT_MODELS)/sg13g2_sram/verilog/$(SRAM).v \
-    $(POWER_KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+POWER_BENCH_FILES = $(addprefix $(POWER_SOURCES),$(BENCH_FILES)) scripts/workload_dump.sv
+POWER_SIM_FILES = $(patsubst rtl/%,$(POWER_RTL)/%,$(DESIGN_FILES)) $(POWER_SRAM_MODELS) \
     -v $(POWER_KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-    -v $(POWER_KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-    $(addprefix $(POWER_SOURCES),$(BENCH_FILES)) scripts/workload_dump.sv
+    -v $(POWER_KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(POWER_BENCH_FILES)
+POWER_VERILATOR = timeout 1800 verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint \
+    -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL --top-module lde_tb -j $(THREADS)
+
+# $(1) log of the workload run
+define POWER_BENCH_PASS
+	grep -E '^FIGURE|errors,' $(1)
+	[ "$$(grep -v -e '^- ' -e '^$$' $(1) | tail -1)" = "BENCH PASS" ] \
+	    || (echo "ACTIVITY FAIL: the workload run did not end with BENCH PASS, see $(1)"; exit 1)
+endef
 
 # The placement's leaf slew for ideal clocks is the mean at the registers of A's tree at the
 # typical corner (0.060 ns).
@@ -761,27 +772,71 @@ POWER_CLOCK_SLEW = 0.06
 POWER_SDC ?= constraints/func.sdc
 POWER_STAGE = $(basename $(notdir $(POWER_ODB)))
 POWER_OUT ?= $(POWER)/$(POWER_STAGE)
+POWER_REPORT_ENV = LAYOUT_SDC=$(abspath $(POWER_SDC)) LAYOUT_CORNER=typ \
+    $(if $(POWER_SPEF),LAYOUT_SPEF=$(abspath $(POWER_SPEF))) SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit \
+    POWER_ACTIVITY=$(abspath $(POWER_OUT))/activity.tcl POWER_TABLE=$(abspath $(POWER_OUT))/instances.tsv \
+    POWER_UNANNOTATED=$(abspath $(POWER_OUT))/unannotated_pins.txt POWER_CLOCK_SLEW=$(POWER_CLOCK_SLEW)
+POWER_OPENROAD = timeout 3600 openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: power-activity power-report power-a power-probe
+# CELL MODELS
+# The cells are modelled from the kit's Liberty, the clock gate by scripts/clock_gate_model.v and
+# the SRAM by the kit's behavioral model.
+POWER_CELLS = $(POWER)/models/cells.v
+
+$(POWER_CELLS):
+	mkdir -p $(dir $@)
+	timeout 300 yosys -q -p "read_liberty -ignore_miss_func $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	    write_verilog -noattr $@"
+
+.PHONY: power-activity power-report power-report-gates power-report-rtl power-a power-probe
 
 power-activity: $(POWER_SAIF)
 
 $(POWER_SAIF): $(filter-out -v,$(POWER_SIM_FILES)) design.json
 	rm -rf $(POWER_ACTIVITY_DIR)
 	mkdir -p $(POWER_ACTIVITY_DIR)
-	timeout 1800 verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
-	    --timescale 1ns/1ps +define+FUNCTIONAL --top-module lde_tb -Mdir $(POWER_ACTIVITY_DIR)/obj -j $(THREADS) \
-	    $(POWER_SIM_FILES) > $(POWER_ACTIVITY_DIR)/build.log 2>&1 || (tail -20 $(POWER_ACTIVITY_DIR)/build.log; exit 1)
+	$(POWER_VERILATOR) -Mdir $(POWER_ACTIVITY_DIR)/obj $(POWER_SIM_FILES) > $(POWER_ACTIVITY_DIR)/build.log 2>&1 \
+	    || (tail -20 $(POWER_ACTIVITY_DIR)/build.log; exit 1)
 	timeout 900 $(POWER_ACTIVITY_DIR)/obj/Vlde_tb +test=workload +period_ns=$(POWER_PERIOD) \
 	    +activity_file=$(POWER_ACTIVITY_DIR)/run.saif > $(POWER_ACTIVITY_DIR)/run.log 2>&1 \
 	    || (tail -20 $(POWER_ACTIVITY_DIR)/run.log; exit 1)
-	grep -E '^FIGURE|errors,' $(POWER_ACTIVITY_DIR)/run.log
-	[ "$$(grep -v -e '^- ' -e '^$$' $(POWER_ACTIVITY_DIR)/run.log | tail -1)" = "BENCH PASS" ] \
-	    || (echo "ACTIVITY FAIL: the workload run did not end with BENCH PASS, see $(POWER_ACTIVITY_DIR)/run.log"; exit 1)
+	$(call POWER_BENCH_PASS,$(POWER_ACTIVITY_DIR)/run.log)
 	mv $(POWER_ACTIVITY_DIR)/run.saif $@
 
+power-report: power-report-$(POWER_MODE)
+
+# Only the netlist's own nets are traced (scripts/power_trace.vlt), which keeps the run to a few
+# minutes. The bench drops both resets shortly after time 0, so every asynchronous reset sees an
+# edge from any start; the flops start at zero as in the RTL run, which keeps the workload's
+# figures equal to the RTL's.
+power-report-gates: $(POWER_CELLS) $(filter-out -v,$(POWER_BENCH_FILES) $(POWER_SRAM_MODELS))
+	test -f "$(POWER_ODB)" || (echo "POWER FAIL: give POWER_ODB, the stage's database"; exit 1)
+	rm -rf $(POWER_OUT)
+	mkdir -p $(POWER_OUT)/sim
+	LAYOUT_ODB=$(abspath $(POWER_ODB)) LAYOUT_NETLIST=$(abspath $(POWER_OUT))/netlist.v \
+	    $(PNR_RUN) flow/write_netlist.tcl > $(POWER_OUT)/netlist.log
+	LAYOUT_ODB=$(abspath $(POWER_ODB)) LAYOUT_DEF=$(abspath $(POWER_OUT))/$(POWER_STAGE).def \
+	    $(PNR_RUN) flow/write_def.tcl > $(POWER_OUT)/def.log
+	$(POWER_VERILATOR) --x-initial unique -Mdir $(POWER_OUT)/sim/obj scripts/power_trace.vlt $(POWER_OUT)/netlist.v \
+	    $(POWER_CELLS) scripts/clock_gate_model.v $(POWER_SRAM_MODELS) $(POWER_BENCH_FILES) \
+	    > $(POWER_OUT)/sim/build.log 2>&1 || (tail -20 $(POWER_OUT)/sim/build.log; exit 1)
+	timeout 900 $(POWER_OUT)/sim/obj/Vlde_tb +verilator+rand+reset+0 +test=workload +period_ns=$(POWER_PERIOD) \
+	    +activity_file=$(POWER_OUT)/sim/workload.saif > $(POWER_OUT)/sim/run.log 2>&1 \
+	    || (tail -20 $(POWER_OUT)/sim/run.log; exit 1)
+	$(call POWER_BENCH_PASS,$(POWER_OUT)/sim/run.log)
+	rm -rf $(POWER_OUT)/sim/obj
+	echo "SIMULATION build $$(grep -o 'Walltime [0-9.]*' $(POWER_OUT)/sim/build.log | cut -d' ' -f2) s," \
+	    "run $$(grep -o 'walltime [0-9.]*' $(POWER_OUT)/sim/run.log | cut -d' ' -f2) s"
+	python3 scripts/saif_activity.py --gates --saif $(POWER_OUT)/sim/workload.saif --netlist $(POWER_OUT)/netlist.v \
+	    --scope lde_tb/dut --period $(POWER_PERIOD) --unannotated $(POWER_OUT)/unannotated.txt \
+	    -o $(POWER_OUT)/activity.tcl | tee $(POWER_OUT)/activity.log
+	$(POWER_REPORT_ENV) LAYOUT_DEF=$(abspath $(POWER_OUT))/$(POWER_STAGE).def \
+	    $(POWER_OPENROAD) flow/report_power.tcl > $(POWER_OUT)/power.rpt || (tail -20 $(POWER_OUT)/power.rpt; exit 1)
+	grep '^POWER' $(POWER_OUT)/power.rpt
+	python3 scripts/power_groups.py $(POWER_STAGE)=$(POWER_OUT)/instances.tsv | tee $(POWER_OUT)/groups.txt
+
 # The stage's own netlist names its registers, scan flops included.
-power-report: $(POWER_SAIF)
+power-report-rtl: $(POWER_SAIF)
 	test -f "$(POWER_ODB)" || (echo "POWER FAIL: give POWER_ODB, the stage's database"; exit 1)
 	rm -rf $(POWER_OUT)
 	mkdir -p $(POWER_OUT)
@@ -790,10 +845,7 @@ power-report: $(POWER_SAIF)
 	python3 scripts/saif_activity.py --saif $(POWER_SAIF) --netlist $(POWER_OUT)/netlist.v --scope lde_tb/dut \
 	    --period $(POWER_PERIOD) --clock-ports $(POWER_CLOCK_PORTS) --unannotated $(POWER_OUT)/unannotated.txt \
 	    -o $(POWER_OUT)/activity.tcl | tee $(POWER_OUT)/activity.log
-	LAYOUT_ODB=$(abspath $(POWER_ODB)) LAYOUT_SDC=$(abspath $(POWER_SDC)) LAYOUT_CORNER=typ \
-	    $(if $(POWER_SPEF),LAYOUT_SPEF=$(abspath $(POWER_SPEF))) SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit \
-	    POWER_ACTIVITY=$(abspath $(POWER_OUT))/activity.tcl POWER_TABLE=$(abspath $(POWER_OUT))/instances.tsv \
-	    POWER_CLOCK_SLEW=$(POWER_CLOCK_SLEW) $(PNR_RUN) flow/report_power.tcl > $(POWER_OUT)/power.rpt
+	$(POWER_REPORT_ENV) LAYOUT_ODB=$(abspath $(POWER_ODB)) $(PNR_RUN) flow/report_power.tcl > $(POWER_OUT)/power.rpt
 	grep '^POWER' $(POWER_OUT)/power.rpt
 	python3 scripts/power_groups.py $(POWER_STAGE)=$(POWER_OUT)/instances.tsv | tee $(POWER_OUT)/groups.txt
 
@@ -803,21 +855,27 @@ power-a:
 	$(MAKE) --no-print-directory power-report POWER_ODB=$(RESULTS)/4_cts.odb
 	$(MAKE) --no-print-directory power-report POWER_ODB=$(RESULTS)/6_final.odb POWER_SPEF=$(RESULTS)/6_final_typ.spef
 
-# The converter must refuse a truncated SAIF and one whose registers are not the netlist's.
+# The converter must refuse a truncated SAIF, a scope that is not the design's, and the RTL's SAIF,
+# whose nets are not the netlist's.
+POWER_PROBE_STAGE = $(POWER)/6_final
+
 power-probe: $(POWER_SAIF)
-	test -f $(POWER)/6_final/netlist.v || $(MAKE) --no-print-directory power-report \
+	test -f $(POWER_PROBE_STAGE)/sim/workload.saif || $(MAKE) --no-print-directory power-report \
 	    POWER_ODB=$(RESULTS)/6_final.odb POWER_SPEF=$(RESULTS)/6_final_typ.spef
+	rm -rf $(POWER)/probe
 	mkdir -p $(POWER)/probe
-	head -c 1000000 $(POWER_SAIF) > $(POWER)/probe/truncated.saif
-	for probe in truncated.saif:lde_tb/dut wrong_scope:lde_tb/dut/u_peaks; do \
-	    saif=$${probe%:*}; [ $$saif = wrong_scope ] && saif=$(abspath $(POWER_SAIF)) || saif=$(POWER)/probe/$$saif; \
-	    if python3 scripts/saif_activity.py --saif $$saif --netlist $(POWER)/6_final/netlist.v --scope $${probe#*:} \
-	        --period $(POWER_PERIOD) -o $(POWER)/probe/activity.tcl > $(POWER)/probe/$${probe%:*}.log; then \
-	        echo "POWER PROBE FAIL: the converter passed $$probe"; exit 1; \
+	head -c 1000000 $(POWER_PROBE_STAGE)/sim/workload.saif > $(POWER)/probe/truncated.saif
+	cp $(POWER_SAIF) $(POWER)/probe/rtl.saif
+	ln -s $(abspath $(POWER_PROBE_STAGE))/sim/workload.saif $(POWER)/probe/wrong_scope.saif
+	for probe in truncated:lde_tb/dut wrong_scope:lde_tb/dut/u_peaks rtl:lde_tb/dut; do \
+	    name=$${probe%:*}; \
+	    if python3 scripts/saif_activity.py --gates --saif $(POWER)/probe/$$name.saif --netlist $(POWER_PROBE_STAGE)/netlist.v \
+	        --scope $${probe#*:} --period $(POWER_PERIOD) -o $(POWER)/probe/activity.tcl > $(POWER)/probe/$$name.log; then \
+	        echo "POWER PROBE FAIL: the converter passed $$name"; exit 1; \
 	    fi; \
-	    grep 'ACTIVITY FAIL' $(POWER)/probe/$${probe%:*}.log; \
+	    grep 'ACTIVITY FAIL' $(POWER)/probe/$$name.log; \
 	done
-	echo "POWER PROBE PASS: the converter failed on both"
+	echo "POWER PROBE PASS: the converter failed on all three"
 
 # POWER OF EACH CHANGE
 # Revision D's sources, then one more unit's gates at a time up to revision E (scripts/power_steps.py).

@@ -130,6 +130,91 @@ def read_netlist(path):
     return module.group(1), inputs, registers, gates
 
 
+CONNECTION = re.compile(r"\.(\w+)\s*\(((?:\\\S+\s|[^()\\])*)\)")
+SIGNAL = re.compile(r"\\\S+|[^\s,{}]+")
+CONSTANT = re.compile(r"^\d*'[bB]([01])$")
+
+
+def read_pins(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"{path}: {error}")
+    module = re.search(r"\bmodule\s+(\S+)\s*\((.*?)\);(.*?)\bendmodule", text, re.S)
+    if not module:
+        fail(f"{path}: no module")
+    pins = []
+    for instance in re.finditer(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_]\S*)\s*\((.*?)\);", module.group(3), re.M | re.S):
+        cell, name, connections = instance.groups()
+        if cell in ("input", "output", "inout", "wire", "assign"):
+            continue
+        name = name.lstrip("\\")
+        for pin, expression in CONNECTION.findall(connections):
+            signals = [signal.lstrip("\\") for signal in SIGNAL.findall(expression)]
+            if len(signals) == 1 and not expression.strip().startswith("{"):
+                pins.append((f"{name}/{pin}", signals[0]))
+                continue
+            # A concatenation lists a bus pin's bits from the most significant down.
+            for bit, signal in enumerate(reversed(signals)):
+                pins.append((f"{name}/{pin}[{bit}]", signal))
+    return module.group(1), pins
+
+
+def gate_activity(args, seconds, nets):
+    top, pins = read_pins(args.netlist)
+    _, inputs, _, _ = read_netlist(args.netlist)
+    if not pins:
+        fail(f"{args.netlist}: no instance pin")
+    cycles = seconds / (args.period * 1e-9)
+
+    def figures(signal):
+        constant = CONSTANT.match(signal)
+        if constant:
+            return 0.0, float(constant.group(1))
+        found = nets.get(f"{args.scope}/{signal}")
+        if found is None:
+            return None
+        high = found["T1"]
+        low = found.get("T0", 0.0)
+        return found["TC"] / seconds, high / (high + low) if high + low > 0 else 0.0
+
+    # Activity in transitions a second, as the timer keeps it
+    lines = [f"set activity_period {args.period}", "array set pin_activity {"]
+    missing = []
+    for pin, signal in pins:
+        found = figures(signal)
+        if found is None:
+            missing.append(f"{pin}\t{signal}")
+            continue
+        lines.append(f"{{{pin}}} {{{found[0]:.6g} {found[1]:.6g}}}")
+    lines += ["}", "array set port_activity {"]
+    port_missing = []
+    for port in inputs:
+        found = figures(port)
+        if found is None:
+            port_missing.append(f"{port}\tport")
+            continue
+        lines.append(f"{{{port}}} {{{found[0]:.6g} {found[1]:.6g}}}")
+    lines.append("}")
+
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    if args.unannotated:
+        with open(args.unannotated, "w") as handle:
+            handle.write("".join(f"{line}\n" for line in missing + port_missing))
+
+    annotated = len(pins) - len(missing)
+    share = 100.0 * annotated / len(pins)
+    print(f"ACTIVITY {top}: {seconds * 1e6:.1f} us simulated, {cycles:.0f} cycles of {args.period} ns")
+    print(f"ACTIVITY pins {annotated} of {len(pins)} annotated from the netlist's own nets ({share:.1f}%), "
+          f"input ports {len(inputs) - len(port_missing)} of {len(inputs)}")
+    for line in (missing + port_missing)[:10]:
+        print(f"  not in the SAIF: {line}")
+    if share < MINIMUM_SHARE:
+        fail(f"{share:.1f}% of pins annotated, below {MINIMUM_SHARE:.0f}%")
+    print(f"ACTIVITY PASS {args.output}")
+
+
 def register_signal(instance):
     return FLOP_SUFFIX.sub("", instance).split(".")
 
@@ -145,14 +230,19 @@ def main():
     parser.add_argument("--scope", required=True, help="instance of the design in the SAIF, such as lde_tb/dut")
     parser.add_argument("--period", type=float, required=True, help="simulated clock period in ns")
     parser.add_argument("--clock-ports", nargs="*", default=[])
-    parser.add_argument("--unannotated", help="file that lists the registers found in no SAIF net")
+    parser.add_argument("--gates", action="store_true",
+                        help="the SAIF comes from the netlist's own simulation: annotate every pin by its net")
+    parser.add_argument("--unannotated", help="file that lists the registers or pins found in no SAIF net")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
     seconds, nets = read_saif(args.saif)
-    top, inputs, registers, gates = read_netlist(args.netlist)
     if not any(name.startswith(args.scope + "/") for name in nets):
         fail(f"{args.saif}: no net under scope {args.scope}")
+    if args.gates:
+        gate_activity(args, seconds, nets)
+        return
+    top, inputs, registers, gates = read_netlist(args.netlist)
     if not registers:
         fail(f"{args.netlist}: no register")
     cycles = seconds / (args.period * 1e-9)
