@@ -767,3 +767,11 @@ random run's seeds 1 to 400 only seed 121 gives one, which the design file now r
 sign-off's own proof left 5, 10, 15 and 19 undecided at its bound of eight frames and read 26 as
 not equivalent, so the five count as survivors, one more than the bar allows, and the item stands
 open in ``signoff/pending``.
+
+A one-off proof outside the repository, on the gather lane alone with a model of the kit's gate
+cell (SBY, ``multiclock on``), found mutant 26 equivalent at the lane's ports by k-induction at
+depth 6 and by abc pdr, with invariants of its own that were proved along with the outputs. The
+same set-up found mutant 15 different at the lane's ports in five steps, because a refinement load
+can write any position into a lane that stands alone. In the block the sequencer's loads keep every
+position under 2^27, as for A's survivor 14. That proof is not part of the build and was not run
+again.
