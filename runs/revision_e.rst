@@ -184,8 +184,91 @@ read 26 as not equivalent.
 Power of each change
 --------------------
 
-The flow's own power report judged each change after the clock tree, before routing (``make
-power-steps``, specification, Revision E).
+Each change was judged after the clock tree, before routing, with the flow's own power report
+(``make power-steps``). The steps start from D's sources and take one more unit's gates at a time,
+up to E. Each is synthesized, laid out through the tree in E's flow, and simulated with the
+workload on its own netlist, and OpenROAD prices every pin with that activity at the typical
+corner on estimated wires. On A the same report reads 60.46 mW after the tree and 59.88 mW on the
+routed layout, against sign-off's 59.79 mW. Its first version took only the registers' activity
+from the RTL and let the timer propagate the rest, which read 66.18 mW on A and charged the lane
+change with adder toggles at the result registers' inputs, so that the lanes seemed to save
+0.2 mW. It was replaced before the steps below were run.
+
+.. list-table:: Power after the tree, workload at the typical corner (mW)
+   :header-rows: 1
+
+   * - step
+     - total
+     - sequential
+     - macros
+     - clock
+     - combinational
+     - saved by the step
+     - planned
+   * - D's sources
+     - 60.48
+     - 27.88
+     - 12.90
+     - 11.94
+     - 7.76
+     -
+     -
+   * - lane gates (48)
+     - 55.32
+     - 23.36
+     - 12.90
+     - 11.07
+     - 7.99
+     - 5.16
+     - 4.5
+   * - peak finder gates (17)
+     - 50.39
+     - 19.73
+     - 12.90
+     - 10.00
+     - 7.76
+     - 4.93
+     - 3.7
+   * - image writer gates (2)
+     - 40.00
+     - 18.57
+     - 7.31
+     - 9.36
+     - 4.76
+     - 10.39
+     - 6.9
+   * - register file gates (10)
+     - 39.26
+     - 17.41
+     - 7.31
+     - 9.69
+     - 4.85
+     - 0.74
+     - 1.2
+   * - result sender gates (3), revision E
+     - 37.75
+     - 16.81
+     - 7.31
+     - 8.70
+     - 4.92
+     - 1.51
+     - 0.7
+
+Every change saved power, and all stay in. The image writer's two gates saved the most: the
+macros' data inputs hold still (5.59 mW), and the combinational group, which holds the buffers of
+the write data to the eight banks, fell by 3.0 mW. The lanes' registers that stay on
+their step and sample clocks (``position``, ``sum``, the tags and pixels) keep 13.5 mW. The
+register file's step saved less than planned, because the tree moved: its clock group rose by
+0.33 mW while its flops lost 1.16 mW. The clock tree was not a change of its own. The tree builder
+gives each gate a subtree, and the tree's buffers and inverters fell from 11.73 mW to 8.34 mW over
+the steps, although they grew in number from 1,408 to 1,770.
+
+Two changes of the plan saved nothing and were not made. In the workload 19 of 398,787 bank reads
+repeat the bank's last address, so skipping them would save nothing measurable. The bank address
+registers (0.38 mW in D) keep their free clock, because they drive the macros' address inputs,
+whose hold closes at the slow corner by the early SRAM clock (specification, Revision E).
+
+After routing, sign-off reads 37.56 mW (run 19), 0.19 mW under the last step's figure.
 
 What was not run
 ----------------
