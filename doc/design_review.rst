@@ -510,7 +510,7 @@ by reading the code only.
        leaves 3.49 ns at a register and 2.6 to 3.1 ns at the result sender's three gates.
      - minor
      - The specification gives each port's figure.
-     - sign-off's gating setup on those gates: +1.34 ns or more at the slow corner (run 19)
+     - sign-off's gating setup on those gates: +1.36 ns or more at the slow corner (run 19)
    * - E6
      - The gating rule, as stated, also takes four groups that stay on the free clock: the
        sequencer's path registers (84 flops), the stream's lane and offset (13), the writer's
