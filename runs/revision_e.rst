@@ -181,6 +181,14 @@ can catch them. That leaves 25 of 30 against the bar of 26, with all 20 of the c
 caught. The sign-off's own proof left 5, 10, 15 and 19 undecided at its bound of eight frames and
 read 26 as not equivalent.
 
+Two more attempts were made on the five. A run of the mutants alone from a copy of E's
+configuration with ``patience = 8`` gave the same 25 of 30: the analysis that sets aside a
+mutant whose only effect is at a RAM's pins ran with its limit of 16 s of CPU as before and
+stopped on all five, so the setting was not kept. A one-off proof on the gather lane alone found
+mutant 26 equivalent at the lane's ports by k-induction and by pdr, and mutant 15 different only
+for positions above 2^27, which the block's loads never write (testbench note, Revision E). The
+item stays open with 25 of 30 in ``signoff/pending``, and E is not signed off.
+
 Power of each change
 --------------------
 
