@@ -6,6 +6,16 @@ Revision E), anew in A's outline with A's pins, against revision B's constraints
 ``make e-final`` and ``make e-eco`` from a clean variant, about two minutes at 8 threads, then the
 whole sign-off of ``signoff/bartin_lde_e.toml``.
 
+Load rates
+----------
+
+``make load-rates`` ran the workload on D's RTL with ``scripts/load_rates.sv`` bound into the
+testbench, 377,967 core cycles from the first reset, and gave the shares of the specification's
+table (Revision E). It fails unless the workload ends with ``BENCH PASS`` and the monitor prints
+its lines, as on a design file that does not exist::
+
+    LOAD RATES FAIL: simulator exit 1, log /tmp/lr_probe/run.log
+
 First bench run
 ---------------
 
