@@ -781,8 +781,9 @@ or from a few cells of logic on registers, wherever the function allows. Where t
 depends on an input port the enable is the same logic that was the load condition before, now
 timed into the gate. The image accept leaves a gate 3.4 to 3.9 ns inside the block (4.29 ns at a
 register), the AXI write and read fires 6.2 ns or more, and the result accept behind ``res_ready``
-only 2.6 to 3.1 ns (3.49 ns at a register). Sign-off times every gate's enable, and the result
-sender's three gates are the closest (run 19, below).
+only 2.6 to 3.1 ns (3.49 ns at a register). Sign-off times every gate's enable. The result
+sender's gates are the closest of the new ones, at +1.36 ns (run 19), and the lanes' step gates,
+which the arbitration loop enables, have +0.76 ns (D: +0.80 ns).
 
 Every gate is ``lde_clock_gate``, held open by ``scan_en`` in shift mode, so the scan chains and
 the shift simulation are as before. A register with an asynchronous reset resets under a closed
