@@ -771,9 +771,10 @@ Gating rule
 A gate in front of a group of n flops that loads in a share s of the cycles saves about
 n x 4.4 uW x (1 - s) of flop clock power, plus part of the clock buffers under the gate, and costs
 the gate's own 4.9 uW and its enable logic. It pays off once n x (1 - s) is above about 1.1. We
-gate every group of eight flops or more that loads in under half of the cycles, which leaves at
-least 12 uW a gate over that cost for the enable logic and the gate's share of the tree. Groups
-smaller than eight flops stay on their parent clock.
+gate each group of the table with eight flops or more that loads in under half of the cycles,
+which leaves at least 12 uW a gate over that cost for the enable logic and the gate's share of the
+tree. Groups smaller than eight flops stay on their parent clock, and so do the bank addresses and
+four groups outside the table (below).
 
 A gate's clock arrives about 0.4 to 0.9 ns before its registers' clock at the slow corner, so its
 enable has that much less time than a register input. The enables therefore come from registers,
