@@ -291,5 +291,6 @@ After routing, sign-off reads 37.56 mW (run 19), 0.19 mW under the last step's f
 What was not run
 ----------------
 
-* The kit's extra DRC rules on E's GDS, which the release run leaves out above 10,000 cells.
+* The kit's extra DRC rules are left out of E's sign-off above 10,000 cells. They ran once on run
+  19's GDS beside the release run, with 0 markers in 4,352 s (release 1.4 record).
 * Scan test patterns: the shift simulation passes through every chain, and capture is not simulated.
