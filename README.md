@@ -89,9 +89,9 @@ power and IR drop included; every target above in revision E, its power goal of 
 image time included; the hand-off views of each revision and of the grade, and their checks; the
 grade's and E's pins against A's; the stricter antenna deck of the sign-off command's closing notes
 on the GDS of all four revisions, the grade and E (0 markers). The kit's extra DRC rules ran
-once on revision D's GDS (run 14) and on the grade's (runs 16 and 17), outside the release runs,
-which leave them out above 10,000 cells, and found no marker (71 minutes on D, 79 on run 16 and
-73 on run 17).
+once on revision D's GDS (run 14), on the grade's (runs 16 and 17) and on E's (run 19), outside
+the release runs, which leave them out above 10,000 cells, and found no marker (71 minutes on D,
+79 on run 16, 73 on run 17 and 73 on run 19).
 
 What is open:
 
