@@ -12,11 +12,19 @@ of the patched copies of C, D and E and of the frozen RTL against the grade's co
 base layout, the three ECOs, the grade's and E's layouts with their timing ECOs, the six view sets
 with their checks, the sign-off command with ``--release`` on each level, the pin comparisons of
 the grade and E with A, the power of A, the grade, D and E by group and unit, the own checks on
-each, and the strict antenna deck on the GDS of D, the grade and E. RUNTIME
+each, and the strict antenna deck on the GDS of D, the grade and E. It took 144 minutes (six
+sign-off jobs at 14 threads, layouts at 8), ran every step, and ended with::
+
+    SIGNOFF RUN FAIL: signoff-e
+
+Every other step passed: the pin comparisons of the grade and E (551 pins, 608 shapes each), the
+power groups, the own checks on all six layouts and the strict antenna deck on D, the grade and E
+(0 markers each).
 
 The commits after 6120254 change only documents, records and the flow's power report, which
 ``make signoff`` does not run. CI (``make ci``) passed from a clean clone of commit ed87ebc, whose
-inputs are the release's, with an empty home folder in 842 s.
+inputs are the release's, with an empty home folder in 842 s, and again from commit d2d3b5d in
+695 s.
 
 Verdicts
 --------
@@ -197,6 +205,29 @@ E's timing ECO in the release run, before and after (flow's timer, extracted wir
 
 The routed layout met setup and hold in the flow. The two cells are resized by the design repair,
 for two nets into or over the macros that need sharper edges.
+
+Own checks of revision E
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - revision E, run 19
+   * - scan shift
+     - 8 chains (1,037 or 1,038 registers on chains 0 to 6, 584 on chain 7), 0 mismatches; the
+       16 spare flops left out
+   * - reset X, RTL and netlist
+     - 14 control outputs known in 1,136 samples, both
+   * - clock-path slew, every corner and mode, with B's constraints
+     - 11,652 pins at or under 0.6 ns, worst 0.401 ns at slow and 0.238 ns at fast, SRAM clock
+       pins 0.106 ns
+   * - TopMetal2
+     - no shape, no TM2.bR violation
+   * - figures
+     - utilization 54.43%, ``core_clk`` insertion 1.840 ns at slow
+   * - strict antenna deck
+     - 0 markers
 
 Extra DRC rules
 ---------------

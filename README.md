@@ -11,12 +11,16 @@ two register stages.
 
 ![Layout of the base database, run 12, with its cells coloured by unit](doc/layout.png)
 
-This is **release 1.4** of the block. Its figures come from runs 12 to 14, 17 and 19
+This is **release 1.4** of the block. Its figures come from runs 12 to 14, 17 and 19, built by
+`make signoff` from a clean checkout of commit 6120254 with an empty home folder in 144 minutes
 ([release record](runs/release_1_4.rst)). Revisions A, B, C and D and the 150 MHz speed grade are
-**signed off** (release 1.3.1, rebuilt unchanged). Revision E, the low-power stepping, is **not
-signed off**: sign-off passes every check on it but the mutants, where its draw holds five mutants
-that change no port, one more than the bar allows, and it stands open (run 19, `signoff/pending`).
-Its workload power is 37.56 mW against the goal of 50.0 mW.
+**signed off**: each gave SIGNOFF PASS with `--release`, their final DEFs equal release 1.3.1's,
+and the project's own checks passed on each. Revision E, the low-power stepping, is **not signed
+off**: sign-off passes every check on it but the mutants, 25 of 30 caught against the bar of 26,
+where its draw holds five mutants that change no port, one more than the bar allows. The item
+stands open in `signoff/pending`, and the release run ended with `SIGNOFF RUN FAIL: signoff-e`.
+E's workload power is 37.56 mW against the goal of 50.0 mW, and every other check and own check
+passed on it.
 
 * Revision A (the base) and revision B, the ECO on A's routed database for 60 ps of hold
   uncertainty and a 0.9 ns transition limit, are release 1.0's. Revision C, a functional ECO on
