@@ -39,6 +39,14 @@ E_SYNTH_STAGES = $(BUILD)/synth_e/stages
 $(E_SYNTH_NETLIST): $(REVISION_E)/applied constraints/func_b.sdc tools/synth.tcl
 	$(call SYNTH_RUN,$(BUILD)/synth_e,$(REVISION_E)/rtl,constraints/func_b.sdc)
 
+# The compact derivative is revision D's RTL synthesized against revision B's constraints, whose
+# targets it ships on.
+COMPACT_SYNTH_NETLIST = $(BUILD)/synth_compact/bartin_lde.v
+COMPACT_SYNTH_STAGES = $(BUILD)/synth_compact/stages
+
+$(COMPACT_SYNTH_NETLIST): $(REVISION_D)/applied constraints/func_b.sdc tools/synth.tcl
+	$(call SYNTH_RUN,$(BUILD)/synth_compact,$(REVISION_D)/rtl,constraints/func_b.sdc)
+
 # The speed grade's netlist is the frozen RTL synthesized against its own 150 MHz constraints.
 G150_SYNTH_NETLIST = $(BUILD)/synth_150/bartin_lde.v
 G150_SYNTH_STAGES = $(BUILD)/synth_150/stages
@@ -74,6 +82,7 @@ EQUIV_DIR_C = $(realpath $(BUILD))/eqcheck_c
 EQUIV_DIR_D = $(realpath $(BUILD))/eqcheck_d
 EQUIV_DIR_150 = $(realpath $(BUILD))/eqcheck_150
 EQUIV_DIR_E = $(realpath $(BUILD))/eqcheck_e
+EQUIV_DIR_COMPACT = $(realpath $(BUILD))/eqcheck_compact
 KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 
