@@ -117,6 +117,8 @@ def check_outline(design, config, netlist, sizes):
     margin = float(config["BLOCK_MARGIN"])
     margin_x = math.ceil(margin / SITE_WIDTH - 1e-9) * SITE_WIDTH
     margin_y = math.ceil(margin / ROW_HEIGHT - 1e-9) * ROW_HEIGHT
+    if "SLOT" in config:
+        return check_slot(design, config, netlist, sizes, margin_x, margin_y)
     core = (x0 / units + margin_x, y0 / units + margin_y, x1 / units - margin_x, y1 / units - margin_y)
     width, height = core[2] - core[0], core[3] - core[1]
     aspect = width / height
@@ -124,17 +126,53 @@ def check_outline(design, config, netlist, sizes):
         passed(f"aspect ratio {aspect:.4f} (target {ASPECT} within {ASPECT_TOLERANCE:.0%})")
     else:
         fail(f"aspect ratio {aspect:.4f}, target {ASPECT} within {ASPECT_TOLERANCE:.0%}")
+    check_utilization(netlist, sizes, width * height, UTILIZATION)
+    return core
 
+
+def check_utilization(netlist, sizes, core_area, target):
     area = 0.0
     for master in re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", open(netlist).read(), re.M):
         if master in sizes:
             area += sizes[master][0] * sizes[master][1]
-    utilization = area / (width * height)
-    if abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE:
+    utilization = area / core_area
+    if abs(utilization - target) <= UTILIZATION_TOLERANCE:
         passed(f"starting utilization {utilization:.2%} of the synthesized netlist "
-               f"(target {UTILIZATION:.0%} within {UTILIZATION_TOLERANCE:.1%})")
+               f"(target {target:.1%} within {UTILIZATION_TOLERANCE:.1%})")
     else:
-        fail(f"starting utilization {utilization:.2%}, target {UTILIZATION:.0%} within {UTILIZATION_TOLERANCE:.1%}")
+        fail(f"starting utilization {utilization:.2%}, target {target:.1%} within {UTILIZATION_TOLERANCE:.1%}")
+
+
+# SLOT
+# A derivative that fills a slot of the chip has the slot as its die, and its core is the largest
+# one on the site and row grid that leaves the ring margins on every side. Its starting
+# utilization follows from the slot and is held to the derivative's own figure.
+def check_slot(design, config, netlist, sizes, margin_x, margin_y):
+    units = design["units"]
+    x0, y0, x1, y1 = [value / units for value in design["die"]]
+    slot_width, slot_height = map(float, config["SLOT"].split())
+    if (x0, y0) == (0.0, 0.0) and abs(x1 - slot_width) < 1e-6 and abs(y1 - slot_height) < 1e-6:
+        passed(f"die {x1:.2f} x {y1:.2f} um is the slot")
+    else:
+        fail(f"die ({x0:.2f} {y0:.2f}) ({x1:.2f} {y1:.2f}) um, the slot is {slot_width:.2f} x {slot_height:.2f} um")
+    if not design["rows"]:
+        fail("no rows, so no core")
+        return (x0 + margin_x, y0 + margin_y, x1 - margin_x, y1 - margin_y)
+    core = (min(x for x, _, _, _ in design["rows"]) / units,
+            min(y for _, y, _, _ in design["rows"]) / units,
+            max(x + count * step for x, _, count, step in design["rows"]) / units,
+            max(y for _, y, _, _ in design["rows"]) / units + ROW_HEIGHT)
+    expected = (margin_x, margin_y,
+                margin_x + math.floor((slot_width - 2 * margin_x) / SITE_WIDTH + 1e-9) * SITE_WIDTH,
+                margin_y + math.floor((slot_height - 2 * margin_y) / ROW_HEIGHT + 1e-9) * ROW_HEIGHT)
+    if all(abs(a - b) < 1e-6 for a, b in zip(core, expected)):
+        passed(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um "
+               f"({round((core[2] - core[0]) / SITE_WIDTH)} sites by {round((core[3] - core[1]) / ROW_HEIGHT)} rows), "
+               f"snapped inward to the grid inside the ring margins")
+    else:
+        fail(f"core ({core[0]:.2f} {core[1]:.2f}) ({core[2]:.2f} {core[3]:.2f}) um, expected "
+             f"({expected[0]:.2f} {expected[1]:.2f}) ({expected[2]:.2f} {expected[3]:.2f}) on the grid")
+    check_utilization(netlist, sizes, (core[2] - core[0]) * (core[3] - core[1]), float(config["SLOT_UTILIZATION"]))
     return core
 
 

@@ -1,13 +1,10 @@
 source [file join [file dirname [info script]] load_layout.tcl]
 
 # CORE
-# The core is the die less BLOCK_MARGIN, rounded up to whole sites and rows, as the outline
-# step draws it. The rows do not show it, because they are cut around macros at its edge.
+# The core is CORE_AREA where the settings give it. Otherwise it is the die less BLOCK_MARGIN,
+# rounded up to whole sites and rows, as the outline step draws it. The rows do not show it,
+# because they are cut around macros at its edge.
 set config [read [open $::env(CHECK_CONFIG)]]
-if {![regexp -line {^export\s+BLOCK_MARGIN\s*[:?]?=\s*([0-9.]+)\s*$} $config -> margin]} {
-    puts "FIGURES FAIL: no BLOCK_MARGIN in $::env(CHECK_CONFIG)"
-    exit 1
-}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set rows [$block getRows]
@@ -19,12 +16,19 @@ set site [[lindex $rows 0] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set die [$block getDieArea]
-set margin_x [expr {ceil($margin / $site_width - 1e-9) * $site_width}]
-set margin_y [expr {ceil($margin / $row_height - 1e-9) * $row_height}]
-set core_left [expr {[$die xMin] / double($dbu) + $margin_x}]
-set core_bottom [expr {[$die yMin] / double($dbu) + $margin_y}]
-set core_right [expr {[$die xMax] / double($dbu) - $margin_x}]
-set core_top [expr {[$die yMax] / double($dbu) - $margin_y}]
+if {[regexp -line {^export\s+CORE_AREA\s*[:?]?=\s*([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s*$} $config \
+        -> core_left core_bottom core_right core_top]} {
+} elseif {[regexp -line {^export\s+BLOCK_MARGIN\s*[:?]?=\s*([0-9.]+)\s*$} $config -> margin]} {
+    set margin_x [expr {ceil($margin / $site_width - 1e-9) * $site_width}]
+    set margin_y [expr {ceil($margin / $row_height - 1e-9) * $row_height}]
+    set core_left [expr {[$die xMin] / double($dbu) + $margin_x}]
+    set core_bottom [expr {[$die yMin] / double($dbu) + $margin_y}]
+    set core_right [expr {[$die xMax] / double($dbu) - $margin_x}]
+    set core_top [expr {[$die yMax] / double($dbu) - $margin_y}]
+} else {
+    puts "FIGURES FAIL: neither CORE_AREA nor BLOCK_MARGIN in $::env(CHECK_CONFIG)"
+    exit 1
+}
 foreach row $rows {
     set box [$row getBBox]
     if {[$box xMin] < round($core_left * $dbu) || [$box yMin] < round($core_bottom * $dbu) ||
