@@ -733,6 +733,204 @@ e-pin-probe:
 	grep -E 'DIFFER|FAIL' $(E_ECO_REPORTS)/pin_probe/pins.txt
 	echo "PIN PROBE PASS: the comparison failed on the moved pin"
 
+# COMPACT DERIVATIVE
+# Revision D's function synthesized against revision B's constraints and laid out anew as a flow
+# variant of its own, in the chip's smaller slot with A's pin sides and order.
+COMPACT_RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/bartin_lde/compact
+COMPACT_LOGS = $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/bartin_lde/compact
+COMPACT_REPORTS = $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/compact
+COMPACT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config_compact.mk WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=compact \
+    $(FLOW_TOOLS) SYNTH_NETLIST_FILES=$(abspath $(COMPACT_SYNTH_NETLIST)) $(WIRE_CAP) \
+    -o $(COMPACT_RESULTS)/1_2_yosys.v -o $(COMPACT_RESULTS)/1_2_yosys.sdc
+COMPACT_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_b.sdc LAYOUT_ODB=$(COMPACT_RESULTS)/$(1).odb \
+    SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
+COMPACT_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --netlist $(COMPACT_SYNTH_NETLIST) \
+    --config flow/config.mk flow/config_compact.mk
+
+.PHONY: compact-synth compact-floorplan compact-place compact-cts compact-route compact-final compact-eco \
+    compact-views compact-clean compact-classes compact-units compact-pins compact-pin-probe compact-floorplan-probe \
+    compact-picture
+
+compact-synth: $(COMPACT_RESULTS)/1_2_yosys.v $(KIT_LIBS)
+
+$(COMPACT_RESULTS)/1_2_yosys.v: $(COMPACT_SYNTH_NETLIST)
+	mkdir -p $(COMPACT_RESULTS)
+	rm -f $(COMPACT_RESULTS)/1_synth.* $(COMPACT_RESULTS)/[2-6]_*
+	cp $(COMPACT_SYNTH_NETLIST) $(COMPACT_RESULTS)/1_2_yosys.v
+	cp constraints/func_b.sdc $(COMPACT_RESULTS)/1_2_yosys.sdc
+
+compact-floorplan: compact-synth
+	$(COMPACT_FLOW) floorplan
+	grep -h '^FLOORPLAN' $(COMPACT_LOGS)/2_1_floorplan.log
+	LAYOUT_ODB=$(COMPACT_RESULTS)/2_floorplan.odb LAYOUT_DEF=$(COMPACT_RESULTS)/2_floorplan.def $(PNR_RUN) flow/write_def.tcl
+
+compact-place: compact-floorplan
+	$(COMPACT_FLOW) place
+	for stage in 3_3_place_gp 3_place; do \
+	    LAYOUT_ODB=$(COMPACT_RESULTS)/$$stage.odb LAYOUT_DEF=$(COMPACT_RESULTS)/$$stage.def $(PNR_RUN) flow/write_def.tcl > /dev/null; \
+	done
+	grep -h '^SPARES' $(COMPACT_LOGS)/3_3_place_gp.log
+	LAYOUT_ODB=$(COMPACT_RESULTS)/3_place.odb LAYOUT_SDC=constraints/func_b.sdc $(PNR_RUN) flow/report_place.tcl \
+	    > $(COMPACT_REPORTS)/place_timing.rpt
+	LAYOUT_DEF=$(COMPACT_RESULTS)/3_place.def LAYOUT_PICTURE=$(COMPACT_REPORTS)/place.png \
+	    DENSITY_PICTURE=$(COMPACT_REPORTS)/place_density.png $(VIEWER) flow/picture.tcl > $(COMPACT_LOGS)/place_picture.log
+	$(COMPACT_FLOORPLAN_CHECK) --def $(COMPACT_RESULTS)/3_place.def --legal
+
+compact-cts: compact-place
+	$(COMPACT_FLOW) cts
+	LAYOUT_ODB=$(COMPACT_RESULTS)/4_cts.odb LAYOUT_DEF=$(COMPACT_RESULTS)/4_cts.def $(PNR_RUN) flow/write_def.tcl > /dev/null
+	for corner in slow fast typ; do \
+	    $(call COMPACT_CORNER_REPORT,4_cts) LAYOUT_CORNER=$$corner $(PNR_RUN) flow/report_tree.tcl \
+	        > $(COMPACT_REPORTS)/cts_tree_$$corner.rpt; \
+	done
+	grep -h '^TREE' $(COMPACT_REPORTS)/cts_tree_*.rpt
+	grep -A3 '^tns' $(COMPACT_LOGS)/4_1_cts.log
+
+compact-route: compact-cts
+	$(COMPACT_FLOW) $(COMPACT_RESULTS)/5_1_grt.odb
+	LAYOUT_ODB=$(COMPACT_RESULTS)/5_1_grt.odb LAYOUT_DEF=$(COMPACT_RESULTS)/5_1_grt.def $(PNR_RUN) flow/write_def.tcl > /dev/null
+	LAYOUT_DEF=$(COMPACT_RESULTS)/5_1_grt.def LAYOUT_PICTURE=$(COMPACT_REPORTS)/global_route.png \
+	    DENSITY_PICTURE=$(COMPACT_REPORTS)/global_route_density.png \
+	    CONGESTION_PICTURE=$(COMPACT_REPORTS)/global_route_congestion.png \
+	    $(VIEWER) flow/picture.tcl > $(COMPACT_LOGS)/global_route_picture.log
+	grep -A9 'Final congestion report' $(COMPACT_LOGS)/5_1_grt.log
+	grep -A5 '^wns' $(COMPACT_LOGS)/5_1_grt.log
+	$(COMPACT_FLOW) route
+
+compact-final: compact-route
+	$(COMPACT_FLOW) finish
+	LAYOUT_ODB=$(COMPACT_RESULTS)/6_final.odb LAYOUT_SPEF_STEM=$(COMPACT_RESULTS)/6_final $(WIRE_CAP) \
+	    $(PNR_RUN) flow/extract_corners.tcl > $(COMPACT_LOGS)/6_extract_corners.log
+	for corner in slow fast; do \
+	    $(call COMPACT_CORNER_REPORT,6_final) LAYOUT_SPEF=$(COMPACT_RESULTS)/6_final_$$corner.spef LAYOUT_CORNER=$$corner \
+	        $(PNR_RUN) flow/report_timing.tcl > $(COMPACT_REPORTS)/final_timing_$$corner.rpt; \
+	done
+	grep -h -A5 '^TIMING' $(COMPACT_REPORTS)/final_timing_*.rpt
+
+# TIMING ECO OF THE COMPACT DERIVATIVE
+# The last violations are repaired on the routed database's extracted wires, in a flow variant of
+# its own, which is the derivative's final layout.
+COMPACT_ECO_RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/bartin_lde/compact_eco
+COMPACT_ECO_LOGS = $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/bartin_lde/compact_eco
+COMPACT_ECO_REPORTS = $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/compact_eco
+COMPACT_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config_compact.mk WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=compact_eco \
+    $(FLOW_TOOLS) SYNTH_NETLIST_FILES=$(abspath $(COMPACT_SYNTH_NETLIST)) $(WIRE_CAP)
+COMPACT_ECO_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_b.sdc LAYOUT_ODB=$(COMPACT_ECO_RESULTS)/6_final.odb \
+    SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
+
+# Setup keeps 0.1 ns in hand for the wires that the repair reroutes, and slews are repaired 20%
+# under the 0.9 ns limit, as in E's ECO. The hold margin covers the flow's largest optimism
+# against sign-off at the fast corner on the derivative's own layout (specification, Compact
+# derivative).
+COMPACT_ECO_SETUP_MARGIN = 0.1
+COMPACT_ECO_HOLD_MARGIN = 0.02
+COMPACT_ECO_SLEW_MARGIN = 20
+
+$(COMPACT_RESULTS)/6_final.odb:
+	$(MAKE) compact-final
+
+compact-eco: $(COMPACT_RESULTS)/6_final.odb
+	rm -rf $(COMPACT_ECO_RESULTS) $(COMPACT_ECO_LOGS) $(COMPACT_ECO_REPORTS)
+	mkdir -p $(COMPACT_ECO_RESULTS) $(COMPACT_ECO_LOGS) $(COMPACT_ECO_REPORTS)
+	ECO_BASE=$(COMPACT_RESULTS)/6_final.odb ECO_BASE_SPEF_STEM=$(COMPACT_RESULTS)/6_final \
+	    ECO_SDC=$(CURDIR)/constraints/func_b.sdc ECO_SETUP_MARGIN=$(COMPACT_ECO_SETUP_MARGIN) \
+	    ECO_HOLD_MARGIN=$(COMPACT_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(COMPACT_ECO_SLEW_MARGIN) \
+	    timeout 3600 $(COMPACT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
+	cp $(COMPACT_ECO_RESULTS)/6_1_fill.sdc $(COMPACT_ECO_RESULTS)/6_final.sdc
+	timeout 1800 $(COMPACT_ECO_FLOW) do-6_report
+	timeout 1800 $(COMPACT_ECO_FLOW) do-gds
+	LAYOUT_ODB=$(COMPACT_ECO_RESULTS)/6_final.odb LAYOUT_SPEF_STEM=$(COMPACT_ECO_RESULTS)/6_final $(WIRE_CAP) \
+	    $(PNR_RUN) flow/extract_corners.tcl > $(COMPACT_ECO_LOGS)/6_extract_corners.log
+	LAYOUT_DEF=$(COMPACT_ECO_RESULTS)/6_final.def LAYOUT_PICTURE=$(COMPACT_ECO_REPORTS)/final.png \
+	    DENSITY_PICTURE=$(COMPACT_ECO_REPORTS)/final_density.png $(VIEWER) flow/picture.tcl \
+	    > $(COMPACT_ECO_LOGS)/final_picture.log
+	for corner in slow fast typ; do \
+	    for report in report_timing report_tree histograms; do \
+	        $(call COMPACT_ECO_CORNER_REPORT) LAYOUT_SPEF=$(COMPACT_ECO_RESULTS)/6_final_$$corner.spef LAYOUT_CORNER=$$corner \
+	            $(PNR_RUN) flow/$$report.tcl > $(COMPACT_ECO_REPORTS)/final_$${report#report_}_$$corner.rpt; \
+	    done; \
+	done
+	grep -h '^TIMING ECO [0-9]' $(COMPACT_ECO_LOGS)/6_0_eco.log
+	grep -h -A5 '^TIMING' $(COMPACT_ECO_REPORTS)/final_timing_*.rpt
+	grep -h '^TREE' $(COMPACT_ECO_REPORTS)/final_tree_*.rpt
+	grep -h '^FINAL' $(COMPACT_ECO_LOGS)/6_report.log
+	$(call EQUIV_RUN,$(COMPACT_ECO_RESULTS)/6_final.odb,$(D_RTL),$(COMPACT_SYNTH_STAGES),$(EQUIV_DIR_COMPACT))
+
+# WORST PATH OF EACH CLASS
+# Each stage of the derivative at the slow corner: placement with ideal clocks, the tree and global
+# route on estimated wires, the routed layout and its ECO on extracted wires.
+compact-classes:
+	LAYOUT_ODB=$(COMPACT_RESULTS)/3_place.odb LAYOUT_IDEAL_CLOCKS=1 $(call COMPACT_CLASSES,place)
+	LAYOUT_ODB=$(COMPACT_RESULTS)/4_cts.odb $(call COMPACT_CLASSES,cts)
+	LAYOUT_ODB=$(COMPACT_RESULTS)/5_1_grt.odb $(call COMPACT_CLASSES,global_route)
+	LAYOUT_ODB=$(COMPACT_RESULTS)/6_final.odb LAYOUT_SPEF=$(COMPACT_RESULTS)/6_final_slow.spef $(call COMPACT_CLASSES,final)
+	LAYOUT_ODB=$(COMPACT_ECO_RESULTS)/6_final.odb LAYOUT_SPEF=$(COMPACT_ECO_RESULTS)/6_final_slow.spef \
+	    $(call COMPACT_CLASSES,eco)
+	grep -h '^CLASS' $(COMPACT_REPORTS)/classes_*.rpt $(COMPACT_ECO_REPORTS)/classes_eco.rpt
+
+# $(1) stage
+COMPACT_CLASSES = LAYOUT_SDC=$(CURDIR)/constraints/func_b.sdc SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit LAYOUT_CORNER=slow \
+    $(PNR_RUN) flow/report_classes.tcl \
+    > $(if $(filter eco,$(1)),$(COMPACT_ECO_REPORTS),$(COMPACT_REPORTS))/classes_$(1).rpt
+
+# PLACED DENSITY BY UNIT
+# Each unit's cell area, bounding box and density in the placed layout, against the centre band's
+# budget (specification, Compact derivative).
+COMPACT_UNITS_STAGE ?= 3_place
+
+compact-units:
+	$(PYTHON_EXE) scripts/unit_density.py $(COMPACT_RESULTS)/$(COMPACT_UNITS_STAGE).def \
+	    --lef $(KIT)/lef/sg13g2_stdcell.lef --lef $(KIT)/lef/$(SRAM).lef \
+	    | tee $(COMPACT_REPORTS)/units_$(COMPACT_UNITS_STAGE).txt
+
+compact-clean:
+	rm -rf $(COMPACT_RESULTS) $(COMPACT_LOGS) $(COMPACT_REPORTS) $(COMPACT_ECO_RESULTS) $(COMPACT_ECO_LOGS) \
+	    $(COMPACT_ECO_REPORTS)
+
+# Hand-off views of the derivative, from revision B's constraints.
+COMPACT_VIEWS = $(BUILD)/views_compact
+
+compact-views: compact-eco
+	$(call VIEWS_RUN,compact,$(COMPACT_ECO_RESULTS),$(COMPACT_ECO_LOGS),$(COMPACT_VIEWS),_b)
+
+compact-picture:
+	timeout 600 $(PYTHON_EXE) scripts/unit_picture.py $(COMPACT_ECO_RESULTS)/6_final.def doc/layout_compact.png \
+	    --lef $(KIT)/lef/sg13g2_stdcell.lef --lef $(KIT)/lef/$(SRAM).lef | tee $(COMPACT_ECO_LOGS)/doc_picture.log
+
+# PINS OF THE COMPACT DERIVATIVE
+# The derivative's abstract against its pin table in the integration notes: each pin's edge, span
+# and order, and the frame-store pins' equal heights and bit order. The probe shows the check
+# failing on a copy with one pin moved, and the floorplan probe shows the floorplan check failing
+# on a placed DEF with one pin on the wrong side.
+COMPACT_PIN_TABLE = doc/pins_compact.csv
+
+compact-pins:
+	python3 scripts/check_pin_table.py $(COMPACT_PIN_TABLE) $(COMPACT_VIEWS)/bartin_lde_compact.lef \
+	    | tee $(COMPACT_ECO_REPORTS)/pins.txt
+
+compact-pin-probe:
+	mkdir -p $(COMPACT_ECO_REPORTS)/pin_probe
+	python3 scripts/moved_pin_lef.py $(COMPACT_VIEWS)/bartin_lde_compact.lef -o $(COMPACT_ECO_REPORTS)/pin_probe/moved.lef
+	if python3 scripts/check_pin_table.py $(COMPACT_PIN_TABLE) $(COMPACT_ECO_REPORTS)/pin_probe/moved.lef \
+	    > $(COMPACT_ECO_REPORTS)/pin_probe/pins.txt; then \
+	    echo "PIN PROBE FAIL: the pin table check passed an abstract with a moved pin"; exit 1; \
+	fi
+	grep -E 'FAIL' $(COMPACT_ECO_REPORTS)/pin_probe/pins.txt
+	echo "PIN PROBE PASS: the pin table check failed on the moved pin"
+
+compact-floorplan-probe:
+	mkdir -p $(COMPACT_REPORTS)/floorplan_probe
+	python3 scripts/wrong_side_pin_def.py $(COMPACT_RESULTS)/3_place.def res_ready north \
+	    -o $(COMPACT_REPORTS)/floorplan_probe/wrong_side.def
+	if $(COMPACT_FLOORPLAN_CHECK) --def $(COMPACT_REPORTS)/floorplan_probe/wrong_side.def \
+	    > $(COMPACT_REPORTS)/floorplan_probe/check.txt; then \
+	    echo "FLOORPLAN PROBE FAIL: the floorplan check passed a pin on the wrong side"; exit 1; \
+	fi
+	grep '^FAIL' $(COMPACT_REPORTS)/floorplan_probe/check.txt
+	echo "FLOORPLAN PROBE PASS: the floorplan check failed on the pin on the wrong side"
+
 # POWER AT A STAGE
 # The workload runs on the stage's own netlist in the simulator, traced as SAIF, and every pin of
 # the netlist gets the activity of its net. The report is made in OpenROAD from the stage's DEF,
@@ -954,6 +1152,7 @@ SIGNOFF_C = timeout 5400 signoff run signoff/bartin_lde_c.toml
 SIGNOFF_D = timeout 5400 signoff run signoff/bartin_lde_d.toml
 SIGNOFF_150 = timeout 5400 signoff run signoff/bartin_lde_150.toml
 SIGNOFF_E = timeout 5400 signoff run signoff/bartin_lde_e.toml
+SIGNOFF_COMPACT = timeout 5400 signoff run signoff/bartin_lde_compact.toml
 
 ci: revision-c revision-d revision-e
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
@@ -961,6 +1160,7 @@ ci: revision-c revision-d revision-e
 	$(SIGNOFF_D) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function_d
 	$(SIGNOFF_150) --only lock,design,bench -j 8 --out build/signoff/ci_function_150
 	$(SIGNOFF_E) --only lock,design,bench -j 8 --out build/signoff/ci_function_e
+	$(SIGNOFF_COMPACT) --only lock,design -j 8 --out build/signoff/ci_function_compact
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.def
@@ -968,6 +1168,8 @@ ci: revision-c revision-d revision-e
 	$(SIGNOFF_150) --early $(G150_RESULTS)/3_place.def
 	$(MAKE) e-place
 	$(SIGNOFF_E) --early $(E_RESULTS)/3_place.def
+	$(MAKE) compact-place
+	$(SIGNOFF_COMPACT) --early $(COMPACT_RESULTS)/3_place.def
 
 # SIGN-OFF
 # All four revisions and the 150 MHz grade from the committed files: the base layout, its hold and
@@ -977,10 +1179,12 @@ ci: revision-c revision-d revision-e
 # and the grade's GDS. Every step after the views runs, and the list of those that failed ends the
 # run. The record of figures is written by a run of its own (--record), which --release does not
 # take.
-SIGNOFF_STEPS = signoff-a signoff-b signoff-c signoff-d signoff-150 signoff-e g150-pins e-pins power-groups \
-    checks-a checks-b checks-c checks-d checks-150 checks-e antenna-d antenna-150 antenna-e
+SIGNOFF_STEPS = signoff-a signoff-b signoff-c signoff-d signoff-150 signoff-e signoff-compact g150-pins e-pins \
+    compact-pins compact-pin-probe power-groups checks-a checks-b checks-c checks-d checks-150 checks-e checks-compact \
+    antenna-d antenna-150 antenna-e antenna-compact
 G150_CHECK_LAYOUT = build/flow/results/ihp-sg13g2/bartin_lde/g150_eco
 E_CHECK_LAYOUT = build/flow/results/ihp-sg13g2/bartin_lde/e_eco
+COMPACT_CHECK_LAYOUT = build/flow/results/ihp-sg13g2/bartin_lde/compact_eco
 
 .PHONY: $(SIGNOFF_STEPS)
 
@@ -991,6 +1195,7 @@ signoff:
 	$(MAKE) eco-d-views
 	$(MAKE) g150-views
 	$(MAKE) e-views
+	$(MAKE) compact-views
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "SIGNOFF STEP $$step"; \
@@ -1017,6 +1222,9 @@ signoff-150:
 signoff-e:
 	$(SIGNOFF_E) --release -j 14
 
+signoff-compact:
+	$(SIGNOFF_COMPACT) --release -j 14
+
 checks-a:
 	$(MAKE) own-checks
 
@@ -1039,12 +1247,23 @@ checks-e:
 	$(MAKE) own-checks CHECKS=build/checks_e CHECK_LAYOUT=$(E_CHECK_LAYOUT) \
 	    CHECK_SYNTH=$(E_SYNTH_NETLIST) CHECK_RTL="$(E_RTL)" CHECK_ID=4c440201 CHECK_SDC_SUFFIX=_b
 
+# The derivative's own checks add the hold cells' share of the cell area, against the routed
+# database before its timing ECO.
+checks-compact:
+	status=0; \
+	$(MAKE) own-checks CHECKS=build/checks_compact CHECK_LAYOUT=$(COMPACT_CHECK_LAYOUT) \
+	    CHECK_SYNTH=$(COMPACT_SYNTH_NETLIST) CHECK_RTL="$(D_RTL)" CHECK_ID=4c440101 CHECK_SDC_SUFFIX=_b \
+	    CHECK_CONFIG=flow/config_compact.mk || status=1; \
+	python3 scripts/eco_budget.py --base $(COMPACT_RESULTS)/6_final.def --eco $(COMPACT_CHECK_LAYOUT)/6_final.def \
+	    --lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef --changed-pct 4 --hold-pct 8 || status=1; \
+	exit $$status
+
 # Power of A, the grade, D and E by group and by unit, from the workload power of each one's
 # sign-off run.
 power-groups:
 	python3 scripts/power_groups.py --units A=build/signoff/bartin_lde/power/instances.tsv \
 	    grade=build/signoff/bartin_lde_150/power/instances.tsv D=build/signoff/bartin_lde_d/power/instances.tsv \
-	    E=build/signoff/bartin_lde_e/power/instances.tsv
+	    E=build/signoff/bartin_lde_e/power/instances.tsv compact=build/signoff/bartin_lde_compact/power/instances.tsv
 
 antenna-d:
 	$(MAKE) antenna-strict CHECKS=build/checks_d CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco_d
@@ -1054,3 +1273,6 @@ antenna-150:
 
 antenna-e:
 	$(MAKE) antenna-strict CHECKS=build/checks_e CHECK_LAYOUT=$(E_CHECK_LAYOUT)
+
+antenna-compact:
+	$(MAKE) antenna-strict CHECKS=build/checks_compact CHECK_LAYOUT=$(COMPACT_CHECK_LAYOUT)

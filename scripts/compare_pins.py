@@ -64,37 +64,43 @@ def edge_order(size, pins):
     return {edge: [name for _, name in sorted(entries)] for edge, entries in edges.items()}
 
 
-parser = argparse.ArgumentParser(description="Compares the pins of two abstracts: outline, names, "
-                                 "direction, use, layer, shape, position and order along each edge.")
-parser.add_argument("reference", help="the released abstract")
-parser.add_argument("candidate", help="the abstract that must match it")
-args = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser(description="Compares the pins of two abstracts: outline, names, "
+                                     "direction, use, layer, shape, position and order along each edge.")
+    parser.add_argument("reference", help="the released abstract")
+    parser.add_argument("candidate", help="the abstract that must match it")
+    args = parser.parse_args()
 
-reference_size, reference = read_lef(args.reference)
-candidate_size, candidate = read_lef(args.candidate)
-differences = []
-if reference_size != candidate_size:
-    differences.append(f"outline {' x '.join(candidate_size)}, released {' x '.join(reference_size)}")
-for name in sorted(set(reference) - set(candidate)):
-    differences.append(f"pin {name} missing")
-for name in sorted(set(candidate) - set(reference)):
-    differences.append(f"pin {name} not in the released abstract")
-for name in sorted(set(reference) & set(candidate)):
-    for field in ("direction", "use", "shapes"):
-        if reference[name][field] != candidate[name][field]:
-            differences.append(f"pin {name} {field}: {candidate[name][field]}, released {reference[name][field]}")
-reference_edges = edge_order(reference_size, reference)
-candidate_edges = edge_order(candidate_size, candidate)
-for edge in sorted(set(reference_edges) | set(candidate_edges)):
-    if reference_edges.get(edge) != candidate_edges.get(edge):
-        differences.append(f"order of the pins on the {edge} edge differs")
+    reference_size, reference = read_lef(args.reference)
+    candidate_size, candidate = read_lef(args.candidate)
+    differences = []
+    if reference_size != candidate_size:
+        differences.append(f"outline {' x '.join(candidate_size)}, released {' x '.join(reference_size)}")
+    for name in sorted(set(reference) - set(candidate)):
+        differences.append(f"pin {name} missing")
+    for name in sorted(set(candidate) - set(reference)):
+        differences.append(f"pin {name} not in the released abstract")
+    for name in sorted(set(reference) & set(candidate)):
+        for field in ("direction", "use", "shapes"):
+            if reference[name][field] != candidate[name][field]:
+                differences.append(f"pin {name} {field}: {candidate[name][field]}, released {reference[name][field]}")
+    reference_edges = edge_order(reference_size, reference)
+    candidate_edges = edge_order(candidate_size, candidate)
+    for edge in sorted(set(reference_edges) | set(candidate_edges)):
+        if reference_edges.get(edge) != candidate_edges.get(edge):
+            differences.append(f"order of the pins on the {edge} edge differs")
 
-shapes = sum(len(pin["shapes"]) for pin in reference.values())
-counts = ", ".join(f"{edge} {len(names)}" for edge, names in sorted(reference_edges.items()))
-for line in differences[:40]:
-    print("PINS DIFFER", line)
-if differences:
-    print(f"PINS FAIL: {len(differences)} differences against {args.reference}")
-    sys.exit(1)
-print(f"PINS PASS: {len(reference)} pins with {shapes} shapes equal ({counts}), outline "
-      f"{' x '.join(reference_size)} um; antenna figures are not compared")
+    shapes = sum(len(pin["shapes"]) for pin in reference.values())
+    counts = ", ".join(f"{edge} {len(names)}" for edge, names in sorted(reference_edges.items()))
+    for line in differences[:40]:
+        print("PINS DIFFER", line)
+    if differences:
+        print(f"PINS FAIL: {len(differences)} differences against {args.reference}")
+        return 1
+    print(f"PINS PASS: {len(reference)} pins with {shapes} shapes equal ({counts}), outline "
+          f"{' x '.join(reference_size)} um; antenna figures are not compared")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
