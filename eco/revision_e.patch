@@ -729,7 +729,8 @@ diff -ruN a/tb/lde_tb.sv b/tb/lde_tb.sv
 +++ b/tb/lde_tb.sv	2026-12-26 11:49:18.626541334 +0000
 @@ -21,7 +21,7 @@
  
-   // ID of revision D
+-  // ID of revision D
++  // ID of revision E
    localparam bit [15:0] ID_BLOCK_CODE  = 16'h4C44;
 -  localparam bit [7:0]  ID_STEPPING    = 8'h01;    // 0 before revision D
 +  localparam bit [7:0]  ID_STEPPING    = 8'h02;    // 0 before revision D, 1 in D
