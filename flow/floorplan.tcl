@@ -48,21 +48,27 @@ set south_inner_y [snap [expr {$south_outer_y + $sram_height + $channel}] $row_h
 set centre_band [expr {$north_inner_y - ($south_inner_y + $sram_height)}]
 
 # SIDE GAPS
-# The side gaps take what the middle gap leaves. Each must carry the wires of its outer bank
-# and hold a frame-store stage beside the north band and the end of the centre band, at the
-# placement density, with its flops counted at the size of the kit's scan flop.
+# The side gaps take what the middle gap leaves. Each must hold a frame-store stage beside the
+# north rows and the band's top, at the placement density, over the height left once the side
+# gap level with the north channel is kept free of cells. The stage's cells are its registers at
+# the size of the kit's scan flop, its gates as placement finds them, and a buffer at each of its
+# ports. The outer bank's escape wires cross the stage on Metal2 and Metal4 (run 20: the stage's
+# region 60.5% full, no overflow in the side gaps).
+source [file join $::env(FLOW_DIR) stage_cells.tcl]
 set stage_area 0.0
 foreach inst [$block getInsts] {
-    if {[string match "u_fs_stage1.*" [$inst getName]]} {
-        set master [$inst getMaster]
-        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        if {[string match "sg13g2_dfrbp*" [$master getName]]} { set area [expr {$area * 1.3}] }
-        set stage_area [expr {$stage_area + $area}]
-    }
+    if {![info exists owner([$inst getName])] || $owner([$inst getName]) ne "fs_stage1"} continue
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match "sg13g2_dfrbp*" [$master getName]]} { set area [expr {$area * 1.3}] }
+    set stage_area [expr {$stage_area + $area}]
 }
-set north_band [expr {$core_top - $north_inner_y + $::env(FS_STAGE_REACH)}]
-set side_needed [expr {$outer_bank_wires / $tracks_per_um
-    + $stage_area / $::env(PLACE_DENSITY) / $north_band + $side_halo}]
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set ports [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^fs_in_}]]
+set stage_area [expr {$stage_area + $ports * double([$port_buffer getWidth]) * [$port_buffer getHeight] / $dbu / $dbu}]
+set north_band [expr {$core_top - $north_inner_y + $::env(FS_STAGE_REACH)
+    - ($north_outer_y - $north_inner_y - $sram_height)}]
+set side_needed [expr {$stage_area / $::env(PLACE_DENSITY) / $north_band + $side_halo}]
 set side_gap [expr {($core_width - 2 * $sram_width - $middle_gap) / 2}]
 if {$side_gap < $side_needed} {
     error "side gaps of [format %.1f $side_gap] um, [format %.1f $side_needed] um needed"

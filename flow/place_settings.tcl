@@ -68,75 +68,7 @@ foreach bterm [$block getBTerms] {
 puts "PLACE frame-store ports: $port_buffers buffers"
 
 # STAGE GATES
-# Synthesis keeps the names of the stage registers only, so their gates are found by the nets. An
-# unnamed cell joins a stage when every named cell and port on its nets belongs to that stage.
-# Nets of more than 32 pins (clock, reset, scan enable, selects) are not followed, nor the bus
-# between the stages, on which each stage's output register also feeds back to its own gates.
-set stage_ports {fs_stage1 {^fs_in_} fs_stage2 {^fs_out_}}
-
-proc followed {net} {
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { return 0 }
-    set iterms [$net getITerms]
-    if {[llength $iterms] > 32} { return 0 }
-    set stages {}
-    foreach iterm $iterms {
-        if {[regexp {^u_fs_stage([12])\.} [[$iterm getInst] getName] -> stage]} { lappend stages $stage }
-    }
-    expr {[llength [lsort -unique $stages]] < 2}
-}
-
-array set owner {}
-set frontier {}
-foreach inst [$block getInsts] {
-    if {[regexp {^u_fs_stage([12])\.} [$inst getName] -> stage]} {
-        set owner([$inst getName]) fs_stage$stage
-        lappend frontier $inst
-    }
-}
-while {[llength $frontier]} {
-    set candidates {}
-    foreach inst $frontier {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![followed $net]} continue
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                set name [$neighbour getName]
-                if {![info exists owner($name)] && ![regexp {^u_} $name] && ![[$neighbour getMaster] isBlock]} {
-                    dict set candidates $name $neighbour
-                }
-            }
-        }
-    }
-    set frontier {}
-    dict for {name inst} $candidates {
-        set stages {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![followed $net]} continue
-            foreach other [$net getITerms] {
-                set neighbour [[$other getInst] getName]
-                if {[info exists owner($neighbour)]} {
-                    lappend stages $owner($neighbour)
-                } elseif {[regexp {^u_} $neighbour]} {
-                    lappend stages other
-                }
-            }
-            foreach bterm [$net getBTerms] {
-                set port other
-                dict for {stage pattern} $stage_ports {
-                    if {[regexp $pattern [$bterm getName]]} { set port $stage }
-                }
-                lappend stages $port
-            }
-        }
-        set stages [lsort -unique $stages]
-        if {[llength $stages] == 1 && $stages ne "other"} {
-            set owner($name) $stages
-            lappend frontier $inst
-        }
-    }
-}
+source [file join $::env(FLOW_DIR) stage_cells.tcl]
 
 # BUS REPEATERS
 # The bus between the stages is about 1.8 mm long, and its repeaters can stand only in the gaps.
@@ -144,7 +76,9 @@ while {[llength $frontier]} {
 # that both halves run straight over the macros. The repeaters must stay dont_touch: the removal
 # of buffers ahead of timing-driven placement would take them all, and the repair after the
 # clock tree took 93 of them and buffered those bits through the north channel again.
-set repeater_master [[ord::get_db] findMaster sg13g2_buf_4]
+set repeater_cell sg13g2_buf_4
+if {[info exists ::env(FS_BUS_REPEATER)]} { set repeater_cell $::env(FS_BUS_REPEATER) }
+set repeater_master [[ord::get_db] findMaster $repeater_cell]
 set repeaters {}
 foreach net [$block getNets] {
     set driver ""
@@ -175,15 +109,19 @@ foreach net [$block getNets] {
 
 set middle_left [expr {[[bank_box $banks 0] xMax] + $halo}]
 set middle_right [expr {[[bank_box $banks 1] xMin] - $halo}]
-set region [odb::dbRegion_create $block fs_bus]
-$region setRegionType INCLUSIVE
-foreach index {0 2} {
-    odb::dbBox_create $region $middle_left [[bank_box $banks $index] yMin] $middle_right [[bank_box $banks $index] yMax]
+if {![info exists ::env(FS_STAGE_LEVELS)] || !$::env(FS_STAGE_LEVELS)} {
+    set region [odb::dbRegion_create $block fs_bus]
+    $region setRegionType INCLUSIVE
+    foreach index {0 2} {
+        odb::dbBox_create $region $middle_left [[bank_box $banks $index] yMin] $middle_right [[bank_box $banks $index] yMax]
+    }
+    set group [odb::dbGroup_create $region fs_bus]
+    foreach repeater $repeaters { $group addInst $repeater }
+    puts "PLACE fs_bus: [llength $repeaters] repeaters in the middle gap from [expr {$middle_left / double($dbu)}]\
+        to [expr {$middle_right / double($dbu)}] um"
+} else {
+    source [file join $::env(FLOW_DIR) stage_levels.tcl]
 }
-set group [odb::dbGroup_create $region fs_bus]
-foreach repeater $repeaters { $group addInst $repeater }
-puts "PLACE fs_bus: [llength $repeaters] repeaters in the middle gap from [expr {$middle_left / double($dbu)}]\
-    to [expr {$middle_right / double($dbu)}] um"
 
 foreach {name members box} $regions {
     set region [odb::dbRegion_create $block $name]
