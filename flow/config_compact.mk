@@ -22,3 +22,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 
 # PORT BUFFERS
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/port_buffers.tcl
+
+# FRAME-STORE STAGES
+# Each bus bit stands at one level, beside the outer row or beside the inner row, in both stages
+# and in the middle gap (run 21).
+export FS_STAGE_LEVELS = 1
+# The repeater drives the far half of its bit, about 900 um, within the transition margin of the B
+# stepping's 0.9 ns limit, so the repair adds no buffer over the macros, which the legalizer would
+# move into the north channel (run 22).
+export FS_BUS_REPEATER = sg13g2_buf_8
