@@ -72,6 +72,9 @@ def main():
                 wrong.append(f"{name} on {layer}")
             elif not low - TOLERANCE <= at <= high + TOLERANCE:
                 wrong.append(f"{name} at {at:.3f} um")
+        for (name, at), expected in ((along[0], row["first_um"]), (along[-1], row["last_um"])) if along else ():
+            if abs(at - float(expected)) > TOLERANCE:
+                wrong.append(f"{name} at {at:.3f} um, the table gives {float(expected):.3f} um")
         for (first, a), (second, b) in zip(along, along[1:]):
             if b <= a:
                 wrong.append(f"{second} at {b:.3f} um not beyond {first} at {a:.3f} um")
@@ -81,7 +84,8 @@ def main():
             fail(f"{row['group']}: {len(wrong)} faults, such as {'; '.join(wrong[:3])}")
         else:
             print(f"PASS {row['group']}: {len(names)} pins on the {edge} edge on {row['layer']} "
-                  f"from {low:.2f} to {high:.2f} um in order")
+                  f"from {float(row['first_um']):.3f} to {float(row['last_um']):.3f} um in order, "
+                  f"within {low:.2f} to {high:.2f} um")
 
     # FRAME-STORE HEIGHTS
     bus = [(name, "fs_out_" + name[len("fs_in_"):]) for name in positions if name.startswith("fs_in_")]

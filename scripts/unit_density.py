@@ -1,7 +1,13 @@
 import argparse
+import re
 import sys
 
-from unit_picture import LEFT_OUT, SRAM, UNITS, name_cells, propagate, read_def, read_lefs
+import unit_picture
+from unit_picture import SRAM, UNITS, name_cells, propagate, read_def, read_lefs
+
+# Tie cells count with the unit whose input they hold, unlike in the picture.
+LEFT_OUT = re.compile(r"sg13g2_(fill|decap|antenna)")
+unit_picture.LEFT_OUT = LEFT_OUT
 
 # The span of a unit is taken between these quantiles of its cells' centres, so that the few
 # cells drawn out to a far pin or port do not stretch it.
