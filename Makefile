@@ -749,7 +749,7 @@ COMPACT_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --netlist $(COMPACT
     --config flow/config.mk flow/config_compact.mk
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-route compact-final compact-eco \
-    compact-views compact-clean compact-classes compact-units compact-pins compact-pin-probe compact-floorplan-probe \
+    compact-views compact-clean compact-classes compact-hold-correlation compact-units compact-pins compact-pin-probe compact-floorplan-probe \
     compact-picture
 
 compact-synth: $(COMPACT_RESULTS)/1_2_yosys.v $(KIT_LIBS)
@@ -874,6 +874,17 @@ compact-classes:
 COMPACT_CLASSES = LAYOUT_SDC=$(CURDIR)/constraints/func_b.sdc SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit LAYOUT_CORNER=slow \
     $(PNR_RUN) flow/report_classes.tcl \
     > $(if $(filter eco,$(1)),$(COMPACT_ECO_REPORTS),$(COMPACT_REPORTS))/classes_$(1).rpt
+
+# FLOW AGAINST SIGN-OFF
+# The flow's hold slack at the fast corner, end by end, against sign-off's on the same layout. The
+# ECO's hold margin covers the largest optimism of the flow seen here.
+CORRELATION_SIGNOFF ?= build/signoff/bartin_lde_compact
+
+compact-hold-correlation:
+	$(COMPACT_ECO_CORNER_REPORT) LAYOUT_SPEF=$(COMPACT_ECO_RESULTS)/6_final_fast.spef LAYOUT_CORNER=fast \
+	    $(PNR_RUN) flow/report_hold_ends.tcl > $(COMPACT_ECO_REPORTS)/hold_ends_fast.rpt
+	python3 scripts/hold_correlation.py $(COMPACT_ECO_REPORTS)/hold_ends_fast.rpt \
+	    $(CORRELATION_SIGNOFF)/timing/func/fast_1p32V_m40C/sta.tsv | tee $(COMPACT_ECO_REPORTS)/hold_correlation.txt
 
 # PLACED DENSITY BY UNIT
 # Each unit's cell area, bounding box and density in the placed layout, against the centre band's
