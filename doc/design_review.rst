@@ -7,7 +7,8 @@ The last column says what was run and what is still open, as of release 1.0 (run
 The review of revision D came before its layout, and its last column is as of release 1.2 (run 14).
 The review of the 150 MHz grade came after its first layout run, and its last column is as of
 release 1.3 (run 16). The review of release 1.3 came after that release, and its last column is
-as of release 1.3.1 (run 17).
+as of release 1.3.1 (run 17). The review of the compact derivative's section came after its first
+layout run, and its last column is as of release 1.5 (run 23).
 
 .. list-table::
    :header-rows: 1
@@ -542,3 +543,126 @@ by reading the code only.
      - minor
      - ``scripts/load_rates.sv`` counts the enable as built.
      - ``make load-rates``
+
+Review of the compact derivative
+--------------------------------
+
+The plan of the compact derivative (specification, Compact derivative) was reviewed twice. A first
+reading recomputed the outline budget from the released floorplan script, placement settings and
+run records, before the slot was fixed. It first asked for a die of 2,000 x 1,300 um, and rows K1
+and K2 moved it to 2,060 x 1,360 um. Once the specification's section was written, a reviewer who
+had not written it worked cases through it against the scripts and the data of the first layout
+run (run 20): the gaps against their wires and cells, the band's density by unit, and the pin
+escape in the south-west gap. That reading found K8 to K13. It ran the project's own reports on
+run 20 and on A's database read-only, and started no layout run. The last column is as of release
+1.5 (run 23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - K1
+     - With a 160 um middle gap, a die of 2,000 x 1,300 um leaves side gaps of 115.4 um, which
+       can't hold a frame-store stage beside the outer bank's escape wires. About 93 bits would
+       stand 410 um below the inner row and need 324 upright wires against 288 tracks, and a stage
+       at the band's end needs 432.
+     - serious
+     - A die 2,060 um wide, whose side gaps are 145.0 and 145.3 um. The stages stay level with the
+       north rows and the bus on Metal5 over the macros.
+     - the floorplan script's gap check (124.8 um needed, K9); global route of runs 20 to 23: no
+       gcell edge over capacity in the side gaps beside the north rows
+   * - K2
+     - After row snapping the 1,300 um die's band is 637 um high, so the lane array would run at
+       78%, and the peak finder would crowd into the south middle gap, where run 9 found 430 tracks
+       of overflow.
+     - serious
+     - A die 1,360 um high (band 693.92 um), with the band budgeted unit by unit from north to
+       south.
+     - ``make compact-units`` on run 23: lanes 68.7% within their span, band 56.1% at global
+       placement; the blockage keeps every cell out of the south middle gap at the inner row
+   * - K3
+     - The slot's aspect and utilization differ from the requirements' outline, which the
+       floorplan check holds every placement to, without saying whose target applies.
+     - serious
+     - The slot is the derivative's own outline target, A to E keep the requirements' outline,
+       and the floorplan check takes the derivative's slot and utilization as settings of its own.
+     - ``make compact-place``: floorplan check passes on run 23; ``make compact-floorplan-probe``:
+       fails on a copy with ``res_ready`` on the north edge
+   * - K4
+     - A middle gap of about 140 um carries about 300 of its 343 upright wires.
+     - minor
+     - 160 um, as A's script gives.
+     - global route of run 23: middle gap beside the north rows clean, beside the south rows 9
+       edges (9 tracks) over the adjusted capacity, none short of tracks
+   * - K5
+     - The 117 AXI and scan pins at 0.96 um and bank 4's 138 escape wires use 89% of a 115 um
+       south-west gap's upright tracks.
+     - minor
+     - At 145 um they use 76%, and each interface's pins stay together close to its registers.
+     - global route of runs 20 to 23: at most 1 edge over capacity in the south-west gap
+   * - K6
+     - A's ring margins on the new die leave a core that misses the site and row grid.
+     - minor
+     - The core is snapped inward to the grid, 4,207 sites by 347 rows.
+     - the floorplan check's slot items on run 23
+   * - K7
+     - A lane array wider than A's moves the far lanes further from the arbiter, at about 1.9 ns
+       per mm against A's +0.808 ns of loop slack.
+     - minor
+     - None in the plan. The loop is read at every stage.
+     - ``make compact-classes`` on run 23: +1.035 ns placed, +0.778 ns at global route, +0.622
+       ns routed (flow); sign-off setup +0.494 ns, on the loop
+   * - K8
+     - The plan keeps the bus on Metal5 over the macros, but nothing placed a bit's two stage
+       registers and its repeater at one level. In run 20, 33 bits had their stage 1 register
+       beside the outer row and their stage 2 register beside the inner row, 48 bits' routes ran
+       100 um or more along the north channel, and the channel had 91 tracks over capacity (A:
+       none).
+     - serious
+     - Each bit stands at one level in both stages and in the middle gap, bits 0 to 95 at the
+       inner level (run 21). Buffer-8 drivers and repeaters, with the bus nets kept from the
+       repair, stop the repair's buffers that the legalizer moved into the channel (runs 22, 23).
+     - global route of run 23: north channel 1 track over capacity, 2 bits with 100 um or more
+       along it; the centre band rose from 71 to 195 tracks over the adjusted capacity, none short
+       of tracks, and routing ended with no violation
+   * - K9
+     - The side-gap need of 141.5 um counted only the stage's named cells (19,680 um2) and spread
+       them over the 70 um blocked beside the north channel, while the placed stage is about
+       25,200 um2. On the plan's own sum the need is 182 um, so the check would pass a stage that
+       no longer fits.
+     - minor
+     - The floorplan script counts every stage cell through the nets and a buffer at each port,
+       over the unblocked 359.7 um, with the escape wires crossing the stage: 124.8 um.
+     - floorplan log of run 23; A's placement is byte-equal with the new script
+   * - K10
+     - The plan gave A's lane array as about 1,280 um wide; it is 1,203 um, so a 1,307 um array is
+       104 um wider, not 30 um.
+     - minor
+     - The figure is corrected, and the loop's reach is given from the arbiter to the far lane.
+     - ``make compact-units`` and ``make compact-classes`` (K7)
+   * - K11
+     - The band budget left out 60,700 um2 of tie cells and took 16% of growth after placement,
+       where A grew 4.3% from global placement to routing. With the ties and 16% the budget needs
+       733 of the band's 694 um.
+     - minor
+     - The unit report counts tie cells, and the budget is made from run 23's global placement,
+       which holds them.
+     - ``make compact-units`` on run 23's global placement (634 of 694 um at 65%)
+   * - K12
+     - The pin table gave only each group's gap, and the frame-store rows had no pitch, so the pin
+       check passed an abstract with every image pin 40 um west, and one with frame-store pins
+       under the SRAM stripes.
+     - minor
+     - The table gives each group's first and last pin position, checked to 5 nm.
+     - ``make compact-pins``; the image pins 40 um west now fail. Frame-store pins between the
+       first and the last are held to order and equal heights only.
+   * - K13
+     - The plan gave 1.54 as the slot's aspect; the die's is 1.515, and 1.54 is the core's.
+     - minor
+     - Text changed.
+     - none, a change of the specification

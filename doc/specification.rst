@@ -948,6 +948,195 @@ optimism against sign-off at the fast corner, derived on E's own routed layout a
 Of the ends that sign-off read under 0.2 ns before the ECO on run 19, those from registers read at
 most 7.3 ps better in the flow and those from ports at most 18.3 ps better, all frame-store inputs.
 
+Compact derivative
+------------------
+
+The compact derivative is revision D's function laid out anew in the slot that the camera
+processor's next floorplan gives the block, a die of 2,060.00 x 1,360.00 um (2,801,600 um2), 13.9%
+under A's 3,254,504 um2. It is signed off as level ``bartin_lde_compact`` at the B stepping's
+targets: 133 MHz, setup uncertainty 3% of each period, hold uncertainty 60 ps, signal transition
+0.9 ns, clock-path transition 0.6 ns and the released port budgets. Static IR drop stays at most 2%
+a rail, hold buffers under 8% of cell area, and the workload's image time at 377,846 cycles.
+
+The RTL, model and testbench are D's, unchanged, made by ``make revision-d`` in
+``build/revision_d``. ``ID`` therefore reads 0x4C44_0101, and software sees D in every cycle.
+Synthesis takes D's patched RTL against revision B's constraints, as it does for revision E, and
+the layout uses ``constraints/func_b.sdc`` and ``shift_b.sdc`` unchanged. Nothing of A to E
+changes.
+
+The slot is the derivative's own outline target. The requirements' outline (aspect 1.4 at 46%
+starting utilization) is that of the released block, which A to D, the grade and E keep. The
+derivative's die aspect of 1.515, its core aspect of 1.54 and its starting utilization of 53.7%
+follow from the slot. The floorplan check holds the derivative to the slot, to the core on the
+grid and to that utilization, with settings of its own (``SLOT`` and ``SLOT_UTILIZATION`` in
+``flow/config_compact.mk``), and tests no aspect.
+
+Outline
+~~~~~~~
+
+The die is given to the flow as the slot. The core keeps A's ring margins on the west and south
+sides (20.16 um, 42 sites, and 22.68 um, 6 rows) and is snapped inward to the site and row grid on
+the east and north, since the slot less both margins is 4,207.67 sites wide and 347.79 rows high.
+The floorplan script then derives the gaps, the channels and the centre band from the core, as it
+does for A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A (run 12)
+     - compact derivative
+     - derived from
+   * - die
+     - 2120.64 x 1534.68 um
+     - 2060.00 x 1360.00 um
+     - the slot
+   * - core
+     - 2080.32 x 1489.32 um, 3.098 mm2
+     - 2019.36 x 1311.66 um (4,207 sites by 347 rows), 2.649 mm2, at (20.16, 22.68) um
+     - the die less the ring margins, snapped inward to the grid
+   * - ring margins
+     - 20.16 um across, 22.68 um up and down
+     - 20.16 um west, 20.48 um east, 22.68 um south, 25.66 um north
+     - the ring's 16.5 um and the grid
+   * - starting utilization
+     - 45.9%
+     - 53.7% (1.422 mm2 of synthesized cells and macros)
+     - the synthesized netlist over the core
+   * - middle gap
+     - 160 um
+     - 160 um
+     - 343 upright wires at 2.5 usable tracks per um, plus two 10 um halos
+   * - side gaps
+     - 175.7 um west, 175.5 um east
+     - 145.0 um west, 145.3 um east
+     - what the middle gap leaves; 124.8 um are needed
+   * - channels
+     - 70.22 um north and south
+     - 70.22 um north and south
+     - the outer rows' pin escape and the bank registers
+   * - centre band
+     - 871.6 um high
+     - 693.92 um high, 1.401 mm2
+     - what the four macro rows and the channels leave
+
+Each side gap must hold a frame-store stage beside the north rows and the band's top, over the
+359.7 um of height that the blockage level with the north channel leaves. The floorplan script
+counts the stage's registers at the size of the kit's scan flop, its gates as the placement script
+finds them through the nets, and a buffer at each port, about 24,800 um2 for stage 1. At the
+placement density of 60% that takes 114.8 um of width, and 10 um of halo make 124.8 um. The outer
+bank's 138 escape wires cross the stage on Metal2 and Metal4 and need no width of their own.
+Run 20 showed the stage's region 60.5% full after repair and no overflow in the side gaps. Each
+stage is about 28,000 um2 once placed, with its drivers and tie cells.
+
+Frame-store bus
+~~~~~~~~~~~~~~~
+
+The stages stay level with the north rows and the bus stays on Metal5 over the north macro rows,
+as in A. A stage at the end of the centre band, or a bus along a channel or the band's top edge,
+is what failed in A's runs 1 to 8, so neither is a fallback.
+
+Each of the 145 bits between the stages stands at one level in both stages and in the middle gap.
+Its stage 1 registers, gates and port buffers, its repeater and its stage 2 registers stand
+either beside the outer row or beside the inner row and the 120 um of band below it. The
+southmost bits 0 to 95 take the inner level, whose 238.8 um are two thirds of the stages'
+height, and bits 96 to 144 and the stages' handshake the outer level. Without this, a bit whose
+stage registers stand at different levels in the two stages runs along the north channel between
+them, which was the case for 33 bits in run 20 and 48 bits' routes.
+
+Each bit also leaves its stage through a driver of the repeater's size (``sg13g2_buf_8``), and
+both halves of the bit, about 850 um and 900 um long, are kept from the repair. At B's 0.9 ns
+limit with a 25% margin, timing-driven placement otherwise buffers them while the repeaters still
+move, and the legalizer puts those buffers, which join no region, into the north channel beside
+bank 1. The buffer-8 halves read 0.31 to 0.38 ns of transition at the slow corner after
+placement.
+
+Centre band
+~~~~~~~~~~~
+
+The band is budgeted unit by unit from the cell areas of the first global placement of run 23,
+which hold the synthesized cells after the scan swap with their tie cells and the placement's
+first repair, at 65% density.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place, north to south
+     - units
+     - cell area
+     - size at 65%
+   * - under banks 2 and 3
+     - their read-data registers, address and write registers, tie cells
+     - about 26,100 um2 (a quarter of the 104,300 um2 of bank logic)
+     - 40 um strips (``BANK_REGION_DEPTH``), about 42% dense
+   * - west end, full height
+     - image writer, sweep sequencer, register file, result sender
+     - 81,100 um2
+     - 203 um wide over the 614 um between the strips
+   * - east of the west end
+     - 12 gather lanes, bank arbiter, crossbar
+     - 439,900 um2
+     - 373 um high over the remaining 1,816 um
+   * - below the lanes
+     - peak finder
+     - 213,600 um2
+     - 181 um high over the same width
+   * - above banks 6 and 7
+     - their registers
+     - about 26,100 um2
+     - 40 um strips
+   * - band
+     - all of the above
+     - 786,800 um2, 56.1% of the band
+     - 634 of the 694 um
+
+About 60 um of the band's height are left at 65% for the clock tree and the repair after
+placement. The budget holds the units' areas and not their shape. The placer is free to put the
+peak finder beside the lanes rather than below them, and in runs 20 to 23 it took the band's east
+end. The peak finder does not go into the south middle gap, where run 9 found 430 tracks of
+overflow, because the blockage level with the south inner row keeps every cell out of it.
+
+The arbitration loop runs from a lane's request register through the arbiter to every lane's
+step gate. A's lane array is 1,203 um wide with the far lane 889 um from the arbiter. In run 23
+the array is 1,362 um wide and the far lane is about 1,030 um from the arbiter, which stands at
+the array's west third. The loop is checked at the slow corner at each stage.
+
+Pins
+~~~~
+
+The pins keep A's sides and order, at new positions. The floorplan script places them from the
+macros' places, as in A, and the table below is the pin check's reference (``doc/pins_compact.csv``).
+Positions are in um from the die's south-west corner, along the edge. Each group stands within
+the gap given by from and to, and its first and last pins at the positions given, to 5 nm. North
+and south pins stand at a pitch of 0.96 um, in the order listed, west to east. The frame-store
+pins stand at the same heights on both edges, bit 0 southmost, on the Metal5 tracks over the north
+outer row that the SRAM supply stripes leave free, so each bit runs straight across.
+
+.. csv-table::
+   :file: pins_compact.csv
+   :header-rows: 1
+
+The 117 register-file and test pins take 111.4 um of the 145 um south-west gap. With bank 4's 138
+escape wires they use about 76% of the gap's upright tracks (255 of 337 at 2.5 usable tracks per
+um, halo left out). Each interface's pins stay together in the order of A, close to the register
+file at the band's west end.
+
+Layout
+~~~~~~
+
+The derivative is a flow variant of A's (``flow/config_compact.mk``), as the grade and E are. It
+keeps A's floorplan script, macro bands and orientations (two bands of four, every macro's pins
+facing the centre), grid, SRAM clock lead and tree settings, the grade's eight islands of 16 spare
+cells and E's port-buffer hook. TopMetal2 stays empty, and signals route on Metal1 to Metal5. The
+die is the slot, and the floorplan script derives the gaps, channels and regions from it rather
+than from the synthesized area. The frame-store bus's levels and drivers are the derivative's own
+placement settings (``FS_STAGE_LEVELS``, ``FS_BUS_REPEATER``), and A to E keep their own.
+
+The layout ends with the timing ECO on the routed database, with E's margins: setup 0.1 ns,
+slews 20% under the limit, and hold 0.02 ns. The hold margin covers the flow's largest optimism
+against sign-off at the fast corner, from ``make compact-hold-correlation`` on the derivative's own
+routed layout.
+
 Release 1.0
 -----------
 
