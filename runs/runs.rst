@@ -282,6 +282,46 @@ that synthesis gave.
      - 0
      - 940,973
      - `Revision E <revision_e.rst>`_
+   * - 20
+     - compact derivative, D's RTL, 12 lanes, 39,125 cells (sign-off's count), in the 2,060 x 1,360 um slot, ECO at 0.02 ns
+     - GDS and views after the timing ECO, whole sign-off
+     - +0.570
+     - 0
+     - +0.094 (60 ps uncertainty)
+     - 265 (0)
+     - 0
+     - 953,620
+     - `Compact derivative <compact_derivative.rst>`_
+   * - 21
+     - as run 20, each frame-store bit at one level
+     - global route judged; routed, not read
+     - +0.80 (flow, global route)
+     - not read
+     - not read
+     - 694 (0)
+     - 0
+     - not read
+     - `Compact derivative <compact_derivative.rst>`_
+   * - 22
+     - as run 21, buffer-8 repeaters
+     - global route judged; routed, not read
+     - +0.74 (flow, global route)
+     - not read
+     - not read
+     - 236 (0)
+     - 0
+     - not read
+     - `Compact derivative <compact_derivative.rst>`_
+   * - 23
+     - as run 22, buffer-8 drivers and the bus nets kept from the repair
+     - GDS and views after the timing ECO, whole sign-off (release 1.5)
+     - +0.494
+     - 0
+     - +0.112 (60 ps uncertainty)
+     - 236 (0)
+     - 0
+     - 959,430
+     - `Compact derivative <compact_derivative.rst>`_
    * - 7
      - 12 lanes, 35,525 cells
      - GDS and views
@@ -314,4 +354,6 @@ it makes release 1.1. Run 14 is revision D, the metal-only ECO on run 13's route
 with runs 12, 12b and 13 it makes release 1.2. Runs 15 and 16 lay out A's RTL anew as the 150 MHz
 speed grade in A's outline, and run 16 joins runs 12 to 14 in release 1.3. The grade's figures are
 the sign-off's at 6.666 ns, with the grade's own uncertainties. Runs 18 and 19 lay out revision E anew
-in A's outline, and run 19 joins runs 12 to 14 and 17 in release 1.4.
+in A's outline, and run 19 joins runs 12 to 14 and 17 in release 1.4. Runs 20 to 23 lay out D's RTL
+anew as the compact derivative in the chip's smaller slot, and run 23 joins runs 12 to 14, 17 and
+19 in release 1.5.
