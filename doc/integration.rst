@@ -9,14 +9,17 @@ that adds two header flags and spare cells (Revision C below), and revision D, a
 C's routed layout that makes ``ID`` name the stepping (Revision D below). A 150 MHz speed grade of
 A's function, laid out anew in the same outline with the same pins, is delivered beside them (150
 MHz speed grade below), and so is revision E, D's function laid out anew for lower power (Revision
-E below). The ports and their behaviour are in the interface note (Bartin-LDE
+E below). The compact derivative, D's function laid out anew in a smaller slot of 2,060.00 x
+1,360.00 um with its own pin positions, is delivered for the camera processor's next floorplan
+(Compact derivative below). The ports and their behaviour are in the interface note (Bartin-LDE
 interface).
 
 Every figure names the run that made it. Run 12 is the layout of release 1.0 in revisions A and
 B, run 13 adds revision C on it for release 1.1, and run 14 adds revision D on run 13 for release
 1.2. Run 16 is the speed grade of release 1.3, and run 17 is its routed layout with the timing
-ECO at the hold margin of release 1.3.1. Run 19 is revision E of release 1.4. The sign-off figures come from the whole sign-off of
-each revision (runs records, Release 1.0 to Release 1.4).
+ECO at the hold margin of release 1.3.1. Run 19 is revision E of release 1.4, and run 23 the compact derivative of release 1.5. The
+sign-off figures come from the whole sign-off of each revision (runs records, Release 1.0 to
+Release 1.5).
 
 Hand-off views
 --------------
@@ -57,7 +60,7 @@ constraints and models also give the mode and the corner:
      - ``bartin_lde_b_shift_slow.lib``, ``_fast.lib``
 
 All four revisions have the same outline, pins, macros, grid and clock tree, so one floorplan
-serves them all.
+serves them all. The compact derivative is the exception, with its own outline and pin positions.
 
 * The netlist is that of the final database with its antenna diodes and without fill cells, so
   that it reads with the SPEF and matches the GDS. Each SPEF is one extraction of the routed wires
@@ -1034,3 +1037,106 @@ because D's metal fix no longer runs to the register file's island. ``fs_out_dat
 0.48 ns later. Every port still meets the specification's budget, and sign-off passes at the
 budgets (run 19). A chip that closed its paths to D with less margin than these differences must
 time them again with E's models.
+
+Compact derivative
+------------------
+
+The compact derivative is revision D's function laid out anew in the slot of the camera
+processor's next floorplan (specification, Compact derivative). Its RTL, function and ``ID``
+(0x4C44_0101) are D's, so software sees D in every cycle and can't tell the two apart. For the
+chip it differs from D in the following.
+
+* Outline: a die of 2,060.00 x 1,360.00 um (2,801,600 um2), against D's 2,120.64 x 1,534.68 um.
+  The supply ring, the TopMetal1 supply pins and the grid keep D's structure, the supply pins are
+  on TopMetal1, and TopMetal2 is empty.
+* Pins: the sides and the order along each edge are D's, the positions are new. The pin table
+  below is what ``make compact-pins`` holds the derivative's abstract to (run 23: 549 signal pins
+  pass), and ``make compact-pin-probe`` shows the check failing on a copy with ``res_ready`` moved
+  by one pitch.
+* Clocks, budgets and limits are revision B's, as for revision E: ``clk`` at 7.518 ns, ``axi_clk``
+  at 15.036 ns from the ``axi_phase`` gate, ``fs_clk`` at 10 ns, 60 ps of hold uncertainty and a
+  0.9 ns transition limit, with A's port budgets. The chip times the derivative with its own views,
+  which take B's constraint files.
+* Every mask is new, with eight islands of 16 spare cells, as the grade's and E's.
+* Scan: eight chains, of 1,037 to 1,038 registers on chains 0 to 6 and 584 on chain 7 (run 23), in
+  an order of their own. Test patterns must be made from the derivative's hand-off netlist.
+* Power: 60.60 mW with the workload at the typical corner, against D's 59.82 mW, and a static drop
+  of 0.100% on VDD and 0.099% on VSS (run 23). The runs records (Compact derivative) give the
+  cause of the 0.78 mW.
+* The hand-off set is in ``build/flow/views_compact`` (``make compact-views``), named
+  ``bartin_lde_compact*``, and its view check passes (run 23).
+
+.. csv-table:: Pins of the compact derivative, in um from the die's south-west corner
+   :file: pins_compact.csv
+   :header-rows: 1
+
+Each group stands on its edge within from and to, with its first and last pins at the positions
+given. North and south pins stand at a pitch of 0.96 um in the order listed, west to east. The
+frame-store pins stand at the same heights on the west and east edges, bit 0 southmost.
+
+The timing models differ from D's by the new placement. The table gives, as for revision E, the
+latest arrival that the models allow at an input and the latest output time, at the slow corner,
+from the block's clock pin edge, for the worst bit of each group (run 23 against run 14, from the
+port times of the view checks).
+
+.. list-table:: Timing models, functional mode, slow corner (ns)
+   :header-rows: 1
+
+   * - port
+     - clock
+     - revision D
+     - compact derivative
+   * - ``img_data``, latest input
+     - ``core_clk``
+     - 8.041
+     - 7.774
+   * - ``img_valid``, latest input
+     - ``core_clk``
+     - 6.346
+     - 6.255
+   * - ``res_ready``, latest input
+     - ``core_clk``
+     - 6.706
+     - 6.124
+   * - ``axi_phase``, latest input
+     - ``core_clk``
+     - 8.024
+     - 7.760
+   * - ``axi_araddr``, latest input
+     - ``axi_clk``
+     - 11.796
+     - 12.430
+   * - ``axi_arvalid``, latest input
+     - ``axi_clk``
+     - 12.501
+     - 13.481
+   * - ``axi_wdata``, latest input
+     - ``axi_clk``
+     - 13.490
+     - 14.005
+   * - ``fs_in_valid``, latest input
+     - ``fs_clk``
+     - 7.637
+     - 7.014
+   * - ``res_data``, latest output
+     - ``core_clk``
+     - 3.446
+     - 2.784
+   * - ``img_ready``, latest output
+     - ``core_clk``
+     - 3.112
+     - 3.414
+   * - ``axi_rdata``, latest output
+     - ``axi_clk``
+     - 2.949
+     - 2.596
+   * - ``fs_out_data``, latest output
+     - ``fs_clk``
+     - 2.135
+     - 2.075
+
+``res_ready`` must arrive up to 0.58 ns earlier than in D, ``fs_in_valid`` 0.62 ns earlier and
+``img_data`` 0.27 ns earlier, and ``img_ready`` leaves up to 0.30 ns later. The AXI inputs may
+arrive later. Every port still meets the specification's budget, and sign-off passes at the
+budgets (run 23). A chip that closed its paths to D with less margin than these differences must
+time them again with the derivative's models.

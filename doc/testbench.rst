@@ -775,3 +775,17 @@ same set-up found mutant 15 different at the lane's ports in five steps, because
 can write any position into a lane that stands alone. In the block the sequencer's loads keep every
 position under 2^27, as for A's survivor 14. That proof is not part of the build and was not run
 again.
+
+Compact derivative
+------------------
+
+The compact derivative runs revision D's design file, RTL, model and testbench unchanged, so its
+sign-off runs D's twelve bench runs, coverage and mutant draw on D's RTL. Its configuration
+plants the faults of both revisions, which the configurations of C and D plant one revision each:
+
+* D's eight faults, as patches on ``build/revision_d``;
+* C's eight faults, as patches on ``build/revision_c``, with a build step that copies the patched
+  peak finder and result sender into ``build/revision_d``, whose files they are unchanged.
+
+In run 23's sign-off the bench caught all 16 faults, and the mutants stood at 26 of 30, with
+survivors 9, 14, 17 and 25, as D's.
