@@ -57,6 +57,20 @@ bartin_lde_c,setup_slack_ns,0.801927
 bartin_lde_c,synth_cells,39213
 bartin_lde_c,timed_endpoints,35550
 bartin_lde_c,wire_length_um,3.66843e+06
+bartin_lde_compact,bench_image_cycles,377846
+bartin_lde_compact,cell_area_um2,959431
+bartin_lde_compact,core_area_um2,2.64871e+06
+bartin_lde_compact,die_area_um2,2.8016e+06
+bartin_lde_compact,excepted_endpoints,2374
+bartin_lde_compact,exceptions,12
+bartin_lde_compact,hold_slack_ns,0.111736
+bartin_lde_compact,max_delays_ns,57.518
+bartin_lde_compact,period_ns,7.518
+bartin_lde_compact,power_mw,60.6047
+bartin_lde_compact,setup_slack_ns,0.494082
+bartin_lde_compact,synth_cells,39125
+bartin_lde_compact,timed_endpoints,35550
+bartin_lde_compact,wire_length_um,3.6705e+06
 bartin_lde_d,bench_image_cycles,377846
 bartin_lde_d,cell_area_um2,930355
 bartin_lde_d,core_area_um2,3.09826e+06
