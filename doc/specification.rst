@@ -10,10 +10,12 @@ SRAMs. The block also carries the chip's frame-store write bus from its west edg
 through two register stages, with no logical link to the engine.
 
 What is seen at the ports and registers, with the exact scoring and selection rules, is in the
-interface note (Bartin-LDE interface). This note covers the implementation plan. Release 1.3.1
-has four revisions and a speed grade: A (the base), B (an ECO for tighter hold and slew), C (a
-functional ECO on B that adds two header flags and spare cells), D (a metal-only ECO on C that
-names the stepping in ``ID``) and a 150 MHz grade of A's function, laid out anew in A's outline.
+interface note (Bartin-LDE interface). This note covers the implementation plan. Release 1.5
+has five revisions, a speed grade and a derivative: A (the base), B (an ECO for tighter hold and
+slew), C (a functional ECO on B that adds two header flags and spare cells), D (a metal-only ECO on
+C that names the stepping in ``ID``), E (D's function with clock gates for power, laid out anew),
+a 150 MHz grade of A's function, laid out anew in A's outline, and the compact derivative, D's
+function laid out anew in a smaller slot.
 
 Clocks and modes
 ----------------
@@ -1181,3 +1183,11 @@ Release 1.4
 Release 1.4 adds revision E (run 19) to revisions A to D and the 150 MHz grade, which are rebuilt
 unchanged from release 1.3.1's inputs. Its figures, and what is still open for E, are in the runs
 records (Release 1.4).
+
+Release 1.5
+-----------
+
+Release 1.5 adds the compact derivative (run 23) to revisions A to E and the 150 MHz grade, which
+are rebuilt unchanged from release 1.4's inputs. Revision E's testbench comment above the ``ID``
+constants now names revision E, which changes neither its RTL nor its netlist. Its figures are in
+the runs records (Release 1.5).

@@ -1,7 +1,7 @@
 Compact derivative
 ==================
 
-Runs 20 to 23 lay out revision D's RTL, synthesized against revision B's constraints (39,125
+Runs 20 to 24 lay out revision D's RTL, synthesized against revision B's constraints (39,125
 cells by sign-off's count), anew in the slot of 2,060.00 x 1,360.00 um (specification, Compact
 derivative). Each run is ``make compact-place`` and ``make compact-route`` from a clean variant,
 judged at global route with ``scripts/congestion_regions.py`` on the router's congestion report
@@ -121,7 +121,10 @@ wires already are.
 
 Detailed routing of run 23 ended with no violation, and the timing ECO at 0.02 ns changed no cell
 (``TIMING ECO 0 cells new, resized or moved, 0 removed``). Equivalence with D's RTL passed. The
-whole sign-off passed every check but ``record``, which a run with ``--record`` then wrote.
+whole sign-off passed every check but ``record``, which a run with ``--record`` then wrote. That
+run's ``drc`` and ``lvs`` failed, because run 24 had cleared the variant's GDS while they ran; its
+figures had been read before. The sign-off of run 23 made again then passed with ``--release``
+(Release 1.5).
 
 .. list-table:: Sign-off of runs 20 and 23, and D (run 14)
    :header-rows: 1
@@ -154,6 +157,23 @@ whole sign-off passed every check but ``record``, which a run with ``--record`` 
      - 59.82 mW
      - 62.38 mW
      - 60.60 mW
+
+Run 24
+------
+
+Run 24 tried to take the band's load off the far halves. The inner bits' cells that meet the bus
+(stage 1's output registers and drivers, and the far halves' loads in stage 2) stood beside the
+inner row, and the rest of the inner bits in the band's top below it::
+
+    PLACE fs_stage2_inner: 192 cells in 1904.24 1024.38 2039.52 1143.16
+    PLACE fs_stage2_reach: 480 cells in 1904.24 904.38 2039.52 1024.38
+
+It was worse, 996 tracks over capacity after the repairs on 559 edges, none short. Stage 2's
+output registers of the inner bits, now in the band's top, run up the east side gap to their pins
+beside the outer row, and the gap took 317 tracks of upright overflow beside bank 1's escape
+wires. The placement of the peak finder's family registers also moved, and the south middle gap
+took 232. The change was taken back, and run 23 was made again from the restored settings, with a
+final DEF byte-equal to run 23's.
 
 Arbitration loop
 ----------------

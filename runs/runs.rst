@@ -322,6 +322,16 @@ that synthesis gave.
      - 0
      - 959,430
      - `Compact derivative <compact_derivative.rst>`_
+   * - 24
+     - as run 23, the inner bits' cells off the bus in the band's top
+     - global route judged; routed, not read
+     - not read
+     - not read
+     - not read
+     - 996 after the repairs (0)
+     - not read
+     - not read
+     - `Compact derivative <compact_derivative.rst>`_
    * - 7
      - 12 lanes, 35,525 cells
      - GDS and views
@@ -354,6 +364,6 @@ it makes release 1.1. Run 14 is revision D, the metal-only ECO on run 13's route
 with runs 12, 12b and 13 it makes release 1.2. Runs 15 and 16 lay out A's RTL anew as the 150 MHz
 speed grade in A's outline, and run 16 joins runs 12 to 14 in release 1.3. The grade's figures are
 the sign-off's at 6.666 ns, with the grade's own uncertainties. Runs 18 and 19 lay out revision E anew
-in A's outline, and run 19 joins runs 12 to 14 and 17 in release 1.4. Runs 20 to 23 lay out D's RTL
+in A's outline, and run 19 joins runs 12 to 14 and 17 in release 1.4. Runs 20 to 24 lay out D's RTL
 anew as the compact derivative in the chip's smaller slot, and run 23 joins runs 12 to 14, 17 and
 19 in release 1.5.
