@@ -1046,11 +1046,11 @@ height, and bits 96 to 144 and the stages' handshake the outer level. Without th
 stage registers stand at different levels in the two stages runs along the north channel between
 them, which was the case for 33 bits in run 20 and 48 bits' routes.
 
-Each bit also leaves its stage through a driver of the repeater's size (``sg13g2_buf_8``), and
-both halves of the bit, about 850 um and 900 um long, are kept from the repair. At B's 0.9 ns
-limit with a 25% margin, timing-driven placement otherwise buffers them while the repeaters still
-move, and the legalizer puts those buffers, which join no region, into the north channel beside
-bank 1. The buffer-8 halves read 0.31 to 0.38 ns of transition at the slow corner after
+Each bit also leaves its stage through a driver of the repeater's size (``sg13g2_buf_8``), and both
+halves of the bit, about 850 um and 900 um long, are kept from the repair. At B's 0.9 ns limit with
+a 25% margin, timing-driven placement otherwise buffers them while the repeaters still move, and
+the legalizer puts those buffers, which join no region, into the north channel beside bank 1. The
+four buffer-8 far halves read in run 22 had 0.31 to 0.38 ns of transition at the slow corner after
 placement.
 
 Centre band
