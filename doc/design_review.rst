@@ -547,15 +547,15 @@ by reading the code only.
 Review of the compact derivative
 --------------------------------
 
-The plan of the compact derivative (specification, Compact derivative) was reviewed twice. A first
-reading recomputed the outline budget from the released floorplan script, placement settings and
-run records, before the slot was fixed. It first asked for a die of 2,000 x 1,300 um, and rows K1
-and K2 moved it to 2,060 x 1,360 um. Once the specification's section was written, a reviewer who
-had not written it worked cases through it against the scripts and the data of the first layout
-run (run 20): the gaps against their wires and cells, the band's density by unit, and the pin
-escape in the south-west gap. That reading found K8 to K13. It ran the project's own reports on
-run 20 and on A's database read-only, and started no layout run. The last column is as of release
-1.5 (run 23).
+The plan of the compact derivative (specification, Compact derivative) was reviewed twice, each
+time independently of its writing. The first reading recomputed the outline budget from the
+released floorplan script, placement settings and run records, before the slot was fixed. The plan
+first asked for a die of 2,000 x 1,300 um, and rows K1 and K2 moved it to 2,060 x 1,360 um. Once
+the specification's section was written, cases were worked through it against the scripts and the
+data of the first layout run (run 20): the gaps against their wires and cells, the band's density
+by unit, and the pin escape in the south-west gap. That reading found K8 to K13. It ran the
+project's own reports on run 20 and on A's database read-only, and started no layout run. The last
+column is as of release 1.5 (run 23).
 
 .. list-table::
    :header-rows: 1
