@@ -241,6 +241,6 @@ the same settings.
 Not run
 -------
 
-The kit's extra DRC rules, which sign-off leaves out above 10,000 cells, were not run on the
-derivative. Runs 21 and 22 were judged at global route only, and their detailed routes were not
-read.
+The kit's extra DRC rules, which sign-off leaves out above 10,000 cells, ran once on run 23's GDS
+beside the release run and found no marker (Release 1.5). Runs 21, 22 and 24 were judged at global
+route only, and their detailed routes were not read.

@@ -321,7 +321,7 @@ that synthesis gave.
      - 236 (0)
      - 0
      - 959,430
-     - `Compact derivative <compact_derivative.rst>`_
+     - `Compact derivative <compact_derivative.rst>`_, `Release 1.5 <release_1_5.rst>`_
    * - 24
      - as run 23, the inner bits' cells off the bus in the band's top
      - global route judged; routed, not read

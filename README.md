@@ -12,7 +12,7 @@ chip's frame-store write bus from west to east through two register stages.
 ![Layout of the base database, run 12, with its cells coloured by unit](doc/layout.png)
 
 This is **release 1.5** of the block. Its figures come from runs 12 to 14, 17, 19 and 23, built by
-`make signoff` from a clean checkout of commit RELCOMMIT with an empty home folder in RELMIN minutes
+`make signoff` from a clean checkout of commit 13cdd72 with an empty home folder in 156 minutes
 ([release record](runs/release_1_5.rst)). Revisions A, B, C and D, the 150 MHz speed grade and the
 compact derivative are **signed off**: each gave SIGNOFF PASS with `--release`, the final DEFs of A
 to D and the grade equal release 1.4's, and the project's own checks passed on each. Revision E,
@@ -107,9 +107,9 @@ views of each revision, the grade and the derivative, and their checks; the grad
 against A's, and the derivative's against its pin table; the stricter antenna deck of the sign-off
 command's closing notes on the GDS of all four revisions, the grade, E and the derivative
 (0 markers each). The kit's extra DRC rules ran
-once on revision D's GDS (run 14), on the grade's (runs 16 and 17) and on E's (run 19), outside
-the release runs, which leave them out above 10,000 cells, and found no marker (71 minutes on D,
-79 on run 16, 73 on run 17 and 73 on run 19).
+once on revision D's GDS (run 14), on the grade's (runs 16 and 17), on E's (run 19) and on the
+compact derivative's (run 23), outside the release runs, which leave them out above 10,000 cells,
+and found no marker (71 minutes on D, 79 on run 16, 73 on run 17, 73 on run 19 and 26 on run 23).
 
 What is open:
 
@@ -136,8 +136,7 @@ What is open:
   layout at the B stepping's targets and its denser band add (runs records, Compact derivative).
   Its global route leaves 210 tracks over the router's adjusted capacity after the repairs, none
   short of tracks, most at the band's top beside the middle gap, where the frame-store bits that
-  the band holds in stage 2 and the crossbar meet. Routing ends with no violation. The kit's extra
-  DRC rules were not run on it.
+  the band holds in stage 2 and the crossbar meet. Routing ends with no violation.
 
 The locked planned size of 62,000 cells, in the limits of revision E and of the compact derivative too, is twice the requirements'
 31,000, so each configuration tightens the size bar to 1.5 times 31,000. The cells row gives
