@@ -124,9 +124,10 @@ What is open:
   must supply it.
 * The block is 26% above the requirements' 31,000 cells, because the peak finder that the second
   design review asked for is larger than the plan's.
-* Four drawn mutants survive in A to D (26 of 30 caught, the bar), each with its reason in the
-  testbench note. The draw has no mutant in the new logic of revisions C and D, so their faults are
-  planted by sign-off in every whole run (eight each), and all are caught, as are E's twelve.
+* Four drawn mutants survive in A to D and in the compact derivative (26 of 30 caught, the bar),
+  each with its reason in the testbench note. The draw has no mutant in the new logic of revisions
+  C and D, so their faults are planted by sign-off in every whole run (eight each, all sixteen in
+  the derivative's), and all are caught, as are E's twelve.
 * The review of revision C found that most images with a marking set the new flags (design
   review, C1), which is what the requested definition gives. Software can't tell C from A and B,
   nor the grade from A, by `ID` (integration notes).
@@ -136,7 +137,9 @@ What is open:
   layout at the B stepping's targets and its denser band add (runs records, Compact derivative).
   Its global route leaves 210 tracks over the router's adjusted capacity after the repairs, none
   short of tracks, most at the band's top beside the middle gap, where the frame-store bits that
-  the band holds in stage 2 and the crossbar meet. Routing ends with no violation.
+  the band holds in stage 2 and the crossbar meet. Routing ends with no violation. Its pin table
+  check holds each group's first and last pins to their positions, but the frame-store pins
+  between them only to their order and equal heights.
 
 The locked planned size of 62,000 cells, in the limits of revision E and of the compact derivative too, is twice the requirements'
 31,000, so each configuration tightens the size bar to 1.5 times 31,000. The cells row gives
