@@ -6,13 +6,15 @@ candidate path through it, refines the best two candidates of each image half wi
 parabolas, and sends a header beat and up to four lane boundaries for every image. This note gives
 everything that is seen at the ports and registers, so that a bench can be written from it. The
 frame-store bus passes through the block on its own clock and has no logical connection to the
-engine. The note describes release 1.4. Revisions A and B (release 1.0) behave alike, since B
+engine. The note describes release 1.5. Revisions A and B (release 1.0) behave alike, since B
 differs from A only in its layout. Revision C adds two flags to the header beat and is otherwise
 the same. Revision D is C with the ``STEPPING`` field of ``ID`` (Register file). Revision E
 (release 1.4) is D laid out anew with clock gates for lower power: its ports, registers and
 behaviour are D's in every cycle, and only ``ID`` differs. The 150 MHz speed grade (release 1.3,
 signed off in 1.3.1) is A's RTL laid out for a 6.666 ns ``clk``: its ports, registers, ``ID`` and
-behaviour are A's in every cycle, and only the clock periods differ.
+behaviour are A's in every cycle, and only the clock periods differ. The compact derivative
+(release 1.5) is D laid out anew in a smaller outline: its ports, registers, ``ID`` and behaviour
+are D's in every cycle, and only its pin positions differ (integration notes).
 
 Clocks and resets
 -----------------
@@ -426,7 +428,7 @@ can't tell A, B and C apart from ``ID``:
    * - A, B, C
      - 0x00
      - 0x4C44_0001
-   * - D
+   * - D, compact derivative
      - 0x01
      - 0x4C44_0101
    * - E
