@@ -24,7 +24,7 @@ and probe, the power groups, the own checks on all seven layouts, and the strict
 D, the grade, E and the derivative (0 markers each).
 
 CI (``make ci``) passed from a clean clone of commit 13cdd72 with an empty home folder in 764 s,
-beside the release run.
+beside the release run, and again from commit b415851, whose inputs are the release's, in 731 s.
 
 Verdicts
 --------
