@@ -2,6 +2,7 @@
 # Run on a global placement. Each check writes its faults to a report, and any fault fails the run.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_256x64_c2_bm_bist
+if {[info exists ::env(SRAM)]} { set sram $::env(SRAM) }
 set reports $::env(CHECK_REPORTS)
 file mkdir $reports
 define_corners slow fast

@@ -21,8 +21,10 @@ foreach inst [$block getInsts] {
         dict set banks $index $inst
     }
 }
-if {[dict size $banks] != 8} {
-    error "expected eight banks, found [dict size $banks]"
+set bank_count 8
+if {[info exists ::env(BANK_COUNT)]} { set bank_count $::env(BANK_COUNT) }
+if {[dict size $banks] != $bank_count} {
+    error "expected $bank_count banks, found [dict size $banks]"
 }
 set sram_master [[dict get $banks 0] getMaster]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
@@ -38,6 +40,18 @@ set middle_wires [expr {2 * $outer_bank_wires + $image_wires}]
 set tracks_per_um [expr {((1 - 0.65) + (1 - 0.15)) / 0.48}]
 set side_halo $::env(MACRO_HALO_X)
 set middle_gap [expr {ceil(($middle_wires / $tracks_per_um + 2 * $side_halo) / 10.0) * 10.0}]
+set middle_reason "$middle_wires wires"
+
+# With one row of macros on each side, the gap's upright wires are only its pins' and the bus
+# repeaters', and the widest pin group over it at one pin per 0.96 um sets its width instead.
+if {[info exists ::env(MIDDLE_GAP_FROM_PINS)] && $::env(MIDDLE_GAP_FROM_PINS)} {
+    set port_names [lmap bterm [$block getBTerms] {$bterm getName}]
+    set image_pins [llength [lsearch -all -regexp $port_names {^img_}]]
+    set result_pins [llength [lsearch -all -regexp $port_names {^(res_|clk$|rst_n$)}]]
+    set widest [expr {max($image_pins, $result_pins)}]
+    set middle_gap [expr {ceil((($widest - 1) * 0.96 + 2 * $side_halo) / 10.0) * 10.0}]
+    set middle_reason "a group of $widest pins"
+}
 
 # ROWS OF MACROS
 set channel $::env(MACRO_CHANNEL)
@@ -45,7 +59,19 @@ set north_outer_y [expr {$core_bottom + floor(($core_top - $sram_height - $core_
 set north_inner_y [snap [expr {$north_outer_y - $channel - $sram_height}] $row_height $core_bottom]
 set south_outer_y $core_bottom
 set south_inner_y [snap [expr {$south_outer_y + $sram_height + $channel}] $row_height $core_bottom]
-set centre_band [expr {$north_inner_y - ($south_inner_y + $sram_height)}]
+
+# The rows in use come from the bank places, A's two bands of four unless the settings give others.
+set places {
+    0 west north_outer R0   1 east north_outer R0
+    2 west north_inner R0   3 east north_inner R0
+    6 west south_inner MX   7 east south_inner MX
+    4 west south_outer MX   5 east south_outer MX
+}
+if {[info exists ::env(BANK_PLACES)]} { set places $::env(BANK_PLACES) }
+set rows [lsort -unique [lmap {index side row orientation} $places {set row}]]
+set north_low_y [expr {"north_inner" in $rows ? $north_inner_y : $north_outer_y}]
+set south_high_y [expr {"south_inner" in $rows ? $south_inner_y : $south_outer_y}]
+set centre_band [expr {$north_low_y - ($south_high_y + $sram_height)}]
 
 # SIDE GAPS
 # The side gaps take what the middle gap leaves. Each must hold a frame-store stage beside the
@@ -66,8 +92,8 @@ foreach inst [$block getInsts] {
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 set ports [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^fs_in_}]]
 set stage_area [expr {$stage_area + $ports * double([$port_buffer getWidth]) * [$port_buffer getHeight] / $dbu / $dbu}]
-set north_band [expr {$core_top - $north_inner_y + $::env(FS_STAGE_REACH)
-    - ($north_outer_y - $north_inner_y - $sram_height)}]
+set north_channel [expr {"north_inner" in $rows ? $north_outer_y - $north_inner_y - $sram_height : 0.0}]
+set north_band [expr {$core_top - $north_low_y + $::env(FS_STAGE_REACH) - $north_channel}]
 set side_needed [expr {$stage_area / $::env(PLACE_DENSITY) / $north_band + $side_halo}]
 set side_gap [expr {($core_width - 2 * $sram_width - $middle_gap) / 2}]
 if {$side_gap < $side_needed} {
@@ -76,23 +102,19 @@ if {$side_gap < $side_needed} {
 set west_x [snap [expr {$core_left + $side_gap}] $site_width 0.0]
 set east_x [snap [expr {$west_x + $sram_width + $middle_gap}] $site_width 0.0]
 
-puts "FLOORPLAN middle gap     [format %.1f $middle_gap] um for $middle_wires wires"
+puts "FLOORPLAN middle gap     [format %.1f $middle_gap] um for $middle_reason"
 puts "FLOORPLAN side gaps      [format %.1f [expr {$west_x - $core_left}]] um west,\
     [format %.1f [expr {$core_right - $east_x - $sram_width}]] um east, [format %.1f $side_needed] um needed"
-puts "FLOORPLAN channels       [format %.2f [expr {$north_outer_y - $north_inner_y - $sram_height}]] um north,\
-    [format %.2f [expr {$south_inner_y - $south_outer_y - $sram_height}]] um south"
+if {"north_inner" in $rows} {
+    puts "FLOORPLAN channels       [format %.2f [expr {$north_outer_y - $north_inner_y - $sram_height}]] um north,\
+        [format %.2f [expr {$south_inner_y - $south_outer_y - $sram_height}]] um south"
+}
 puts "FLOORPLAN centre band    [format %.2f $centre_band] um high,\
     [format %.0f [expr {$centre_band * $core_width}]] um2"
 
 # PLACEMENT
 # Every bank's pins face the centre band: the north banks keep R0, with their pins on the lower
 # edge, and the south banks are mirrored (MX).
-set places {
-    0 west north_outer R0   1 east north_outer R0
-    2 west north_inner R0   3 east north_inner R0
-    6 west south_inner MX   7 east south_inner MX
-    4 west south_outer MX   5 east south_outer MX
-}
 foreach {index side row orientation} $places {
     set x [set ${side}_x]
     set y [set ${row}_y]

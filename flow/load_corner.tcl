@@ -3,6 +3,7 @@
 # loaded a generated clock mixes their latencies.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_256x64_c2_bm_bist
+if {[info exists ::env(SRAM)]} { set sram $::env(SRAM) }
 set corner $::env(LAYOUT_CORNER)
 set views {
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}

@@ -2,7 +2,9 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+set sram RM_IHPSG13_1P_256x64_c2_bm_bist
+if {[info exists ::env(SRAM)]} { set sram $::env(SRAM) }
+read_lef $platform/lef/$sram.lef
 read_def $::env(LAYOUT_DEF)
 
 # The picture is drawn by the viewer, which runs this script once it has started.

@@ -46,7 +46,6 @@ set track_x 0.48
 set pin_step 0.96
 set bank0 [bank_box $block 0]
 set bank1 [bank_box $block 1]
-set bank4 [bank_box $block 4]
 set middle_left [expr {double([$bank0 xMax]) / $dbu}]
 set middle_right [expr {double([$bank1 xMin]) / $dbu}]
 
@@ -66,7 +65,12 @@ set register_pins [concat [bits axi_awaddr 0 7] axi_awvalid axi_awready [bits ax
     [bits axi_araddr 0 7] axi_arvalid axi_arready [bits axi_rdata 0 31] [bits axi_rresp 0 1] \
     axi_rvalid axi_rready axi_phase test_mode scan_en [bits scan_in 0 7] [bits scan_out 0 7]]
 set west_gap_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-set west_gap_right [expr {double([$bank4 xMin]) / $dbu}]
+set west_gap_right $::die_right
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set west_gap_right [expr {min($west_gap_right, double([[$inst getBBox] xMin]) / $dbu)}]
+    }
+}
 set start [centred_start $west_gap_left $west_gap_right [llength $register_pins] $pin_step $track_x]
 place_row $register_pins Metal2 south $start $pin_step
 

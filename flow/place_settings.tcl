@@ -14,11 +14,18 @@ foreach inst [$block getInsts] {
 }
 proc bank_box {banks index} { [dict get $banks $index] getBBox }
 
+# The north rows' spans, lowest first: A's inner and outer rows, or a single row.
+set north_rows {}
+dict for {index macro} $banks {
+    if {[$macro getOrient] eq "R0"} { lappend north_rows [list [[$macro getBBox] yMin] [[$macro getBBox] yMax]] }
+}
+set north_rows [lsort -unique -integer -index 0 $north_rows]
+
 # FRAME-STORE STAGES
 # Stage 1 stands at the west end of the north band and stage 2 at its east end, beside the
 # frame-store pins, so that the bus between them runs straight over the north outer row.
 set reach [expr {round($::env(FS_STAGE_REACH) * $dbu)}]
-set bottom [expr {[[bank_box $banks 2] yMin] - $reach}]
+set bottom [expr {[lindex $north_rows 0 0] - $reach}]
 set regions [list \
     fs_stage1 {^u_fs_stage1\.} \
     [list [$core xMin] $bottom [expr {[[bank_box $banks 0] xMin] - $halo}] [$core yMax]] \

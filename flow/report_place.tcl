@@ -2,6 +2,7 @@
 # Slow corner for setup and both corners for hold, with placement parasitics and ideal clocks.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_256x64_c2_bm_bist
+if {[info exists ::env(SRAM)]} { set sram $::env(SRAM) }
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow $platform/lib/${sram}_slow_1p08V_125C.lib

@@ -6,8 +6,17 @@
 # Gates and port buffers take the level of the bits on their nets, and the stage's handshake
 # stays at the outer level beside the valid, last and ready pins.
 set bus_width 145
-set outer_bottom [[bank_box $banks 0] yMin]
-set inner_top [[bank_box $banks 2] yMax]
+set inner_row [lindex $north_rows 0]
+set outer_row [lindex $north_rows end]
+
+# With a single north row, its upper half is the outer level and its lower half the inner level.
+if {[llength $north_rows] == 1} {
+    set row_middle [expr {([lindex $inner_row 0] + [lindex $inner_row 1]) / 2}]
+    set inner_row [list [lindex $inner_row 0] $row_middle]
+    set outer_row [list $row_middle [lindex $outer_row 1]]
+}
+set outer_bottom [lindex $outer_row 0]
+set inner_top [lindex $inner_row 1]
 set outer_height [expr {[$core yMax] - $outer_bottom}]
 set inner_height [expr {$inner_top - $bottom}]
 set split [expr {round($bus_width * double($inner_height) / ($inner_height + $outer_height))}]
@@ -74,10 +83,10 @@ foreach {name members box} $regions {
 set regions [concat $stage_regions $kept]
 
 # REPEATERS BY LEVEL
-foreach {name index} {outer 0 inner 2} {
+foreach {name row} [list outer $outer_row inner $inner_row] {
     set region [odb::dbRegion_create $block fs_bus_$name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $middle_left [[bank_box $banks $index] yMin] $middle_right [[bank_box $banks $index] yMax]
+    odb::dbBox_create $region $middle_left [lindex $row 0] $middle_right [lindex $row 1]
     set level_group($name) [odb::dbGroup_create $region fs_bus_$name]
     set level_count($name) 0
 }

@@ -6,6 +6,7 @@
 # revision C, so its file no longer matched OpenSTA's reading of the mode's constraints.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_256x64_c2_bm_bist
+if {[info exists ::env(SRAM)]} { set sram $::env(SRAM) }
 set views {
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
     typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}

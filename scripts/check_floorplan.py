@@ -176,13 +176,13 @@ def check_slot(design, config, netlist, sizes, margin_x, margin_y):
     return core
 
 
-def bank_boxes(design, sizes):
+def bank_boxes(design, sizes, sram):
     units = design["units"]
-    width, height = sizes[SRAM]
+    width, height = sizes[sram]
     banks = {}
     for name, component in design["components"].items():
         match = re.search(r"u_bank\\?\[(\d+)\\?\]", name)
-        if component["master"] == SRAM and match:
+        if component["master"] == sram and match:
             x, y = component["x"] / units, component["y"] / units
             banks[int(match.group(1))] = {"box": (x, y, x + width, y + height), **component}
     return banks
@@ -191,6 +191,8 @@ def bank_boxes(design, sizes):
 def check_macros(design, config, core, banks, sizes):
     units = design["units"]
     before = len(failures)
+    if "BANK_PLACES" in config:
+        return check_bank_places(design, config, core, banks)
     if sorted(banks) != list(range(8)):
         fail(f"banks placed: {sorted(banks)}, expected 0 to 7")
         return
@@ -219,8 +221,45 @@ def check_macros(design, config, core, banks, sizes):
                f"and {south_channel:.2f} um")
 
 
+# BANK PLACES
+# A variant with a memory set of its own gives each bank's side, row and orientation in its
+# settings (index, west or east, north_outer or south_outer, R0 or MX), one row at each edge of
+# the core with no channel.
+def check_bank_places(design, config, core, banks):
+    units = design["units"]
+    before = len(failures)
+    words = config["BANK_PLACES"].split()
+    places = {int(words[i]): words[i + 1:i + 4] for i in range(0, len(words), 4)}
+    if sorted(banks) != sorted(places) or len(places) != int(config["BANK_COUNT"]):
+        fail(f"banks placed: {sorted(banks)}, expected {sorted(places)} ({config['BANK_COUNT']} of {config['SRAM']})")
+        return
+    orientations = {"R0": "N", "MX": "FS"}
+    for index, (side, row, orientation) in places.items():
+        bank = banks[index]
+        box = bank["box"]
+        if bank["orient"] != orientations[orientation]:
+            fail(f"bank {index} has orientation {bank['orient']}, expected {orientations[orientation]} "
+                 f"(pins toward the centre)")
+        if bank["status"] not in ("FIXED", "FIRM", "COVER"):
+            fail(f"bank {index} is {bank['status']}, not fixed")
+        if bank["x"] % round(SITE_WIDTH * units) or (bank["y"] - round(core[1] * units)) % round(ROW_HEIGHT * units):
+            fail(f"bank {index} at ({bank['x'] / units}, {bank['y'] / units}) is off the site and row grid")
+        if row == "north_outer" and not core[3] - ROW_HEIGHT <= box[3] <= core[3] + 1e-6:
+            fail(f"bank {index} does not stand in the north row at the core's top edge")
+        if row == "south_outer" and abs(box[1] - core[1]) > 1e-6:
+            fail(f"bank {index} does not stand in the south row at the core's bottom edge")
+        partners = [other for other, place in places.items() if place[1] == row and place[0] != side]
+        for other in partners:
+            west, east = (box, banks[other]["box"]) if side == "west" else (banks[other]["box"], box)
+            if not west[2] < east[0]:
+                fail(f"bank {index} is not on the {side} side of its row")
+    if len(failures) == before:
+        passed(f"{len(places)} banks of {config['SRAM']} in their rows, orientations and grid, no channel")
+
+
 def check_keepouts(design, config, banks, sizes, legal):
     units = design["units"]
+    sram = config.get("SRAM", SRAM)
     halo_x, halo_y = float(config["MACRO_HALO_X"]), float(config["MACRO_HALO_Y"])
     zones = [(b["box"][0] - halo_x, b["box"][1] - halo_y, b["box"][2] + halo_x, b["box"][3] + halo_y)
              for b in banks.values()]
@@ -241,7 +280,7 @@ def check_keepouts(design, config, banks, sizes, legal):
         return
     cell_faults = []
     for name, component in design["components"].items():
-        if component["master"] == SRAM or component["x"] is None:
+        if component["master"] == sram or component["x"] is None:
             continue
         width, height = sizes.get(component["master"], (0.0, 0.0))
         x, y = component["x"] / units, component["y"] / units
@@ -261,7 +300,7 @@ def check_pins(design, core, banks):
     units = design["units"]
     x0, y0, x1, y1 = [v / units for v in design["die"]]
     middle = (banks[0]["box"][2], banks[1]["box"][0])
-    west_gap = (x0, banks[4]["box"][0])
+    west_gap = (x0, min(bank["box"][0] for bank in banks.values()))
     signal_pins = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
 
     def edge(pin):
@@ -419,15 +458,17 @@ def main():
     parser.add_argument("--legal", action="store_true", help="the cells are legally placed: check them too")
     args = parser.parse_args()
 
-    kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
-    sizes = read_lef_sizes([os.path.join(kit, "sg13g2_stdcell.lef"), os.path.join(kit, SRAM + ".lef")])
     config = read_config(args.config)
+    sram = config.get("SRAM", SRAM)
+    bank_count = int(config.get("BANK_COUNT", 8))
+    kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
+    sizes = read_lef_sizes([os.path.join(kit, "sg13g2_stdcell.lef"), os.path.join(kit, sram + ".lef")])
     design = read_def(args.def_path)
 
     core = check_outline(design, config, args.netlist, sizes)
-    banks = bank_boxes(design, sizes)
+    banks = bank_boxes(design, sizes, sram)
     check_macros(design, config, core, banks, sizes)
-    if sorted(banks) == list(range(8)):
+    if sorted(banks) == list(range(bank_count)):
         check_keepouts(design, config, banks, sizes, args.legal)
         check_pins(design, core, banks)
     check_layers(design, config)

@@ -15,7 +15,7 @@ CORNER_LIBERTY = {
     "typ": ("sg13g2_stdcell_typ_1p20V_25C", "typ_1p20V_25C"),
     "fast": ("sg13g2_stdcell_fast_1p32V_m40C", "fast_1p32V_m55C"),
 }
-SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+SRAM = os.environ.get("SRAM", "RM_IHPSG13_1P_256x64_c2_bm_bist")
 SIGNAL_LAYERS = {f"Metal{number}" for number in range(1, 6)}
 SUPPLY_LAYER = "TopMetal1"
 LEF_DIRECTIONS = {"input": "INPUT", "output": "OUTPUT", "inout": "INOUT"}

@@ -1,10 +1,16 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
-SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-SRAM_SIZE = (784.48, 118.78)
+SRAM = os.environ.get("SRAM", "RM_IHPSG13_1P_256x64_c2_bm_bist")
+
+
+def macro_size():
+    lef = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", SRAM + ".lef")
+    width, height = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", open(lef).read()).groups()
+    return float(width), float(height)
 
 
 def read_layout(path):
@@ -14,12 +20,13 @@ def read_layout(path):
             for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
     core = (min(x for x, _, _ in rows) / units, min(y for _, y, _ in rows) / units,
             max(x + width for x, _, width in rows) / units, max(y for _, y, _ in rows) / units + 3.78)
+    size = macro_size()
     banks = {}
     for name, x, y in re.findall(r"^\s*- (\S+) " + SRAM + r" .*?\( (-?\d+) (-?\d+) \)", text, re.M):
         index = int(re.search(r"\[(\d+)", name).group(1))
         x, y = int(x) / units, int(y) / units
-        banks[index] = (x, y, x + SRAM_SIZE[0], y + SRAM_SIZE[1])
-    if sorted(banks) != list(range(8)) or not rows:
+        banks[index] = (x, y, x + size[0], y + size[1])
+    if sorted(banks) not in (list(range(8)), list(range(4))) or not rows:
         sys.exit(f"REGIONS FAIL: {path} holds {len(banks)} banks and {len(rows)} rows")
     return core, banks
 
@@ -27,6 +34,19 @@ def read_layout(path):
 def regions(core, banks):
     west, east = banks[0][0], banks[1][2]
     middle = (banks[0][2], banks[1][0])
+    if len(banks) == 4:
+        south_rows = (core[1], banks[2][3])
+        north_rows = (banks[0][1], core[3])
+        return [
+            ("middle gap, north row", (middle[0], north_rows[0], middle[1], north_rows[1])),
+            ("middle gap, south row", (middle[0], south_rows[0], middle[1], south_rows[1])),
+            ("west side gap, north row", (core[0], north_rows[0], west, north_rows[1])),
+            ("east side gap, north row", (east, north_rows[0], core[2], north_rows[1])),
+            ("west side gap, south row", (core[0], south_rows[0], west, south_rows[1])),
+            ("east side gap, south row", (east, south_rows[0], core[2], south_rows[1])),
+            ("over the macros", None),
+            ("centre band", (core[0], south_rows[1], core[2], north_rows[0])),
+        ]
     south_rows = (core[1], banks[6][3])
     north_rows = (banks[2][1], core[3])
     return [

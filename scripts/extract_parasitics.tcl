@@ -7,7 +7,9 @@ if {![file readable $def] || [file size $def] == 0} {
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+set sram RM_IHPSG13_1P_256x64_c2_bm_bist
+if {[info exists ::env(SRAM)]} { set sram $::env(SRAM) }
+read_lef $platform/lef/$sram.lef
 read_def $def
 
 # EXTRACTION

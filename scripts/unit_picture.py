@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 from collections import Counter
@@ -29,7 +30,7 @@ LEGEND_COLOUR = 0xe0e0e0
 # Port buffers, reset synchronizers and the clock tree belong to no unit.
 OTHER_PREFIXES = ("input", "output", "fs_port_buffer", "scan_in", "scan_out", "clkbuf",
                   "u_core_reset_sync", "u_fs_reset_sync", "u_axi_clock_gate")
-SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+SRAM = os.environ.get("SRAM", "RM_IHPSG13_1P_256x64_c2_bm_bist")
 LEFT_OUT = re.compile(r"sg13g2_(fill|decap|tiehi|tielo|antenna)")
 
 PIN_TICK = (6.0, 20.0)
