@@ -10,6 +10,7 @@ REPORTS = $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/base
 REVISION_C = build/revision_c
 REVISION_D = build/revision_d
 REVISION_E = build/revision_e
+REVISION_F = build/revision_f
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -23,7 +24,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route final gds doc-picture views eco eco-views ci-flow equiv early clean-flow bench ci signoff \
-    revision-c synth-c eco-c eco-c-views revision-d synth-d eco-d eco-d-views mask-compare mask-probe revision-e
+    revision-c synth-c eco-c eco-c-views revision-d synth-d eco-d eco-d-views mask-compare mask-probe revision-e \
+    revision-f
 
 # SRAM VIEWS
 # The flow reads copies of the SRAM's Liberty in which A_DOUT may drive the range of its tables.
@@ -388,6 +390,21 @@ $(REVISION_E)/applied: $(REVISION_D)/applied $(REVISION_E_PATCH)
 	touch $@
 
 revision-e: $(REVISION_E)/applied
+
+# REVISION F
+# Revision F's sources are revision D's with the four-bank patch applied, in a folder of their own.
+# The patch replaces the 256x64 wrapper with the 512x64 one.
+REVISION_F_PATCH = eco/revision_f.patch
+F_RTL = $(patsubst rtl/%,$(REVISION_F)/rtl/%,$(subst lde_sram_256x64,lde_sram_512x64,$(RTL)))
+
+$(REVISION_F)/applied: $(REVISION_D)/applied $(REVISION_F_PATCH)
+	rm -rf $(REVISION_F)
+	mkdir -p $(REVISION_F)
+	cp -r $(REVISION_D)/rtl $(REVISION_D)/model $(REVISION_D)/tb $(REVISION_F)/
+	patch -d $(REVISION_F) -p1 --no-backup-if-mismatch --forward < $(REVISION_F_PATCH)
+	touch $@
+
+revision-f: $(REVISION_F)/applied
 
 # LOAD RATES
 # The share of the workload's cycles in which each register group of revision D loads, and in
