@@ -766,7 +766,7 @@ COMPACT_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --netlist $(COMPACT
     --config flow/config.mk flow/config_compact.mk
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-route compact-final compact-eco \
-    compact-views compact-clean compact-classes compact-hold-correlation compact-units compact-pins compact-pin-probe compact-floorplan-probe \
+    compact-views compact-clean compact-classes compact-hold-correlation compact-units compact-pin-table compact-pins compact-pin-probe compact-floorplan-probe \
     compact-picture
 
 compact-synth: $(COMPACT_RESULTS)/1_2_yosys.v $(KIT_LIBS)
@@ -928,11 +928,18 @@ compact-picture:
 	    --lef $(KIT)/lef/sg13g2_stdcell.lef --lef $(KIT)/lef/$(SRAM).lef | tee $(COMPACT_ECO_LOGS)/doc_picture.log
 
 # PINS OF THE COMPACT DERIVATIVE
-# The derivative's abstract against its pin table in the integration notes: each pin's edge, span
-# and order, and the frame-store pins' equal heights and bit order. The probe shows the check
-# failing on a copy with one pin moved, and the floorplan probe shows the floorplan check failing
-# on a placed DEF with one pin on the wrong side.
+# The derivative's abstract against its pin table in the integration notes: each pin's edge, span,
+# order and position, and the frame-store pins' equal heights. The probe shows the check failing
+# on a copy with one pin moved across its edge, and on one with a frame-store bit moved a track up
+# at both ends, and the floorplan probe shows the floorplan check failing on a placed DEF with one
+# pin on the wrong side.
 COMPACT_PIN_TABLE = doc/pins_compact.csv
+
+# The frame-store groups' positions in the table are written from the north row's macro edges and
+# the SRAM stripe settings (specification, Compact derivative, Pins).
+compact-pin-table:
+	python3 scripts/bus_pin_positions.py $(COMPACT_PIN_TABLE) --row 1213.38 1332.16 --stripes 6 2 2 28 \
+	    -o $(COMPACT_PIN_TABLE)
 
 compact-pins:
 	python3 scripts/check_pin_table.py $(COMPACT_PIN_TABLE) $(COMPACT_VIEWS)/bartin_lde_compact.lef \
@@ -946,7 +953,14 @@ compact-pin-probe:
 	    echo "PIN PROBE FAIL: the pin table check passed an abstract with a moved pin"; exit 1; \
 	fi
 	grep -E 'FAIL' $(COMPACT_ECO_REPORTS)/pin_probe/pins.txt
-	echo "PIN PROBE PASS: the pin table check failed on the moved pin"
+	python3 scripts/moved_pin_lef.py $(COMPACT_VIEWS)/bartin_lde_compact.lef --pin 'fs_in_data[77]' 'fs_out_data[77]' \
+	    --step 0.42 --upright -o $(COMPACT_ECO_REPORTS)/pin_probe/moved_bus.lef
+	if python3 scripts/check_pin_table.py $(COMPACT_PIN_TABLE) $(COMPACT_ECO_REPORTS)/pin_probe/moved_bus.lef \
+	    > $(COMPACT_ECO_REPORTS)/pin_probe/pins_bus.txt; then \
+	    echo "PIN PROBE FAIL: the pin table check passed an abstract with a frame-store bit moved"; exit 1; \
+	fi
+	grep -E 'FAIL' $(COMPACT_ECO_REPORTS)/pin_probe/pins_bus.txt
+	echo "PIN PROBE PASS: the pin table check failed on the moved pin and on the moved frame-store bit"
 
 compact-floorplan-probe:
 	mkdir -p $(COMPACT_REPORTS)/floorplan_probe
@@ -958,6 +972,225 @@ compact-floorplan-probe:
 	fi
 	grep '^FAIL' $(COMPACT_REPORTS)/floorplan_probe/check.txt
 	echo "FLOORPLAN PROBE PASS: the floorplan check failed on the pin on the wrong side"
+
+# REVISION F
+# Revision D's function on four 512x64 macros, synthesized against revision B's constraints and
+# laid out anew as a flow variant of its own, in its own slot with A's pin sides and order. Every
+# target of F runs its scripts with F's macro master.
+F_KIT_LIBS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(BUILD)/kit/$(F_SRAM)_$(corner).lib)
+
+f-%: export SRAM = $(F_SRAM)
+
+F_RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/bartin_lde/f
+F_LOGS = $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/bartin_lde/f
+F_REPORTS = $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/f
+F_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config_f.mk WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=f \
+    $(FLOW_TOOLS) SYNTH_NETLIST_FILES=$(abspath $(F_SYNTH_NETLIST)) $(WIRE_CAP) \
+    -o $(F_RESULTS)/1_2_yosys.v -o $(F_RESULTS)/1_2_yosys.sdc
+F_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_b.sdc LAYOUT_ODB=$(F_RESULTS)/$(1).odb \
+    SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
+F_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --netlist $(F_SYNTH_NETLIST) \
+    --config flow/config.mk flow/config_f.mk
+
+.PHONY: f-synth f-floorplan f-place f-cts f-route f-final f-eco \
+    f-views f-clean f-classes f-hold-correlation f-units f-pins f-pin-probe f-floorplan-probe \
+    f-picture
+
+f-synth: $(F_RESULTS)/1_2_yosys.v $(F_KIT_LIBS)
+
+$(F_RESULTS)/1_2_yosys.v: $(F_SYNTH_NETLIST)
+	mkdir -p $(F_RESULTS)
+	rm -f $(F_RESULTS)/1_synth.* $(F_RESULTS)/[2-6]_*
+	cp $(F_SYNTH_NETLIST) $(F_RESULTS)/1_2_yosys.v
+	cp constraints/func_b.sdc $(F_RESULTS)/1_2_yosys.sdc
+
+f-floorplan: f-synth
+	$(F_FLOW) floorplan
+	grep -h '^FLOORPLAN' $(F_LOGS)/2_1_floorplan.log
+	LAYOUT_ODB=$(F_RESULTS)/2_floorplan.odb LAYOUT_DEF=$(F_RESULTS)/2_floorplan.def $(PNR_RUN) flow/write_def.tcl
+
+f-place: f-floorplan
+	$(F_FLOW) place
+	for stage in 3_3_place_gp 3_place; do \
+	    LAYOUT_ODB=$(F_RESULTS)/$$stage.odb LAYOUT_DEF=$(F_RESULTS)/$$stage.def $(PNR_RUN) flow/write_def.tcl > /dev/null; \
+	done
+	grep -h '^SPARES' $(F_LOGS)/3_3_place_gp.log
+	LAYOUT_ODB=$(F_RESULTS)/3_place.odb LAYOUT_SDC=constraints/func_b.sdc $(PNR_RUN) flow/report_place.tcl \
+	    > $(F_REPORTS)/place_timing.rpt
+	LAYOUT_DEF=$(F_RESULTS)/3_place.def LAYOUT_PICTURE=$(F_REPORTS)/place.png \
+	    DENSITY_PICTURE=$(F_REPORTS)/place_density.png $(VIEWER) flow/picture.tcl > $(F_LOGS)/place_picture.log
+	$(F_FLOORPLAN_CHECK) --def $(F_RESULTS)/3_place.def --legal
+
+f-cts: f-place
+	$(F_FLOW) cts
+	LAYOUT_ODB=$(F_RESULTS)/4_cts.odb LAYOUT_DEF=$(F_RESULTS)/4_cts.def $(PNR_RUN) flow/write_def.tcl > /dev/null
+	for corner in slow fast typ; do \
+	    $(call F_CORNER_REPORT,4_cts) LAYOUT_CORNER=$$corner $(PNR_RUN) flow/report_tree.tcl \
+	        > $(F_REPORTS)/cts_tree_$$corner.rpt; \
+	done
+	grep -h '^TREE' $(F_REPORTS)/cts_tree_*.rpt
+	grep -A3 '^tns' $(F_LOGS)/4_1_cts.log
+
+f-route: f-cts
+	$(F_FLOW) $(F_RESULTS)/5_1_grt.odb
+	LAYOUT_ODB=$(F_RESULTS)/5_1_grt.odb LAYOUT_DEF=$(F_RESULTS)/5_1_grt.def $(PNR_RUN) flow/write_def.tcl > /dev/null
+	LAYOUT_DEF=$(F_RESULTS)/5_1_grt.def LAYOUT_PICTURE=$(F_REPORTS)/global_route.png \
+	    DENSITY_PICTURE=$(F_REPORTS)/global_route_density.png \
+	    CONGESTION_PICTURE=$(F_REPORTS)/global_route_congestion.png \
+	    $(VIEWER) flow/picture.tcl > $(F_LOGS)/global_route_picture.log
+	grep -A9 'Final congestion report' $(F_LOGS)/5_1_grt.log
+	grep -A5 '^wns' $(F_LOGS)/5_1_grt.log
+	$(F_FLOW) route
+
+f-final: f-route
+	$(F_FLOW) finish
+	LAYOUT_ODB=$(F_RESULTS)/6_final.odb LAYOUT_SPEF_STEM=$(F_RESULTS)/6_final $(WIRE_CAP) \
+	    $(PNR_RUN) flow/extract_corners.tcl > $(F_LOGS)/6_extract_corners.log
+	for corner in slow fast; do \
+	    $(call F_CORNER_REPORT,6_final) LAYOUT_SPEF=$(F_RESULTS)/6_final_$$corner.spef LAYOUT_CORNER=$$corner \
+	        $(PNR_RUN) flow/report_timing.tcl > $(F_REPORTS)/final_timing_$$corner.rpt; \
+	done
+	grep -h -A5 '^TIMING' $(F_REPORTS)/final_timing_*.rpt
+
+# TIMING ECO OF REVISION F
+# The last violations are repaired on the routed database's extracted wires, in a flow variant of
+# its own, which is F's final layout.
+F_ECO_RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/bartin_lde/f_eco
+F_ECO_LOGS = $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/bartin_lde/f_eco
+F_ECO_REPORTS = $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/f_eco
+F_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config_f.mk WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=f_eco \
+    $(FLOW_TOOLS) SYNTH_NETLIST_FILES=$(abspath $(F_SYNTH_NETLIST)) $(WIRE_CAP)
+F_ECO_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_b.sdc LAYOUT_ODB=$(F_ECO_RESULTS)/6_final.odb \
+    SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit
+
+# Setup keeps 0.1 ns in hand for the wires that the repair reroutes, and slews are repaired 20%
+# under the 0.9 ns limit, as in E's ECO. The hold margin covers the flow's largest optimism
+# against sign-off at the fast corner on F's own layout (specification, Revision F).
+F_ECO_SETUP_MARGIN = 0.1
+F_ECO_HOLD_MARGIN = 0.02
+F_ECO_SLEW_MARGIN = 20
+
+$(F_RESULTS)/6_final.odb:
+	$(MAKE) f-final
+
+f-eco: $(F_RESULTS)/6_final.odb
+	rm -rf $(F_ECO_RESULTS) $(F_ECO_LOGS) $(F_ECO_REPORTS)
+	mkdir -p $(F_ECO_RESULTS) $(F_ECO_LOGS) $(F_ECO_REPORTS)
+	ECO_BASE=$(F_RESULTS)/6_final.odb ECO_BASE_SPEF_STEM=$(F_RESULTS)/6_final \
+	    ECO_SDC=$(CURDIR)/constraints/func_b.sdc ECO_SETUP_MARGIN=$(F_ECO_SETUP_MARGIN) \
+	    ECO_HOLD_MARGIN=$(F_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(F_ECO_SLEW_MARGIN) \
+	    timeout 3600 $(F_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
+	cp $(F_ECO_RESULTS)/6_1_fill.sdc $(F_ECO_RESULTS)/6_final.sdc
+	timeout 1800 $(F_ECO_FLOW) do-6_report
+	timeout 1800 $(F_ECO_FLOW) do-gds
+	LAYOUT_ODB=$(F_ECO_RESULTS)/6_final.odb LAYOUT_SPEF_STEM=$(F_ECO_RESULTS)/6_final $(WIRE_CAP) \
+	    $(PNR_RUN) flow/extract_corners.tcl > $(F_ECO_LOGS)/6_extract_corners.log
+	LAYOUT_DEF=$(F_ECO_RESULTS)/6_final.def LAYOUT_PICTURE=$(F_ECO_REPORTS)/final.png \
+	    DENSITY_PICTURE=$(F_ECO_REPORTS)/final_density.png $(VIEWER) flow/picture.tcl \
+	    > $(F_ECO_LOGS)/final_picture.log
+	for corner in slow fast typ; do \
+	    for report in report_timing report_tree histograms; do \
+	        $(call F_ECO_CORNER_REPORT) LAYOUT_SPEF=$(F_ECO_RESULTS)/6_final_$$corner.spef LAYOUT_CORNER=$$corner \
+	            $(PNR_RUN) flow/$$report.tcl > $(F_ECO_REPORTS)/final_$${report#report_}_$$corner.rpt; \
+	    done; \
+	done
+	grep -h '^TIMING ECO [0-9]' $(F_ECO_LOGS)/6_0_eco.log
+	grep -h -A5 '^TIMING' $(F_ECO_REPORTS)/final_timing_*.rpt
+	grep -h '^TREE' $(F_ECO_REPORTS)/final_tree_*.rpt
+	grep -h '^FINAL' $(F_ECO_LOGS)/6_report.log
+	$(call EQUIV_RUN,$(F_ECO_RESULTS)/6_final.odb,$(F_RTL),$(F_SYNTH_STAGES),$(EQUIV_DIR_F))
+
+# WORST PATH OF EACH CLASS
+# Each stage of F at the slow corner: placement with ideal clocks, the tree and global
+# route on estimated wires, the routed layout and its ECO on extracted wires.
+f-classes:
+	LAYOUT_ODB=$(F_RESULTS)/3_place.odb LAYOUT_IDEAL_CLOCKS=1 $(call F_CLASSES,place)
+	LAYOUT_ODB=$(F_RESULTS)/4_cts.odb $(call F_CLASSES,cts)
+	LAYOUT_ODB=$(F_RESULTS)/5_1_grt.odb $(call F_CLASSES,global_route)
+	LAYOUT_ODB=$(F_RESULTS)/6_final.odb LAYOUT_SPEF=$(F_RESULTS)/6_final_slow.spef $(call F_CLASSES,final)
+	LAYOUT_ODB=$(F_ECO_RESULTS)/6_final.odb LAYOUT_SPEF=$(F_ECO_RESULTS)/6_final_slow.spef \
+	    $(call F_CLASSES,eco)
+	grep -h '^CLASS' $(F_REPORTS)/classes_*.rpt $(F_ECO_REPORTS)/classes_eco.rpt
+
+# $(1) stage
+F_CLASSES = LAYOUT_SDC=$(CURDIR)/constraints/func_b.sdc SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit LAYOUT_CORNER=slow \
+    $(PNR_RUN) flow/report_classes.tcl \
+    > $(if $(filter eco,$(1)),$(F_ECO_REPORTS),$(F_REPORTS))/classes_$(1).rpt
+
+# FLOW AGAINST SIGN-OFF
+# The flow's hold slack at the fast corner, end by end, against sign-off's on the same layout. The
+# ECO's hold margin covers the largest optimism of the flow seen here.
+F_CORRELATION_SIGNOFF ?= build/signoff/bartin_lde_f
+
+f-hold-correlation:
+	$(F_ECO_CORNER_REPORT) LAYOUT_SPEF=$(F_ECO_RESULTS)/6_final_fast.spef LAYOUT_CORNER=fast \
+	    $(PNR_RUN) flow/report_hold_ends.tcl > $(F_ECO_REPORTS)/hold_ends_fast.rpt
+	python3 scripts/hold_correlation.py $(F_ECO_REPORTS)/hold_ends_fast.rpt \
+	    $(F_CORRELATION_SIGNOFF)/timing/func/fast_1p32V_m40C/sta.tsv | tee $(F_ECO_REPORTS)/hold_correlation.txt
+
+# PLACED DENSITY BY UNIT
+# Each unit's cell area, bounding box and density in the placed layout, against the centre band's
+# budget (specification, Revision F).
+F_UNITS_STAGE ?= 3_place
+
+f-units:
+	$(PYTHON_EXE) scripts/unit_density.py $(F_RESULTS)/$(F_UNITS_STAGE).def \
+	    --lef $(KIT)/lef/sg13g2_stdcell.lef --lef $(KIT)/lef/$(SRAM).lef \
+	    | tee $(F_REPORTS)/units_$(F_UNITS_STAGE).txt
+
+f-clean:
+	rm -rf $(F_RESULTS) $(F_LOGS) $(F_REPORTS) $(F_ECO_RESULTS) $(F_ECO_LOGS) \
+	    $(F_ECO_REPORTS)
+
+# Hand-off views of F, from revision B's constraints.
+F_VIEWS = $(BUILD)/views_f
+
+f-views: f-eco
+	$(call VIEWS_RUN,f,$(F_ECO_RESULTS),$(F_ECO_LOGS),$(F_VIEWS),_b)
+
+f-picture:
+	timeout 600 $(PYTHON_EXE) scripts/unit_picture.py $(F_ECO_RESULTS)/6_final.def doc/layout_f.png \
+	    --lef $(KIT)/lef/sg13g2_stdcell.lef --lef $(KIT)/lef/$(SRAM).lef | tee $(F_ECO_LOGS)/doc_picture.log
+
+# PINS OF REVISION F
+# F's abstract against its pin table in the integration notes: each pin's edge, span, order and
+# position, and the frame-store pins' equal heights. The probes are the derivative's, and the
+# floorplan probe shows the floorplan check failing on a placed DEF with a macro turned over.
+F_PIN_TABLE = doc/pins_f.csv
+
+f-pins:
+	python3 scripts/check_pin_table.py $(F_PIN_TABLE) $(F_VIEWS)/bartin_lde_f.lef \
+	    | tee $(F_ECO_REPORTS)/pins.txt
+
+f-pin-probe:
+	mkdir -p $(F_ECO_REPORTS)/pin_probe
+	python3 scripts/moved_pin_lef.py $(F_VIEWS)/bartin_lde_f.lef -o $(F_ECO_REPORTS)/pin_probe/moved.lef
+	if python3 scripts/check_pin_table.py $(F_PIN_TABLE) $(F_ECO_REPORTS)/pin_probe/moved.lef \
+	    > $(F_ECO_REPORTS)/pin_probe/pins.txt; then \
+	    echo "PIN PROBE FAIL: the pin table check passed an abstract with a moved pin"; exit 1; \
+	fi
+	grep -E 'FAIL' $(F_ECO_REPORTS)/pin_probe/pins.txt
+	python3 scripts/moved_pin_lef.py $(F_VIEWS)/bartin_lde_f.lef --pin 'fs_in_data[77]' 'fs_out_data[77]' \
+	    --step 0.42 --upright -o $(F_ECO_REPORTS)/pin_probe/moved_bus.lef
+	if python3 scripts/check_pin_table.py $(F_PIN_TABLE) $(F_ECO_REPORTS)/pin_probe/moved_bus.lef \
+	    > $(F_ECO_REPORTS)/pin_probe/pins_bus.txt; then \
+	    echo "PIN PROBE FAIL: the pin table check passed an abstract with a frame-store bit moved"; exit 1; \
+	fi
+	grep -E 'FAIL' $(F_ECO_REPORTS)/pin_probe/pins_bus.txt
+	echo "PIN PROBE PASS: the pin table check failed on the moved pin and on the moved frame-store bit"
+
+f-floorplan-probe:
+	mkdir -p $(F_REPORTS)/floorplan_probe
+	python3 scripts/turned_macro_def.py $(F_RESULTS)/3_place.def 2 N \
+	    -o $(F_REPORTS)/floorplan_probe/turned.def
+	if $(F_FLOORPLAN_CHECK) --def $(F_REPORTS)/floorplan_probe/turned.def \
+	    > $(F_REPORTS)/floorplan_probe/check.txt; then \
+	    echo "FLOORPLAN PROBE FAIL: the floorplan check passed a macro in the wrong orientation"; exit 1; \
+	fi
+	grep '^FAIL' $(F_REPORTS)/floorplan_probe/check.txt
+	echo "FLOORPLAN PROBE PASS: the floorplan check failed on the macro in the wrong orientation"
 
 # POWER AT A STAGE
 # The workload runs on the stage's own netlist in the simulator, traced as SAIF, and every pin of

@@ -1109,10 +1109,14 @@ Pins
 The pins keep A's sides and order, at new positions. The floorplan script places them from the
 macros' places, as in A, and the table below is the pin check's reference (``doc/pins_compact.csv``).
 Positions are in um from the die's south-west corner, along the edge. Each group stands within
-the gap given by from and to, and its first and last pins at the positions given, to 5 nm. North
-and south pins stand at a pitch of 0.96 um, in the order listed, west to east. The frame-store
-pins stand at the same heights on both edges, bit 0 southmost, on the Metal5 tracks over the north
-outer row that the SRAM supply stripes leave free, so each bit runs straight across.
+the gap given by from and to, and every pin at its position, to 5 nm. North and south pins stand
+at a pitch of 0.96 um from the first, in the order listed, west to east. The frame-store pins
+stand at the same heights on both edges, bit 0 southmost, on the Metal5 tracks over the north
+outer row that the SRAM supply stripes leave free, so each bit runs straight across. Their
+positions are written into the table by ``make compact-pin-table`` from the row's macro edges
+(1213.38 and 1332.16 um) and the stripe settings: the 0.42 um tracks from 1 um inside the row's
+edges, less those within 0.63 um of a 2 um stripe (VDD at 6 um above the macro's edge and every
+28 um, VSS 4 um above each), leave 212 tracks, and bit b takes track floor(212 b / 147).
 
 .. csv-table::
    :file: pins_compact.csv

@@ -78,14 +78,27 @@ def main():
         for (first, a), (second, b) in zip(along, along[1:]):
             if b <= a:
                 wrong.append(f"{second} at {b:.3f} um not beyond {first} at {a:.3f} um")
-            elif row["pitch_um"] and abs(b - a - float(row["pitch_um"])) > TOLERANCE:
-                wrong.append(f"{second} {b - a:.3f} um from {first}, pitch {row['pitch_um']} um")
+
+        # Every pin stands at first + k x pitch, or where the group's positions put it.
+        if row.get("positions_um"):
+            expected = [float(value) for value in row["positions_um"].split()]
+        elif row["pitch_um"]:
+            expected = [float(row["first_um"]) + index * float(row["pitch_um"]) for index in range(len(names))]
+        else:
+            expected = []
+            wrong.append("the table gives neither a pitch nor every position")
+        if expected and len(expected) != len(names):
+            wrong.append(f"the table gives {len(expected)} positions for {len(names)} pins")
+        elif expected:
+            for name, position in zip(names, expected):
+                if name in positions and abs(positions[name] - position) > TOLERANCE:
+                    wrong.append(f"{name} at {positions[name]:.3f} um, the table gives {position:.3f} um")
         if wrong:
             fail(f"{row['group']}: {len(wrong)} faults, such as {'; '.join(wrong[:3])}")
         else:
             print(f"PASS {row['group']}: {len(names)} pins on the {edge} edge on {row['layer']} "
                   f"from {float(row['first_um']):.3f} to {float(row['last_um']):.3f} um in order, "
-                  f"within {low:.2f} to {high:.2f} um")
+                  f"each at its position within {low:.2f} to {high:.2f} um")
 
     # FRAME-STORE HEIGHTS
     bus = [(name, "fs_out_" + name[len("fs_in_"):]) for name in positions if name.startswith("fs_in_")]
