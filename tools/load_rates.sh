@@ -3,17 +3,18 @@
 set -uo pipefail
 design=$1
 out=$2
+sram=${SRAM:-RM_IHPSG13_1P_256x64_c2_bm_bist}
 mkdir -p "$out"
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-python3 - "$design" "$out" "$kit" <<'PY'
+python3 - "$design" "$out" "$kit" "$sram" <<'PY'
 import json, sys
-design_file, out, kit = sys.argv[1:]
+design_file, out, kit, sram = sys.argv[1:]
 design = json.load(open(design_file))
 bench = design["bench"]
 lines = ["+define+FUNCTIONAL", "--timescale " + bench.get("timescale", "1ns/1ps")]
 lines += design["files"]
-lines += [f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
+lines += [f"{kit}/sg13g2_sram/verilog/{sram}.v",
           f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
           f"-v {kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
           f"-v {kit}/sg13g2_stdcell/verilog/sg13g2_udp.v"]

@@ -1,19 +1,22 @@
 #!/usr/bin/env bash
-# Runs every bench run of design.json in Poppy, four-state, from the project root.
+# Runs every bench run of design.json (or the design file given third) in Poppy, four-state, from the
+# project root, with the SRAM master named by SRAM.
 set -uo pipefail
 out=${1:-build/bench_runs}
 seed=${2:-1}
+design=${3:-design.json}
+sram=${SRAM:-RM_IHPSG13_1P_256x64_c2_bm_bist}
 mkdir -p "$out/logs"
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-python3 - "$out" "$kit" <<'PY'
+python3 - "$out" "$kit" "$design" "$sram" <<'PY'
 import json, sys
-out, kit = sys.argv[1], sys.argv[2]
-design = json.load(open("design.json"))
+out, kit, design_file, sram = sys.argv[1:]
+design = json.load(open(design_file))
 bench = design["bench"]
 lines = ["+define+FUNCTIONAL", "--timescale " + bench.get("timescale", "1ns/1ps")]
 lines += design["files"]
-lines += [f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
+lines += [f"{kit}/sg13g2_sram/verilog/{sram}.v",
           f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
           f"-v {kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
           f"-v {kit}/sg13g2_stdcell/verilog/sg13g2_udp.v"]

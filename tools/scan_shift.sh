@@ -4,6 +4,7 @@ netlist=$1
 out=$2
 threads=${CHECK_THREADS:-3}
 lib=$FLOW_HOME/platforms/ihp-sg13g2/lib
+sram=${SRAM:-RM_IHPSG13_1P_256x64_c2_bm_bist}
 here=$(dirname "$0")/..
 mkdir -p "$out"
 
@@ -17,7 +18,7 @@ python3 "$here/scripts/scan_chains.py" "$netlist" --plusargs "$out/chains.args" 
 # Liberty gives the clock gate no model, so scripts/clock_gate_model.v stands in for it.
 timeout 300 yosys -q -p "read_liberty -ignore_miss_func $lib/sg13g2_stdcell_typ_1p20V_25C.lib;
     write_verilog -noattr $out/cells.v; design -reset;
-    read_liberty -lib $lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib;
+    read_liberty -lib $lib/${sram}_typ_1p20V_25C.lib;
     write_verilog -noattr -blackboxes $out/sram.v"
 
 # SHIFT

@@ -1,9 +1,10 @@
-# Synthesis of bartin_lde with gatesyn: gatesyn tools/synth.tcl OUT_DIR LANES [THREADS [RTL_DIR [SDC]]]
+# Synthesis of bartin_lde with gatesyn: [SRAM=MASTER] gatesyn tools/synth.tcl OUT_DIR LANES [THREADS [RTL_DIR [SDC]]]
 lassign $argv out_dir lanes threads rtl_dir sdc
 if {$rtl_dir eq ""} { set rtl_dir rtl }
 if {$sdc eq ""} { set sdc constraints/func.sdc }
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_256x64_c2_bm_bist
+if {[info exists ::env(SRAM)] && $::env(SRAM) ne ""} { set sram $::env(SRAM) }
 file mkdir $out_dir
 
 set_thread_count [expr {$threads eq "" ? 8 : $threads}]

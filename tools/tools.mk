@@ -9,7 +9,7 @@ SYNTH_STAGES = $(BUILD)/synth/stages
 # $(1) output folder, $(2) RTL folder, $(3) constraints (the base's when left out)
 define SYNTH_RUN
 	mkdir -p $(1)
-	timeout 1800 gatesyn tools/synth.tcl $(1) $(LANES) $(THREADS) $(2) $(3) > $(1)/synth.log 2>&1 \
+	SRAM=$(SRAM) timeout 1800 gatesyn tools/synth.tcl $(1) $(LANES) $(THREADS) $(2) $(3) > $(1)/synth.log 2>&1 \
 	    || (tail -20 $(1)/synth.log; exit 1)
 	grep -A6 '^cells' $(1)/synth.log
 endef
@@ -95,7 +95,7 @@ define EQUIV_RUN
 	    --lib $(KIT)/lib/$(SRAM)_slow_1p08V_125C.lib --remove-port scan_out --threads $(THREADS) \
 	    --findings $(4)/in/findings.txt -o $(4)/in/ref.v $(2) > $(4)/ref.log 2>&1
 	cp -r $(3) $(4)/in/st
-	sed 's|PLATFORM|$(KIT)|g' tools/eqcheck_job.yaml > $(4)/job.yaml
+	sed -e 's|PLATFORM|$(KIT)|g' -e 's|SRAM|$(SRAM)|g' tools/eqcheck_job.yaml > $(4)/job.yaml
 	cd $(4) && status=0 && timeout 3000 eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
 	    tail -3 $(4)/run.log; exit $$status
 endef
