@@ -47,6 +47,16 @@ COMPACT_SYNTH_STAGES = $(BUILD)/synth_compact/stages
 $(COMPACT_SYNTH_NETLIST): $(REVISION_D)/applied constraints/func_b.sdc tools/synth.tcl
 	$(call SYNTH_RUN,$(BUILD)/synth_compact,$(REVISION_D)/rtl,constraints/func_b.sdc)
 
+# Revision F is revision D's function on four 512x64 macros, synthesized against revision B's
+# constraints. Its rules give SRAM as F's master, which the synthesis and equivalence runs read.
+F_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+F_SYNTH_NETLIST = $(BUILD)/synth_f/bartin_lde.v
+F_SYNTH_STAGES = $(BUILD)/synth_f/stages
+
+$(F_SYNTH_NETLIST): SRAM = $(F_SRAM)
+$(F_SYNTH_NETLIST): $(REVISION_F)/applied constraints/func_b.sdc tools/synth.tcl
+	$(call SYNTH_RUN,$(BUILD)/synth_f,$(REVISION_F)/rtl,constraints/func_b.sdc)
+
 # The speed grade's netlist is the frozen RTL synthesized against its own 150 MHz constraints.
 G150_SYNTH_NETLIST = $(BUILD)/synth_150/bartin_lde.v
 G150_SYNTH_STAGES = $(BUILD)/synth_150/stages
@@ -83,6 +93,7 @@ EQUIV_DIR_D = $(realpath $(BUILD))/eqcheck_d
 EQUIV_DIR_150 = $(realpath $(BUILD))/eqcheck_150
 EQUIV_DIR_E = $(realpath $(BUILD))/eqcheck_e
 EQUIV_DIR_COMPACT = $(realpath $(BUILD))/eqcheck_compact
+EQUIV_DIR_F = $(realpath $(BUILD))/eqcheck_f
 KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 
