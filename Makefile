@@ -994,7 +994,7 @@ F_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --netlist $(F_SYNTH_NETLI
     --config flow/config.mk flow/config_f.mk
 
 .PHONY: f-synth f-floorplan f-place f-cts f-route f-final f-eco \
-    f-views f-clean f-classes f-hold-correlation f-units f-pins f-pin-probe f-floorplan-probe \
+    f-views f-clean f-classes f-hold-correlation f-units f-pin-table f-pins f-pin-probe f-floorplan-probe \
     f-picture
 
 f-synth: $(F_RESULTS)/1_2_yosys.v $(F_KIT_LIBS)
@@ -1159,6 +1159,11 @@ f-picture:
 # position, and the frame-store pins' equal heights. The probes are the derivative's, and the
 # floorplan probe shows the floorplan check failing on a placed DEF with a macro turned over.
 F_PIN_TABLE = doc/pins_f.csv
+
+# The frame-store groups' positions in the table are written from the north row's macro edges and
+# the SRAM stripe settings (specification, Revision F, Pins).
+f-pin-table:
+	python3 scripts/bus_pin_positions.py $(F_PIN_TABLE) --row 941.22 1132.56 --stripes 6 2 2 28 -o $(F_PIN_TABLE)
 
 f-pins:
 	python3 scripts/check_pin_table.py $(F_PIN_TABLE) $(F_VIEWS)/bartin_lde_f.lef \

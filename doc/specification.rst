@@ -1143,6 +1143,186 @@ slews 20% under the limit, and hold 0.02 ns. The hold margin covers the flow's l
 against sign-off at the fast corner, from ``make compact-hold-correlation`` on the derivative's own
 routed layout.
 
+Revision F
+----------
+
+Revision F is revision D's function on four 512x64 SRAM macros
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 x 191.34 um, 0.600 mm2 in all) in place of the eight
+256x64 macros. It is laid out anew in the camera processor's next slot, a die of 2,060.00 x
+1,160.00 um (2,389,600 um2), 14.7% under the compact derivative's and 26.6% under A's. It is signed
+off as level ``bartin_lde_f`` at the B stepping's targets: 133 MHz, setup uncertainty 3% of each
+period, hold uncertainty 60 ps, signal transition 0.9 ns, clock-path transition 0.6 ns and the
+released port budgets. Static IR drop stays at most 2% a rail, hold buffers under 8% of cell area
+and the image time at most 738,888 cycles. Nothing of A to E, the grade or the compact derivative
+changes.
+
+The memory set and the slot are F's own targets. The requirements' eight 256x64 macros in two
+bands of four, and their outline, are those of the released block, which every other level keeps.
+F's macro master, bank count and rows, its slot and its starting utilization are settings of its
+own (``SRAM``, ``BANK_COUNT``, ``BANK_PLACES``, ``SLOT`` and ``SLOT_UTILIZATION`` in
+``flow/config_f.mk``), which the floorplan script and the floorplan check read.
+
+Function
+~~~~~~~~
+
+Every port behaves as in D, except that ``ID`` reads 0x4C44_0301 (stepping 3). The reports are
+D's for every image and setting, because the bank count changes only where a word is kept, never
+what a lane reads. The patch ``eco/revision_f.patch`` is applied by ``make revision-f`` to a copy of
+D's patched sources in ``build/revision_f``, as E's is, and changes:
+
+- ``BANKS`` to 4 and the word address to 9 bits, with the wrapper ``lde_sram_512x64``;
+- the image writer, which writes word w to bank w mod 4 at address w / 4;
+- the bank interfaces and the arbiter, which grants four banks under the same single rotating
+  lane priority;
+- each lane's request and crossbar: pixel x of row r lies in bank x[4:3] at address {r, x[6:5]};
+- the sample tag's bank field, now two bits, so that the following bank wraps from 3 to 0, where
+  the next word lies at the next address;
+- the top's request halves for each bank.
+
+The model is unchanged, and the testbench is D's with only the expected ``ID`` changed. The
+synthesis, scan-shift, testbench, reset, equivalence and layout scripts take the macro master and
+the bank places as settings, and every other level keeps its own.
+
+A coarse wave of 12 lanes starts on consecutive quarter-pixel offsets at one slope and spans 2.75
+pixels, at most five pixels with the second pixel of each sample. It therefore needs at most two
+words, in banks b and b + 1 mod 4, which always differ. At the reset settings a refinement wave
+stays within about 5.5 pixels at row 127, so neither D nor F has conflicts there, and the
+workload's image time and directed image 1 equal D's. Conflicts that only F has need lane words
+four apart (25 pixels or more), which only wide refinement settings reach, such as the engine
+run's ``CURVE_STEP`` of 255 and the random settings. Even with every refinement sample taken alone
+an image takes about 482,000 cycles.
+
+Memories and timing
+~~~~~~~~~~~~~~~~~~~
+
+The 512x64 macro's clock to output is 6.42 to 6.48 ns at the slow corner (256x64: 5.15 ns), 6.80
+ns with the 5% derate. Against the 7.518 ns period, the scan flop's setup of about 0.2 ns, about
+0.1 ns of clock derate and the 0.226 ns of uncertainty leave about 0.2 ns without a lead. We keep
+A's SRAM clock lead of 0.8 ns and the read-data registers right under the ``A_DOUT`` pins with no
+logic between, which gives the read path about 1.0 ns of slack. The write data reaching the far
+bank of a row has about 3 ns of setup left. The 512x64's input setup and hold tables equal the
+256x64's at both corners, so the lead's hold margins at the macro inputs carry over.
+
+A read costs about 68.9 pJ at the typical corner against 49.6 pJ, and the count of reads is D's,
+so the macros draw about 39% more, about 5 mW over D's 12.9 mW (estimate from the kit's typical
+Liberty). F has no power goal. Its power by group is recorded against D's and the compact
+derivative's.
+
+The BIST inputs are tied as in A, with one more address bit a macro. In shift mode the case
+analysis on ``scan_en`` removes the path from ``A_DOUT`` through the read-data registers, as in A.
+
+Outline
+~~~~~~~
+
+The die is the slot. The core keeps A's ring margins on the west and south sides and is snapped
+inward to the site and row grid on the east and north, as for the compact derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact derivative (run 23)
+     - revision F
+     - derived from
+   * - die
+     - 2060.00 x 1360.00 um
+     - 2060.00 x 1160.00 um
+     - the slot
+   * - core
+     - 2019.36 x 1311.66 um, 2.649 mm2
+     - 2019.36 x 1111.32 um (4,207 sites by 294 rows), 2.244 mm2, at (20.16, 22.68) um
+     - the die less the ring margins, snapped inward to the grid
+   * - ring margins
+     - 20.16 um west, 20.48 um east, 22.68 um south, 25.66 um north
+     - 20.16 um west, 20.48 um east, 22.68 um south, 26.00 um north
+     - the ring's 16.5 um and the grid
+   * - starting utilization
+     - 53.7%
+     - 53.4% (1.198 mm2 of synthesized cells and macros)
+     - the synthesized netlist over the core
+   * - macro rows
+     - two bands of four, 70.22 um channels
+     - one row of two north at y = 941.22 um (R0) and one of two south at y = 22.68 um (MX), no
+       channel
+     - the core's top and bottom rows
+   * - middle gap
+     - 160 um
+     - 90 um (984.64 to 1074.72 um)
+     - the widest pin group over it and two 10 um halos
+   * - side gaps
+     - 145.0 um west, 145.3 um east
+     - 180.0 um west, 180.3 um east
+     - what the middle gap leaves; about 142 um are needed
+   * - centre band
+     - 693.92 um high, 1.401 mm2
+     - 727.20 um high, 1.468 mm2
+     - what the two macro rows leave
+
+With one row of macros on each side, the middle gap's upright wires are only its own pins' and the
+frame-store repeaters', so the pin groups over it set its width, not the escape wires of A's
+outer banks. The result, clock and reset group has 69 pins at 0.96 um, 65.28 um from first to
+last, and the image group 63.36 um, so with both 10 um halos the gap needs at least 85.3 um. The
+floorplan script rounds it up to 90 um. A gap sized from its upright wires alone (67 wires at 2.5
+usable tracks per um plus the halos, 50 um) would leave the ends of both groups over the macros,
+whose Metal2 and Metal4 are blocked.
+
+Each side gap must hold a frame-store stage beside the north row and the band's top. Without a
+north channel the stage's height is the 192.78 um from the row's lower edge to the core's top
+plus 120 um of band (``FS_STAGE_REACH``), 312.78 um. The stage's 24,800 um2 at the placement
+density of 60% then take 132 um of width, and 10 um of halo make 142 um, against 180 um.
+
+Frame-store bus
+~~~~~~~~~~~~~~~
+
+The bus runs on Metal5 over the north row, which is 191.34 um high and leaves 341 free Metal5
+tracks between its supply stripes for the 147 pins. Each of the 145 bits between the stages
+stands at one level in both stages and in the middle gap, with the compact derivative's drivers
+and ``sg13g2_buf_8`` repeaters, and both halves of each bit kept from the repair. Both levels lie
+within the north row's height. With a single north row, the row's middle height (1036.89 um)
+divides them: the inner level runs from the stage regions' foot at 821.22 um up to it, 215.67
+um, and the outer level from it to the core's top, 97.11 um. The southmost bits 0 to 99 take the
+inner level, in the share of its height, and bits 100 to 144 and the stages' handshake the outer
+level. The repeaters of each level stand in the middle gap in the same half of the row's height.
+
+Centre band
+~~~~~~~~~~~
+
+The band holds about 0.73 mm2 of placed cells at about 50% density, against the compact
+derivative's 56%, which leaves room for the B stepping's hold and slew repair. The lane array
+needs about 0.59 mm2 at 65%, about 920 um wide over the band's height between the bank strips,
+and keeps the far lane within about 1,030 um of the arbiter, as the compact derivative's run 23
+did (+0.494 ns on the arbitration loop). The loop is checked at the first placement.
+
+Pins
+~~~~
+
+The pins keep A's sides and order, at new positions, and the table below is the pin check's
+reference (``doc/pins_f.csv``). Positions are in um from the die's south-west corner, along the
+edge. Each group stands within the span given by from and to, and every pin at its position to 5
+nm: north and south pins at a pitch of 0.96 um from the first, west to east in the order listed,
+and the frame-store pins on the free Metal5 tracks over the north row. Those positions are written
+into the table by ``make f-pin-table`` from the row's macro edges (941.22 and 1132.56 um) and the
+stripe settings, as for the compact derivative: 341 free tracks, and bit b on track
+floor(341 b / 147).
+
+.. csv-table::
+   :file: pins_f.csv
+   :header-rows: 1
+
+The 117 register-file and test pins take 111.4 um of the 180 um south-west gap, beside bank 2.
+
+Layout
+~~~~~~
+
+F is a flow variant of the compact derivative's (``flow/config_f.mk``), with B's constraint files
+unchanged, since no constraint names a bank instance. Its grid keeps A's structure, with the
+Metal5 stripes over the four macros, and it keeps the SRAM clock lead, the bank register strips,
+the frame-store levels and drivers, the grade's spare-cell islands and E's port-buffer hook.
+TopMetal2 stays empty, and signals route on Metal1 to Metal5. The middle gap level with the south
+row is not blocked as A's is, since no channel opens into it. The layout ends with a timing ECO
+on the routed database, whose hold margin comes from F's own correlation of the flow with
+sign-off (``make f-hold-correlation``).
+
 Release 1.0
 -----------
 

@@ -11,7 +11,7 @@ export SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 export SLOT = 2060.00 1160.00
 export DIE_AREA = 0 0 2060.00 1160.00
 export CORE_AREA = 20.16 22.68 2039.52 1134.00
-export SLOT_UTILIZATION = 0.540
+export SLOT_UTILIZATION = 0.534
 
 # MACROS
 # One row of two north (R0) and one row of two south (MX), every macro's pins facing the centre
