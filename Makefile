@@ -993,7 +993,7 @@ F_CORNER_REPORT = LAYOUT_SDC=$(CURDIR)/constraints/func_b.sdc LAYOUT_ODB=$(F_RES
 F_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --netlist $(F_SYNTH_NETLIST) \
     --config flow/config.mk flow/config_f.mk
 
-.PHONY: f-synth f-floorplan f-place f-cts f-route f-final f-eco \
+.PHONY: f-synth f-floorplan f-place f-cts f-global-route f-route f-final f-eco \
     f-views f-clean f-classes f-hold-correlation f-units f-pin-table f-pins f-pin-probe f-floorplan-probe \
     f-picture
 
@@ -1032,7 +1032,7 @@ f-cts: f-place
 	grep -h '^TREE' $(F_REPORTS)/cts_tree_*.rpt
 	grep -A3 '^tns' $(F_LOGS)/4_1_cts.log
 
-f-route: f-cts
+f-global-route: f-cts
 	$(F_FLOW) $(F_RESULTS)/5_1_grt.odb
 	LAYOUT_ODB=$(F_RESULTS)/5_1_grt.odb LAYOUT_DEF=$(F_RESULTS)/5_1_grt.def $(PNR_RUN) flow/write_def.tcl > /dev/null
 	LAYOUT_DEF=$(F_RESULTS)/5_1_grt.def LAYOUT_PICTURE=$(F_REPORTS)/global_route.png \
@@ -1041,6 +1041,14 @@ f-route: f-cts
 	    $(VIEWER) flow/picture.tcl > $(F_LOGS)/global_route_picture.log
 	grep -A9 'Final congestion report' $(F_LOGS)/5_1_grt.log
 	grep -A5 '^wns' $(F_LOGS)/5_1_grt.log
+	if [ -e $(F_REPORTS)/congestion.rpt ]; then \
+	    $(PYTHON_EXE) scripts/congestion_regions.py $(F_REPORTS)/congestion.rpt $(F_RESULTS)/5_1_grt.def; \
+	else \
+	    grep -A9 'Final congestion report' $(F_LOGS)/5_1_grt.log | grep -Eq '^Total .* 0 / +0 / +0$$' \
+	        && echo "REGIONS no gcell edge over capacity"; \
+	fi
+
+f-route: f-global-route
 	$(F_FLOW) route
 
 f-final: f-route
@@ -1419,14 +1427,16 @@ SIGNOFF_D = timeout 5400 signoff run signoff/bartin_lde_d.toml
 SIGNOFF_150 = timeout 5400 signoff run signoff/bartin_lde_150.toml
 SIGNOFF_E = timeout 5400 signoff run signoff/bartin_lde_e.toml
 SIGNOFF_COMPACT = timeout 5400 signoff run signoff/bartin_lde_compact.toml
+SIGNOFF_F = timeout 5400 signoff run signoff/bartin_lde_f.toml
 
-ci: revision-c revision-d revision-e
+ci: revision-c revision-d revision-e revision-f
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 	$(SIGNOFF_C) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function_c
 	$(SIGNOFF_D) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function_d
 	$(SIGNOFF_150) --only lock,design,bench -j 8 --out build/signoff/ci_function_150
 	$(SIGNOFF_E) --only lock,design,bench -j 8 --out build/signoff/ci_function_e
 	$(SIGNOFF_COMPACT) --only lock,design -j 8 --out build/signoff/ci_function_compact
+	$(SIGNOFF_F) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function_f
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.def
@@ -1436,6 +1446,9 @@ ci: revision-c revision-d revision-e
 	$(SIGNOFF_E) --early $(E_RESULTS)/3_place.def
 	$(MAKE) compact-place
 	$(SIGNOFF_COMPACT) --early $(COMPACT_RESULTS)/3_place.def
+	$(MAKE) f-place
+	$(MAKE) f-floorplan-probe
+	$(SIGNOFF_F) --early $(F_RESULTS)/3_place.def
 
 # SIGN-OFF
 # All four revisions and the 150 MHz grade from the committed files: the base layout, its hold and
@@ -1445,12 +1458,13 @@ ci: revision-c revision-d revision-e
 # and the grade's GDS. Every step after the views runs, and the list of those that failed ends the
 # run. The record of figures is written by a run of its own (--record), which --release does not
 # take.
-SIGNOFF_STEPS = signoff-a signoff-b signoff-c signoff-d signoff-150 signoff-e signoff-compact g150-pins e-pins \
-    compact-pins compact-pin-probe power-groups checks-a checks-b checks-c checks-d checks-150 checks-e checks-compact \
-    antenna-d antenna-150 antenna-e antenna-compact
+SIGNOFF_STEPS = signoff-a signoff-b signoff-c signoff-d signoff-150 signoff-e signoff-compact signoff-f g150-pins e-pins \
+    compact-pins compact-pin-probe f-pins f-pin-probe power-groups checks-a checks-b checks-c checks-d checks-150 checks-e \
+    checks-compact checks-f antenna-d antenna-150 antenna-e antenna-compact antenna-f
 G150_CHECK_LAYOUT = build/flow/results/ihp-sg13g2/bartin_lde/g150_eco
 E_CHECK_LAYOUT = build/flow/results/ihp-sg13g2/bartin_lde/e_eco
 COMPACT_CHECK_LAYOUT = build/flow/results/ihp-sg13g2/bartin_lde/compact_eco
+F_CHECK_LAYOUT = build/flow/results/ihp-sg13g2/bartin_lde/f_eco
 
 .PHONY: $(SIGNOFF_STEPS)
 
@@ -1462,6 +1476,7 @@ signoff:
 	$(MAKE) g150-views
 	$(MAKE) e-views
 	$(MAKE) compact-views
+	$(MAKE) f-views
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "SIGNOFF STEP $$step"; \
@@ -1490,6 +1505,9 @@ signoff-e:
 
 signoff-compact:
 	$(SIGNOFF_COMPACT) --release -j 14
+
+signoff-f:
+	$(SIGNOFF_F) --release -j 14
 
 checks-a:
 	$(MAKE) own-checks
@@ -1524,12 +1542,23 @@ checks-compact:
 	    --lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef --changed-pct 4 --hold-pct 8 || status=1; \
 	exit $$status
 
+# F's own checks run with its macro master, and add the hold cells' share as the derivative's do.
+checks-f:
+	status=0; \
+	$(MAKE) own-checks CHECKS=build/checks_f CHECK_LAYOUT=$(F_CHECK_LAYOUT) SRAM=$(F_SRAM) CHECK_BANKS=4 \
+	    CHECK_SYNTH=$(F_SYNTH_NETLIST) CHECK_RTL="$(F_RTL)" CHECK_ID=4c440301 CHECK_SDC_SUFFIX=_b \
+	    CHECK_CONFIG=flow/config_f.mk || status=1; \
+	python3 scripts/eco_budget.py --base $(F_RESULTS)/6_final.def --eco $(F_CHECK_LAYOUT)/6_final.def \
+	    --lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(F_SRAM).lef --changed-pct 4 --hold-pct 8 || status=1; \
+	exit $$status
+
 # Power of A, the grade, D and E by group and by unit, from the workload power of each one's
 # sign-off run.
 power-groups:
 	python3 scripts/power_groups.py --units A=build/signoff/bartin_lde/power/instances.tsv \
 	    grade=build/signoff/bartin_lde_150/power/instances.tsv D=build/signoff/bartin_lde_d/power/instances.tsv \
-	    E=build/signoff/bartin_lde_e/power/instances.tsv compact=build/signoff/bartin_lde_compact/power/instances.tsv
+	    E=build/signoff/bartin_lde_e/power/instances.tsv compact=build/signoff/bartin_lde_compact/power/instances.tsv \
+	    F=build/signoff/bartin_lde_f/power/instances.tsv
 
 antenna-d:
 	$(MAKE) antenna-strict CHECKS=build/checks_d CHECK_LAYOUT=build/flow/results/ihp-sg13g2/bartin_lde/eco_d
@@ -1542,3 +1571,6 @@ antenna-e:
 
 antenna-compact:
 	$(MAKE) antenna-strict CHECKS=build/checks_compact CHECK_LAYOUT=$(COMPACT_CHECK_LAYOUT)
+
+antenna-f:
+	$(MAKE) antenna-strict CHECKS=build/checks_f CHECK_LAYOUT=$(F_CHECK_LAYOUT)

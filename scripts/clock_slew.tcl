@@ -82,8 +82,10 @@ foreach tree {clk fs_clk} {
     puts [format "CLOCK SLEW %s %s %s tree: %d pins, worst %.3f ns at %s" $corner $mode $tree \
         [dict get $count $tree] $slew $name]
 }
-if {$sram_count != 8} {
-    puts "CLOCK SLEW FAIL: $corner $mode, $sram_count SRAM clock pins in the tree, expected 8"
+set banks 8
+if {[info exists ::env(CHECK_BANKS)]} { set banks $::env(CHECK_BANKS) }
+if {$sram_count != $banks} {
+    puts "CLOCK SLEW FAIL: $corner $mode, $sram_count SRAM clock pins in the tree, expected $banks"
     incr failures
 }
 puts [format "CLOCK SLEW %s %s SRAM clock pins: worst %.3f ns at %s (target 0.2 ns)" $corner $mode \
