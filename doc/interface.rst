@@ -6,7 +6,7 @@ candidate path through it, refines the best two candidates of each image half wi
 parabolas, and sends a header beat and up to four lane boundaries for every image. This note gives
 everything that is seen at the ports and registers, so that a bench can be written from it. The
 frame-store bus passes through the block on its own clock and has no logical connection to the
-engine. The note describes release 1.5. Revisions A and B (release 1.0) behave alike, since B
+engine. The note describes release 1.6. Revisions A and B (release 1.0) behave alike, since B
 differs from A only in its layout. Revision C adds two flags to the header beat and is otherwise
 the same. Revision D is C with the ``STEPPING`` field of ``ID`` (Register file). Revision E
 (release 1.4) is D laid out anew with clock gates for lower power: its ports, registers and
@@ -14,7 +14,10 @@ behaviour are D's in every cycle, and only ``ID`` differs. The 150 MHz speed gra
 signed off in 1.3.1) is A's RTL laid out for a 6.666 ns ``clk``: its ports, registers, ``ID`` and
 behaviour are A's in every cycle, and only the clock periods differ. The compact derivative
 (release 1.5) is D laid out anew in a smaller outline: its ports, registers, ``ID`` and behaviour
-are D's in every cycle, and only its pin positions differ (integration notes).
+are D's in every cycle, and only its pin positions differ (integration notes). Revision F
+(release 1.6) is D's function on four larger SRAM macros in place of eight: its ports, registers
+and reports are D's, ``ID`` reads its own stepping, and ``CYCLES`` can read more than D's under
+wide refinement settings (Register file).
 
 Clocks and resets
 -----------------
@@ -434,8 +437,18 @@ can't tell A, B and C apart from ``ID``:
    * - E
      - 0x02
      - 0x4C44_0201
+   * - F
+     - 0x03
+     - 0x4C44_0301
 
-A later stepping takes the next code, 0x03 for the stepping after E, and so on.
+A later stepping takes the next code, 0x04 for the stepping after F, and so on.
+
+In revision F, four lanes' words can fall into one bank at different addresses where D's eight
+banks kept them apart, and the losing lanes retry, so ``CYCLES`` may read more than D's for the
+same image and settings. The reports are the same. At the reset settings no wave of lanes meets
+such a conflict, and ``CYCLES`` reads D's value (377,846 for the workload's image, 376,417 for
+the testbench's directed image 1). With ``CURVE_STEP`` at 255 the testbench's engine run took
+756,334 cycles in F against 755,898 in D.
 
 An access to any other address of the 256 is unmapped. Its read returns 0 with ``RRESP = SLVERR``
 (``2'b10``), and its write changes nothing and returns ``BRESP = SLVERR``. Every mapped access
