@@ -25,7 +25,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place cts route final gds doc-picture views eco eco-views ci-flow equiv early clean-flow bench ci signoff \
     revision-c synth-c eco-c eco-c-views revision-d synth-d eco-d eco-d-views mask-compare mask-probe revision-e \
-    revision-f
+    revision-f bench-f
 
 # SRAM VIEWS
 # The flow reads copies of the SRAM's Liberty in which A_DOUT may drive the range of its tables.
@@ -414,6 +414,22 @@ revision-f: $(REVISION_F)/applied
 load-rates: $(REVISION_D)/applied
 	mkdir -p build/load_rates
 	tools/load_rates.sh eco/revision_d.json build/load_rates | tee build/load_rates/rates.txt
+
+# BANK CONFLICTS
+# Cycles in which the arbiter holds a lane with a bank request, in the workload and engine runs and
+# eight seeds of the random run of revisions D and F, with each image's time (specification,
+# Revision F).
+.PHONY: bank-conflicts
+
+BANK_CONFLICT_SEEDS = 1 2 3 4 5 6 7 8
+
+bank-conflicts: $(REVISION_D)/applied $(REVISION_F)/applied
+	rm -rf build/bank_conflicts
+	mkdir -p build/bank_conflicts
+	RANDOM_SEEDS="$(BANK_CONFLICT_SEEDS)" tools/bank_conflicts.sh eco/revision_d.json build/bank_conflicts/d \
+	    | tee build/bank_conflicts/d.txt
+	RANDOM_SEEDS="$(BANK_CONFLICT_SEEDS)" SRAM=$(F_SRAM) tools/bank_conflicts.sh eco/revision_f.json build/bank_conflicts/f \
+	    | tee build/bank_conflicts/f.txt
 
 # SPEED GRADE
 # The 150 MHz grade is the frozen RTL synthesized against its own constraints and laid out anew
@@ -1413,6 +1429,11 @@ clean-flow:
 # Every run of design.json in the project's own simulator, four-state.
 bench:
 	tools/run_bench.sh build/bench_runs
+
+# Revision F's runs in the same simulator, on the patched copy as it stands (make revision-f first).
+# An out-of-range bank select reads X there, where sign-off's two-state build truncates the index.
+bench-f:
+	SRAM=$(F_SRAM) tools/run_bench.sh build/bench_runs_f 1 eco/revision_f.json
 
 # CONTINUOUS INTEGRATION
 # The function checks of sign-off (with coverage since the RTL freeze) for the frozen RTL of
