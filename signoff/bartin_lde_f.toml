@@ -121,3 +121,125 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the RTL and the synthesized netlist have the scan ports unconnected"
+
+# FAULTS OF REVISION F
+# Mutants of the four-bank logic, planted in the patched RTL that make builds in build/revision_f.
+# Each must fail the testbench.
+[[fault]]
+patch = "tests/cases/fault_f_writer_word_9_bank_0.patch"
+fails = "bench"
+
+# Only samples whose second pixel lies at column 32, 64, 96 or 0 of a row read the wrapped word.
+[[fault]]
+patch = "tests/cases/fault_f_lane_wrap_step_lost.patch"
+fails = "bench"
+
+# Sign-off's two-state build truncates the out-of-range bank index to bank 0, the right one, so
+# no run of it can show this fault. The project's four-state simulator reads X there.
+[[fault]]
+patch = "tests/cases/fault_f_lane_following_bank_4.patch"
+command = "make bench-f"
+says = "FAIL +test=engine"
+
+# Only lanes 32 pixels apart on one row ask one bank for two quarters, as in the engine run's
+# wide refinement waves.
+[[fault]]
+patch = "tests/cases/fault_f_arbiter_quarter_unchecked.patch"
+fails = "bench"
+
+# The lane waits for a grant of its own instead of taking the broadcast, so only the pinned image
+# time of directed image 1 shows it.
+[[fault]]
+patch = "tests/cases/fault_f_arbiter_broadcast_misses_lane_11.patch"
+fails = "bench"
+
+# Only a lane whose two words are split between lanes advances with one of them lost, as in the
+# engine run's wide refinement waves.
+[[fault]]
+patch = "tests/cases/fault_f_arbiter_advance_one_word.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_f_sram_address_bit_8.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_f_top_quarters_mirrored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_f_pkg_quarter_one_bit.patch"
+fails = "bench"
+
+# FAULTS OF REVISION D
+# D's faults of the stepping code and of the read-data bit that carries it, made again on
+# build/revision_f. The two ID faults read E's code and the code of A to C against stepping 3.
+[[fault]]
+patch = "tests/cases/fault_f_d_stepping_02.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_f_d_old_code.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_f_d_bit_8_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_f_d_bit_8_every_read.patch"
+fails = "bench"
+
+# Only the id run's held reads, with ARADDR parked at ID, show this one.
+[[fault]]
+patch = "tests/cases/fault_f_d_decode_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_f_d_bit_8_held.patch"
+fails = "bench"
+
+# Only the id run's writes under every strobe pattern show this one.
+[[fault]]
+patch = "tests/cases/fault_f_d_writable_byte_1.patch"
+fails = "bench"
+
+# C's write response, not new logic, planted because the id run judges it on every ID write
+[[fault]]
+patch = "tests/cases/fault_f_d_write_slverr.patch"
+fails = "bench"
+
+# FAULTS OF REVISION C
+# C's faults of the header flags, made again on build/revision_f, whose peak finder and result
+# sender are C's files unchanged.
+[[fault]]
+patch = "tests/cases/fault_f_c_overflow_at_16.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_f_c_halves_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_f_c_not_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_f_c_bits_24_23.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_f_c_bits_swapped_with_long.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_f_c_every_peak.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_f_c_kept_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_f_c_dropped_only.patch"
+fails = "bench"
