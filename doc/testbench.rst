@@ -789,3 +789,204 @@ plants the faults of both revisions, which the configurations of C and D plant o
 
 In run 23's sign-off the bench caught all 16 faults, and the mutants stood at 26 of 30, with
 survivors 9, 14, 17 and 25, as D's.
+
+Revision F
+----------
+
+Revision F is revision D's function on four 512x64 banks and reads 0x4C44_0301 from ``ID``. Its
+testbench is D's with the expected stepping set to 0x03 and the id run's hand value 4C44_0301, made
+by the tb hunks of ``eco/revision_f.patch``. The reference model is unchanged, and F's design file
+(``eco/revision_f.json``) runs D's twelve runs. No test was added, so every check of D's bench is
+kept as it is.
+
+Runs and image times
+~~~~~~~~~~~~~~~~~~~~
+
+All twelve runs pass (``signoff run signoff/bartin_lde_f.toml --only
+lock,design,bench,coverage,mutants -j 6 --out build/signoff/f_mutants``, bench 16 of 16 items,
+``rtl_simulation_s`` 18.0). Every run keeps D's cycle count except the engine run, whose image with
+``CURVE_STEP`` 255 waits on bank conflicts that only four banks have:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision D
+     - revision F
+   * - workload image time (``FIGURE image_cycles``)
+     - 377,846
+     - 377,846
+   * - directed image 1, pinned
+     - 376,417
+     - 376,417
+   * - ``+test=engine``, clk cycles of the run
+     - 755,898
+     - 756,334
+   * - ``+test=random +seed=1``, image time
+     - 374,124
+     - 374,124
+
+The four-state runs of ``make bench-f`` (build/bench_runs_f) pass as well, in 2 minutes 9 seconds.
+
+Bank conflicts
+~~~~~~~~~~~~~~
+
+A conflict cycle is a clk cycle in which at least one lane with a bank request is not advanced by
+the arbiter. Lane stalls count each held lane in each such cycle. No request is lost in either
+revision: a held lane offers the same banks until it is granted, which the monitor checks in every
+run (0 lost requests). ``make bank-conflicts`` binds the monitor (``scripts/bank_conflicts.sv``)
+into the bench in the project's simulator and writes ``build/bank_conflicts/d.txt`` and ``f.txt``.
+That simulator draws other random images than sign-off's build, and gives 377,720 cycles for the
+workload image. The coarse sweep had no conflict in any run. The refinement counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run and image
+     - image time D
+     - image time F
+     - conflict cycles (lane stalls) D
+     - conflict cycles (lane stalls) F
+   * - ``+test=workload``
+     - 377,720
+     - 377,720
+     - 0
+     - 0
+   * - ``+test=engine``, first image (edge members)
+     - 378,650
+     - 378,650
+     - 0
+     - 0
+   * - ``+test=engine``, second image (``CURVE_STEP`` 255)
+     - 376,985
+     - 377,421
+     - 30 (135)
+     - 617 (3,291)
+   * - ``+test=random +seed=1``
+     - 368,487
+     - 368,487
+     - 0
+     - 0
+   * - ``+test=random +seed=2``
+     - 379,238
+     - 379,560
+     - 0
+     - 444 (2,015)
+   * - ``+test=random +seed=3``
+     - 376,794
+     - 377,153
+     - 0
+     - 479 (2,552)
+   * - ``+test=random +seed=6``
+     - 371,836
+     - 372,151
+     - 0
+     - 400 (2,726)
+
+Seeds 4, 5, 7 and 8 gave no conflict in either revision and equal image times. F's engine image is
+436 cycles longer than D's, as is the sign-off's engine run.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Coverage is 99.74% of lines and 98.83% of branches, with the same two lines and four branch arms
+missed as in revision A (Coverage misses above). The bench catches 26 of the 30 mutants of F's
+draw and 20 of the 20 in control logic (run ``build/signoff/f_mutants``). The four survivors
+change no port, but no proof of that runs in the build, so they count as survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - in short
+   * - 11
+     - ``lde_bank.sv:58``, bank 2's ``read_issued`` set by writes as well as reads
+     - the capture and source registers also load after each write of an image. Writes stop before
+       the sweep starts, so every sample's own read replaces that value before its tag reaches the
+       crossbar
+   * - 14
+     - ``lde_gather_lane.sv:114``, lane 1's inside test ignores position bit 27
+     - as A's survivor 14: no position reaches 2^27
+   * - 17
+     - ``lde_peak_finder.sv:477``, ``take`` stuck at 1 in the pick slots' write condition
+     - as A's survivor 17
+   * - 24
+     - ``lde_gather_lane.sv:171``, lane 7's sample gate enable held high by ``tag_valid[0]``
+       stuck at 1
+     - as A's survivor 25: the gate is always open, and only the lane's power differs
+
+Faults
+~~~~~~
+
+The faults are patches of the copy in ``build/revision_f`` (``tests/cases/fault_f_*.patch``), all
+25 listed in F's sign-off configuration and all caught (``signoff run signoff/bartin_lde_f.toml
+--only faults -j 6 --out build/signoff/f_faults``, faults 25 of 25). C's eight and D's eight are
+made again on ``build/revision_f`` under the names ``fault_f_c_*`` and ``fault_f_d_*``. The two
+``ID`` faults now read 0x4C44_0201 (``stepping_02``) and 0x4C44_0001 (``old_code``) against F's
+0x4C44_0301. F adds nine of its own, at least one in every unit that the patch changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - unit
+     - change
+     - failing runs
+   * - ``writer_word_9_bank_0``
+     - image writer
+     - word 9 of every row is written to bank 0, over word 8
+     - engine, frames, peaks, workload
+   * - ``sram_address_bit_8``
+     - 512x64 wrapper
+     - macro address bit 8 tied low, so rows 64 to 127 fall on rows 0 to 63
+     - directed, engine, frames, random, resets, workload
+   * - ``arbiter_quarter_unchecked``
+     - arbiter
+     - a lane hits a granted bank on its row alone, so two lanes are granted one bank at different
+       quarters
+     - engine
+   * - ``arbiter_broadcast_misses_lane_11``
+     - arbiter
+     - bank 2's word reaches lane 11 only when lane 11 won the bank
+     - directed (pinned image time)
+   * - ``arbiter_advance_one_word``
+     - arbiter
+     - a lane advances when either of its two words is granted
+     - engine
+   * - ``lane_wrap_step_lost``
+     - gather lane
+     - the second word keeps the first word's quarter when the bank wraps from 3 to 0
+     - directed, engine, frames, peaks, random
+   * - ``lane_following_bank_4``
+     - gather lane
+     - the crossbar's following bank is three bits wide and becomes 4 after bank 3
+     - none in sign-off's build. Four-state (``make bench-f``): directed, engine, frames, id,
+       random, resets, workload
+   * - ``top_quarters_mirrored``
+     - top
+     - each lane's quarters are wired to the arbiter port of the mirror lane
+     - directed, engine, frames, id, peaks, random
+   * - ``pkg_quarter_one_bit``
+     - package
+     - the quarter field is one bit wide, as D's half
+     - directed, engine, frames, id, peaks, random, resets, workload
+
+Sign-off's two-state build truncates an index to the width of the array it selects, so bank 4 reads
+bank 0, which is the right bank, and no run of that build can show ``lane_following_bank_4``. The
+project's simulator reads X there and fails seven of the twelve runs, so the configuration plants
+this fault with ``make bench-f`` as its test, which passes on the clean copy. The two arbiter faults that lose or mix words
+are caught by the engine run alone, the only sign-off run whose image has conflicts in F.
+
+D's faults fail the same runs as on revision D. ``stepping_02``, ``old_code``, ``bit_8_low``,
+``bit_8_every_read`` and ``bit_8_held`` fail all twelve, ``decode_only`` and ``writable_byte_1``
+the id run alone, and ``write_slverr`` the regs and id runs. C's faults fail two runs
+(``overflow_at_16``, directed and peaks) to eight (``bits_24_23`` and ``bits_swapped_with_long``),
+and the peaks run fails on every one of them.
+
+Not run
+~~~~~~~
+
+Gate simulation, the netlist checks and a whole sign-off of F were not part of this work. No fault
+is planted in a netlist. The monitor was not run in sign-off's build, so its random images are the
+project's simulator's and not the sign-off's seed 1 image.
