@@ -1192,6 +1192,14 @@ four apart (25 pixels or more), which only wide refinement settings reach, such 
 run's ``CURVE_STEP`` of 255 and the random settings. Even with every refinement sample taken alone
 an image takes about 482,000 cycles.
 
+The measured figures bear this out. In F's sign-off bench the workload's image takes 377,846
+cycles and directed image 1 376,417, both D's, and the engine run takes 756,334 cycles against
+D's 755,898. ``make bank-conflicts`` counts the cycles in which a lane with a request is held by
+the arbiter, in the project's simulator, whose random images differ from sign-off's (testbench
+note, Revision F). The coarse sweep has none in either revision, and neither has the workload.
+The engine run's second image has 617 in F against 30 in D (436 cycles longer), and the random
+settings of seeds 2, 3 and 6 have 444, 479 and 400 in F and none in D. No request is lost.
+
 Memories and timing
 ~~~~~~~~~~~~~~~~~~~
 
