@@ -1295,11 +1295,50 @@ level. The repeaters of each level stand in the middle gap in the same half of t
 Centre band
 ~~~~~~~~~~~
 
-The band holds about 0.73 mm2 of placed cells at about 50% density, against the compact
-derivative's 56%, which leaves room for the B stepping's hold and slew repair. The lane array
-needs about 0.59 mm2 at 65%, about 920 um wide over the band's height between the bank strips,
-and keeps the far lane within about 1,030 um of the arbiter, as the compact derivative's run 23
-did (+0.494 ns on the arbitration loop). The loop is checked at the first placement.
+The band is budgeted unit by unit from the cell areas of F's first global placement (run 25),
+which hold the synthesized cells after the scan swap with their tie cells and the placement's
+first repair, at 65% density.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place, north to south
+     - units
+     - cell area
+     - size at 65%
+   * - under banks 0 and 1
+     - their read-data registers, address and write registers, tie cells
+     - about 25,700 um2 (half of the 51,400 um2 of bank logic)
+     - 40 um strips (``BANK_REGION_DEPTH``), about 41% dense
+   * - west end, full height
+     - image writer, sweep sequencer, register file, result sender
+     - 80,400 um2
+     - 191 um wide over the 647 um between the strips, the register file partly in the south-west
+       side gap
+   * - east of the west end
+     - 12 gather lanes, bank arbiter, crossbar
+     - 377,600 um2
+     - 898 um wide over the same height
+   * - east end
+     - peak finder
+     - 213,500 um2
+     - 507 um wide over the same height
+   * - above banks 2 and 3
+     - their registers
+     - about 25,700 um2
+     - 40 um strips
+   * - band
+     - all of the above
+     - 722,900 um2, 49.2% of the band
+     - 1,596 of the band's 2,019 um
+
+The band thus holds about 0.72 mm2 at about 49% density, against the compact derivative's 56%,
+which leaves about 420 um of the band's width at 65% for the clock tree and the B stepping's hold
+and slew repair. The placer is free to shape the units, and in run 25 it put the lanes in the
+band's upper part from the west end to x = 1,464 um and the peak finder below and east of them.
+The lane array then needs about 0.58 mm2 at 65%, and the far lane stands about 630 um across and
+230 um up from the arbiter, within the 1,030 um of the compact derivative's run 23 (+0.494 ns on
+the arbitration loop). The loop is checked at every stage.
 
 Pins
 ~~~~

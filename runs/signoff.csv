@@ -100,3 +100,17 @@ bartin_lde_e,setup_slack_ns,0.761557
 bartin_lde_e,synth_cells,36548
 bartin_lde_e,timed_endpoints,35686
 bartin_lde_e,wire_length_um,3.75991e+06
+bartin_lde_f,bench_image_cycles,377846
+bartin_lde_f,cell_area_um2,833976
+bartin_lde_f,core_area_um2,2.24416e+06
+bartin_lde_f,die_area_um2,2.3896e+06
+bartin_lde_f,excepted_endpoints,2182
+bartin_lde_f,exceptions,12
+bartin_lde_f,hold_slack_ns,0.085298
+bartin_lde_f,max_delays_ns,57.518
+bartin_lde_f,period_ns,7.518
+bartin_lde_f,power_mw,57.6868
+bartin_lde_f,setup_slack_ns,0.534364
+bartin_lde_f,synth_cells,33845
+bartin_lde_f,timed_endpoints,32082
+bartin_lde_f,wire_length_um,2.58277e+06
