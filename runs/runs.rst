@@ -332,6 +332,16 @@ that synthesis gave.
      - not read
      - not read
      - `Compact derivative <compact_derivative.rst>`_
+   * - 25
+     - revision F, 12 lanes on four 512x64 banks, 33,845 cells
+     - GDS and views after the timing ECO, whole sign-off
+     - +0.534
+     - 0
+     - +0.085 (60 ps uncertainty)
+     - 0 (0)
+     - 0
+     - 833,976
+     - `Revision F <revision_f.rst>`_
    * - 7
      - 12 lanes, 35,525 cells
      - GDS and views
