@@ -11,15 +11,17 @@ A's function, laid out anew in the same outline with the same pins, is delivered
 MHz speed grade below), and so is revision E, D's function laid out anew for lower power (Revision
 E below). The compact derivative, D's function laid out anew in a smaller slot of 2,060.00 x
 1,360.00 um with its own pin positions, is delivered for the camera processor's next floorplan
-(Compact derivative below). The ports and their behaviour are in the interface note (Bartin-LDE
+(Compact derivative below). Revision F, D's function on four 512x64 SRAM macros in place of
+the eight 256x64, laid out anew in a slot of 2,060.00 x 1,160.00 um, is delivered for the same
+floorplan (Revision F below). The ports and their behaviour are in the interface note (Bartin-LDE
 interface).
 
 Every figure names the run that made it. Run 12 is the layout of release 1.0 in revisions A and
 B, run 13 adds revision C on it for release 1.1, and run 14 adds revision D on run 13 for release
 1.2. Run 16 is the speed grade of release 1.3, and run 17 is its routed layout with the timing
-ECO at the hold margin of release 1.3.1. Run 19 is revision E of release 1.4, and run 23 the compact derivative of release 1.5. The
-sign-off figures come from the whole sign-off of each revision (runs records, Release 1.0 to
-Release 1.5).
+ECO at the hold margin of release 1.3.1. Run 19 is revision E of release 1.4, run 23 the compact
+derivative of release 1.5, and run 25 revision F of release 1.6. The sign-off figures come from
+the whole sign-off of each revision (runs records, Release 1.0 to Release 1.6).
 
 Hand-off views
 --------------
@@ -1140,3 +1142,124 @@ port times of the view checks).
 arrive later. Every port still meets the specification's budget, and sign-off passes at the
 budgets (run 23). A chip that closed its paths to D with less margin than these differences must
 time them again with the derivative's models.
+
+Revision F
+----------
+
+Revision F is revision D's function on four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros, laid out
+anew for the slot of 2,060.00 x 1,160.00 um (specification, Revision F). Its ports and reports
+are D's, and ``ID`` reads 0x4C44_0301 (stepping 3). ``CYCLES`` reads D's value at the reset
+settings and can read more under wide refinement settings (interface note, Register file). For
+the chip it differs from D and from the compact derivative in the following.
+
+* Outline: a die of 2,060.00 x 1,160.00 um (2,389,600 um2), 200 um lower than the compact
+  derivative's. The supply ring, the TopMetal1 supply pins and the grid keep D's structure, with
+  Metal5 stripes over the four macros, and TopMetal2 is empty.
+* Macros: four 512x64 macros (784.48 x 191.34 um), one row of two along the north edge in R0 and
+  one of two along the south edge mirrored (MX), every macro's pins facing the centre, and no
+  channel between them. Every BIST input is tied off as in A, with nine address bits a macro,
+  and ``A_DLY`` is tied to 1. The chip's memory test doesn't reach them, as in every level.
+* Pins: the sides and the order along each edge are D's and the compact derivative's, the
+  positions are F's own. The pin table below is what ``make f-pins`` holds F's abstract to,
+  every pin to 5 nm (run 25: 549 signal pins pass). ``make f-pin-probe`` shows the check failing
+  on a copy with ``res_ready`` moved by one pitch and on one with a frame-store bit moved one track
+  at both edges. The frame-store pins stand over the north macro row, which is 191.34 um high, so
+  the bus spans 188 um of the west and east edges (the compact derivative's: 115 um).
+* Clocks, budgets and limits are revision B's, as for E and the compact derivative. The chip
+  times F with its own views, which take B's constraint files.
+* Every mask is new, with eight islands of 16 spare cells, as the compact derivative's.
+* Scan: eight chains, of 942 to 943 registers on chains 0 to 6 and 584 on chain 7 (run 25), in an
+  order of their own. Test patterns must be made from F's hand-off netlist.
+* Power: 57.69 mW with the workload at the typical corner, against D's 59.82 mW and the compact
+  derivative's 60.60 mW, and a static drop of 0.102% on VDD and 0.110% on VSS (run 25). The runs
+  records (Revision F) give the power by group.
+* The hand-off set is in ``build/flow/views_f`` (``make f-views``), named ``bartin_lde_f*``, and
+  its view check passes (run 25).
+
+.. csv-table:: Pins of revision F, in um from the die's south-west corner
+   :file: pins_f.csv
+   :header-rows: 1
+
+Each group stands on its edge within from and to. North and south pins stand at a pitch of 0.96
+um from the first, in the order listed, west to east. The frame-store pins stand at the heights
+given, the same on the west and east edges, bit 0 southmost.
+
+The timing models differ from D's and the compact derivative's by the new placement. The table
+gives the latest arrival that the models allow at an input and the latest output time, at the
+slow corner, from the block's clock pin edge, for the worst bit of each group (run 25 against
+runs 14 and 23, from the port times of the view checks).
+
+.. list-table:: Timing models, functional mode, slow corner (ns)
+   :header-rows: 1
+
+   * - port
+     - clock
+     - revision D
+     - compact derivative
+     - revision F
+   * - ``img_data``, latest input
+     - ``core_clk``
+     - 8.041
+     - 7.774
+     - 7.818
+   * - ``img_valid``, latest input
+     - ``core_clk``
+     - 6.346
+     - 6.255
+     - 5.950
+   * - ``res_ready``, latest input
+     - ``core_clk``
+     - 6.706
+     - 6.124
+     - 5.902
+   * - ``axi_phase``, latest input
+     - ``core_clk``
+     - 8.024
+     - 7.760
+     - 7.521
+   * - ``axi_araddr``, latest input
+     - ``axi_clk``
+     - 11.796
+     - 12.430
+     - 12.703
+   * - ``axi_arvalid``, latest input
+     - ``axi_clk``
+     - 12.501
+     - 13.481
+     - 13.600
+   * - ``axi_wdata``, latest input
+     - ``axi_clk``
+     - 13.490
+     - 14.005
+     - 14.105
+   * - ``fs_in_valid``, latest input
+     - ``fs_clk``
+     - 7.637
+     - 7.014
+     - 7.817
+   * - ``res_data``, latest output
+     - ``core_clk``
+     - 3.446
+     - 2.784
+     - 2.613
+   * - ``img_ready``, latest output
+     - ``core_clk``
+     - 3.112
+     - 3.414
+     - 2.900
+   * - ``axi_rdata``, latest output
+     - ``axi_clk``
+     - 2.949
+     - 2.596
+     - 2.252
+   * - ``fs_out_data``, latest output
+     - ``fs_clk``
+     - 2.135
+     - 2.075
+     - 2.593
+
+``res_ready`` must arrive up to 0.80 ns earlier than in D, ``img_valid`` 0.40 ns earlier and
+``axi_phase`` 0.50 ns earlier, and ``fs_out_data`` leaves up to 0.46 ns later. Every port still
+meets the specification's budget, and sign-off passes at the budgets (run 25). A chip that closed
+its paths to D or to the compact derivative with less margin than these differences must time
+them again with F's models.
