@@ -1054,7 +1054,7 @@ chip it differs from D in the following.
 * Pins: the sides and the order along each edge are D's, the positions are new. The pin table
   below is what ``make compact-pins`` holds the derivative's abstract to (run 23: 549 signal pins
   pass), and ``make compact-pin-probe`` shows the check failing on a copy with ``res_ready`` moved
-  by one pitch.
+  by one pitch and on one with a frame-store bit moved one track at both edges.
 * Clocks, budgets and limits are revision B's, as for revision E: ``clk`` at 7.518 ns, ``axi_clk``
   at 15.036 ns from the ``axi_phase`` gate, ``fs_clk`` at 10 ns, 60 ps of hold uncertainty and a
   0.9 ns transition limit, with A's port budgets. The chip times the derivative with its own views,
@@ -1072,9 +1072,10 @@ chip it differs from D in the following.
    :file: pins_compact.csv
    :header-rows: 1
 
-Each group stands on its edge within from and to, with its first and last pins at the positions
-given. North and south pins stand at a pitch of 0.96 um in the order listed, west to east. The
-frame-store pins stand at the same heights on the west and east edges, bit 0 southmost.
+Each group stands on its edge within from and to, every pin at its position to 5 nm. North and
+south pins stand at a pitch of 0.96 um from the first, in the order listed, west to east. The
+frame-store pins stand at the heights given, the same on the west and east edges, bit 0
+southmost. Release 1.6 adds those heights to the table, and the derivative's layout is unchanged.
 
 The timing models differ from D's by the new placement. The table gives, as for revision E, the
 latest arrival that the models allow at an input and the latest output time, at the slow corner,
