@@ -658,11 +658,142 @@ column is as of release 1.5 (run 23).
        check passed an abstract with every image pin 40 um west, and one with frame-store pins
        under the SRAM stripes.
      - minor
-     - The table gives each group's first and last pin position, checked to 5 nm.
-     - ``make compact-pins``; the image pins 40 um west now fail. Frame-store pins between the
-       first and the last are held to order and equal heights only.
+     - The table gives each group's first and last pin position, checked to 5 nm. Release 1.6
+       adds every frame-store pin's height, and the check holds every pin to 5 nm.
+     - ``make compact-pins``; the image pins 40 um west now fail, and ``make compact-pin-probe``
+       fails a copy with one frame-store bit moved one track at both edges, which the check of
+       release 1.5 passed
    * - K13
      - The plan gave 1.54 as the slot's aspect; the die's is 1.515, and 1.54 is the core's.
      - minor
      - Text changed.
      - none, a change of the specification
+
+Review of revision F
+--------------------
+
+The plan of revision F was reviewed twice, each time independently of its writing. The first
+reading, before the specification's section was written, read the plan against D's RTL, the
+compact derivative's floorplan and placement scripts and run records, the pin script, and the
+kit's 512x64 and 256x64 LEF and Liberty. The slot of 2,060 x 1,160 um stands, and rows F1 to F3
+changed the plan. Once the section was written, cases were worked through it against the scripts
+and the data of the first layout run (run 25) and its sign-off: the outline, the gaps and pins by
+hand, the bus levels against the routed DEF, the grid over the taller macros, the read and write
+paths, the band by unit and the macros' power. That reading found F9 to F14, all minor, and ran
+one timing report, read-only, and no layout run. The last column is as of release 1.6 (run 25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - The floorplan script and check hold every placement to banks 0 to 7 of the 256x64 master in
+       two bands with channels, so F's first run stops with "expected eight banks".
+     - serious
+     - F's memory set (four 512x64, one row of two north in R0 and one of two south in MX, no
+       channel) and its slot are F's own targets, and the floorplan script and check take the
+       master, bank count and rows as F's settings.
+     - ``make f-place``: floorplan check passes on run 25; ``make f-floorplan-probe``: fails on a
+       copy with bank 2 turned to R0
+   * - F2
+     - A middle gap sized from F's upright wires alone (67 wires at 2.5 tracks per um plus two 10
+       um halos, 50 um) can't hold the 69 result, clock and reset pins (65.28 um) or the image
+       group (63.36 um), whose ends would stand over the macros.
+     - serious
+     - The gap is sized from the wider pin group and both halos, at least 85.3 um, 90 um. The
+       side gaps then have 180 um against the 142 um that a stage needs.
+     - floorplan log of run 25 (90.0 um, side gaps 180.0 and 180.3 um, 142.0 um needed);
+       ``make f-pins`` (549 pins pass); global route of run 25: no gcell edge over capacity
+   * - F3
+     - C's and D's sixteen fault patches target ``build/revision_c`` or ``build/revision_d``,
+       which F's bench doesn't read, and two ``ID`` faults remove ``STEPPING = 8'h01``, which F
+       changes.
+     - serious
+     - C's and D's faults are made again against ``build/revision_f``, and the ``ID`` faults read
+       stepping 2 and stepping 0.
+     - F's sign-off, faults 25 of 25 caught (testbench note, Revision F)
+   * - F4
+     - The plan expected a rise in image time, which the reset settings don't give: a coarse wave
+       needs at most two words, in banks b and b + 1 mod 4.
+     - minor
+     - The plan expects D's image times and asks for the conflict counts of the engine and random
+       runs.
+     - F's sign-off bench: 377,846 and 376,417 cycles, as D's; ``make bank-conflicts``: engine
+       run 617 conflict cycles against D's 30
+   * - F5
+     - The read-path slack with the lead is about 1.0 ns, not 1.3 ns.
+     - minor
+     - The figures in the plan.
+     - ``make f-classes`` on run 25: +0.203 ns placed without the lead, +0.936 ns routed with it
+   * - F6
+     - The band between the rows at 22.68 and 941.22 um is 727.2 um high, not 709 um.
+     - minor
+     - The figures in the plan.
+     - ``make f-units`` on run 25's global placement: 49.2% of the band
+   * - F7
+     - With a 3-bit tag field the following bank becomes 4 at x = 31, 63 and 95.
+     - minor
+     - The tag's bank field is two bits, and the top's per-bank request halves are among the
+       changed parts.
+     - F's bench, whose random and engine runs reach those columns; faults
+       ``fault_f_lane_wrap_step_lost`` (sign-off bench) and ``fault_f_lane_following_bank_4``
+       (``make bench-f``, four-state)
+   * - F8
+     - The synthesis, scan-shift, bench, reset and equivalence scripts name the 256x64 master, and
+       the placement, pin and stage-level hooks use the eight-bank rows.
+     - minor
+     - Each takes F's master and banks as settings, and every other level keeps its own.
+     - ``make checks-f`` on run 25 (scan shift with the 512x64 model); D's and the compact
+       derivative's netlists synthesized again are byte-equal, and the compact derivative's
+       placement is byte-equal; the release run compares the final DEFs of A to E and the
+       compact derivative
+   * - F9
+     - The section put both bus levels within the north row's height, but an inner bit's stage
+       registers and driver may stand down to 821.22 um. In run 25, 96 of the 290 bus halves ran
+       more than 50 um of Metal5 along the band's top (64.1 mm), where Metal5 was 33% to 42% used
+       against 9% to 13% further down.
+     - minor
+     - The section gives the figures. Nothing moves: neither run 25 nor the compact derivative's
+       run 23 (104 such halves) had a gcell edge over capacity there.
+     - global route of run 25: no gcell edge over capacity; the count is the review's reading of
+       run 25's routed DEF, and no check repeats it
+   * - F10
+     - The side-gap need of 142 um left out the 145 bus drivers that placement adds (3,420 um2).
+       With them the stage holds 28,132 um2 at global placement, a need of 159.9 um, and 31,591
+       um2 once repaired (59.4% of its region).
+     - minor
+     - The floorplan script counts a driver a bus bit when the bits have levels: 160.2 um against
+       180 um (the compact derivative: 140.6 um against 145 um).
+     - floorplan log of F (160.2 um needed) and of the compact derivative (140.6 um); F's final
+       DEF made again with the new count is byte-equal to run 25's
+   * - F11
+     - The plan gave the 512x64 macros about 5 mW more than D's 12.9 mW; sign-off gave F's four
+       12.66 mW against D's eight at 12.91 mW. Reads are 1.06 a cycle in both, 7.00 mW in D and
+       9.71 mW in F, and the rest is the same for each macro.
+     - minor
+     - The section gives the measured split. F has no power goal.
+     - sign-off's workload power of run 25 against D's (runs records, Revision F)
+   * - F12
+     - The plan drew the lanes about 920 um wide over the band's height. In run 25 they stand
+       1,262 x 431 um in the band's upper part, with the peak finder partly beside them.
+     - minor
+     - The section gives the measured shape. The loop's reach holds: the farthest lane cell is
+       976 um from the arbiter.
+     - ``make f-units`` on run 25; ``make f-classes``: loop +1.128 ns placed, +0.495 ns routed
+   * - F13
+     - The write data to the far bank has 5.31 ns at sign-off, not about 3 ns.
+     - minor
+     - The section gives the measured figure.
+     - ``make f-classes`` on run 25: SRAM inputs +5.088 ns after the ECO (flow)
+   * - F14
+     - The pin rule's track grid, stripe clearance and edge clearance stood only in the scripts.
+       Without the clearance 385 tracks are free and bit 4 moves from 952.98 to 948.78 um.
+     - minor
+     - The section states the three values.
+     - ``make f-pins``: 549 pins pass; positions recomputed from the text match the abstract for
+       bits 0, 4, 37, 77, 99, 100, 128 and 146

@@ -1026,7 +1026,9 @@ Each side gap must hold a frame-store stage beside the north rows and the band's
 359.7 um of height that the blockage level with the north channel leaves. The floorplan script
 counts the stage's registers at the size of the kit's scan flop, its gates as the placement script
 finds them through the nets, and a buffer at each port, about 24,800 um2 for stage 1. At the
-placement density of 60% that takes 114.8 um of width, and 10 um of halo make 124.8 um. The outer
+placement density of 60% that takes 114.8 um of width, and 10 um of halo make 124.8 um. From
+release 1.6 the script also counts the 145 bus drivers that placement adds later (3,420 um2), and
+the need is 140.6 um. The outer
 bank's 138 escape wires cross the stage on Metal2 and Metal4 and need no width of their own.
 Run 20 showed the stage's region 60.5% full after repair and no overflow in the side gaps. Each
 stage is about 28,000 um2 once placed, with its drivers and tie cells.
@@ -1208,13 +1210,18 @@ ns with the 5% derate. Against the 7.518 ns period, the scan flop's setup of abo
 0.1 ns of clock derate and the 0.226 ns of uncertainty leave about 0.2 ns without a lead. We keep
 A's SRAM clock lead of 0.8 ns and the read-data registers right under the ``A_DOUT`` pins with no
 logic between, which gives the read path about 1.0 ns of slack. The write data reaching the far
-bank of a row has about 3 ns of setup left. The 512x64's input setup and hold tables equal the
+bank of a row has about 3 ns of setup left by the estimate, and run 25 gave it 5.31 ns at sign-off
+(the worst macro input, ``A_MEN`` of bank 1, 5.10 ns). The 512x64's input setup and hold tables equal the
 256x64's at both corners, so the lead's hold margins at the macro inputs carry over.
 
-A read costs about 68.9 pJ at the typical corner against 49.6 pJ, and the count of reads is D's,
-so the macros draw about 39% more, about 5 mW over D's 12.9 mW (estimate from the kit's typical
-Liberty). F has no power goal. Its power by group is recorded against D's and the compact
-derivative's.
+A read costs about 68.9 pJ at the typical corner against 49.6 pJ, and the count of reads is D's.
+The plan first took that to mean about 5 mW more than D's 12.9 mW, as if the macros drew nothing
+else, and sign-off's workload power of run 25 contradicts it: 12.66 mW for F's four macros
+against 12.91 mW for D's eight. With the workload's 1.06 reads a cycle over all banks, reads take
+7.00 mW in D and 9.71 mW in F, and the rest, 5.91 mW over eight macros and 2.95 mW over four, is
+the same for each macro. Half as many macros thus take back what the dearer reads cost. F has no
+power goal. Its power by group is recorded against D's and the compact derivative's (runs
+records, Revision F).
 
 The BIST inputs are tied as in A, with one more address bit a macro. In shift mode the case
 analysis on ``scan_en`` removes the path from ``A_DOUT`` through the read-data registers, as in A.
@@ -1260,7 +1267,7 @@ inward to the site and row grid on the east and north, as for the compact deriva
    * - side gaps
      - 145.0 um west, 145.3 um east
      - 180.0 um west, 180.3 um east
-     - what the middle gap leaves; about 142 um are needed
+     - what the middle gap leaves; 160.2 um are needed
    * - centre band
      - 693.92 um high, 1.401 mm2
      - 727.20 um high, 1.468 mm2
@@ -1276,8 +1283,11 @@ whose Metal2 and Metal4 are blocked.
 
 Each side gap must hold a frame-store stage beside the north row and the band's top. Without a
 north channel the stage's height is the 192.78 um from the row's lower edge to the core's top
-plus 120 um of band (``FS_STAGE_REACH``), 312.78 um. The stage's 24,800 um2 at the placement
-density of 60% then take 132 um of width, and 10 um of halo make 142 um, against 180 um.
+plus 120 um of band (``FS_STAGE_REACH``), 312.78 um. The stage's cells, with a buffer at each port
+and the 145 bus drivers, come to about 28,200 um2, which at the placement density of 60% take 150
+um of width, and 10 um of halo make 160.2 um, against 180 um. The need counted the stage without
+its drivers (142 um) up to run 25. Once repaired, the stage's 170 x 312.78 um hold 31,600 um2 with
+their hold cells and diodes (59.4%, run 25), so little of the gap is left at the end of the flow.
 
 Frame-store bus
 ~~~~~~~~~~~~~~~
@@ -1291,6 +1301,15 @@ divides them: the inner level runs from the stage regions' foot at 821.22 um up 
 um, and the outer level from it to the core's top, 97.11 um. The southmost bits 0 to 99 take the
 inner level, in the share of its height, and bits 100 to 144 and the stages' handshake the outer
 level. The repeaters of each level stand in the middle gap in the same half of the row's height.
+
+Only the repeaters stand within the row's height for certain. An inner bit's stage registers and
+driver may stand below the row, down to 821.22 um, and its halves then run on Metal5 along the
+band's top to the middle gap. In run 25, 96 of the 290 halves (57 of the 100 inner bits) ran more
+than 50 um of Metal5 between 821 and 941 um, 64.1 mm of wire against 156.4 mm over the row, and
+Metal5 there was 33% to 42% used, against 9% to 13% further down. The compact derivative's run 23
+did the same (104 halves), and neither run had a gcell edge over capacity there, so we keep it.
+Should the band's top need those tracks for repair, the drivers can be given a region at row
+height.
 
 Centre band
 ~~~~~~~~~~~
@@ -1334,11 +1353,13 @@ first repair, at 65% density.
 
 The band thus holds about 0.72 mm2 at about 49% density, against the compact derivative's 56%,
 which leaves about 420 um of the band's width at 65% for the clock tree and the B stepping's hold
-and slew repair. The placer is free to shape the units, and in run 25 it put the lanes in the
-band's upper part from the west end to x = 1,464 um and the peak finder below and east of them.
-The lane array then needs about 0.58 mm2 at 65%, and the far lane stands about 630 um across and
-230 um up from the arbiter, within the 1,030 um of the compact derivative's run 23 (+0.494 ns on
-the arbitration loop). The loop is checked at every stage.
+and slew repair. The budget holds the units' areas and not their shape. The plan drew the lanes
+about 920 um wide over the band's height. In run 25 the placer put them in the band's upper part,
+1,262 x 431 um from the west side gap to x = 1,463 um at 69.6% within their span, and the peak
+finder below and east of them, partly beside them. The farthest lane cell stands 976 um
+(Manhattan) from the arbiter's median, within the 1,030 um of the compact derivative's run 23
+(+0.494 ns on the arbitration loop), and the loop ends at +0.495 ns in the flow. The loop is
+checked at every stage.
 
 Pins
 ~~~~
@@ -1349,8 +1370,10 @@ edge. Each group stands within the span given by from and to, and every pin at i
 nm: north and south pins at a pitch of 0.96 um from the first, west to east in the order listed,
 and the frame-store pins on the free Metal5 tracks over the north row. Those positions are written
 into the table by ``make f-pin-table`` from the row's macro edges (941.22 and 1132.56 um) and the
-stripe settings, as for the compact derivative: 341 free tracks, and bit b on track
-floor(341 b / 147).
+stripe settings, as for the compact derivative. The Metal5 tracks stand every 0.42 um from y = 0.
+Those from 1 um above the row's lower edge to 1 um below its upper edge, less those within 0.63 um
+of a 2 um stripe (VDD centred 6 um above the macro's edge and every 28 um, VSS 4 um above each),
+leave 341 free tracks, and bit b takes track floor(341 b / 147).
 
 .. csv-table::
    :file: pins_f.csv

@@ -92,6 +92,13 @@ foreach inst [$block getInsts] {
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 set ports [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^fs_in_}]]
 set stage_area [expr {$stage_area + $ports * double([$port_buffer getWidth]) * [$port_buffer getHeight] / $dbu / $dbu}]
+
+# With the bus bits at their levels, each of the 145 bits also leaves the stage through a driver of
+# the repeater's size, which placement adds later (revision F, run 25: 3,420 um2 a stage).
+if {[info exists ::env(FS_STAGE_LEVELS)] && $::env(FS_STAGE_LEVELS)} {
+    set driver [[ord::get_db] findMaster $::env(FS_BUS_REPEATER)]
+    set stage_area [expr {$stage_area + 145 * double([$driver getWidth]) * [$driver getHeight] / $dbu / $dbu}]
+}
 set north_channel [expr {"north_inner" in $rows ? $north_outer_y - $north_inner_y - $sram_height : 0.0}]
 set north_band [expr {$core_top - $north_low_y + $::env(FS_STAGE_REACH) - $north_channel}]
 set side_needed [expr {$stage_area / $::env(PLACE_DENSITY) / $north_band + $side_halo}]

@@ -26,6 +26,10 @@ split at its middle::
     PLACE fs_stage1_outer: 374 cells in 20.16 1036.89 190.16 1134.0
     PLACE fs_stage1_inner: 800 cells in 20.16 821.22 190.16 1036.89
 
+The side-gap need of 142.0 um counted the stage without its 145 bus drivers (design review,
+F10). The script now counts them, and gives 160.2 um for the same floorplan. F's layout made again
+with it is byte-equal to run 25's final DEF.
+
 The floorplan check passed on the placed DEF (53.40% starting utilization against F's 53.4%,
 four banks in their rows and orientations, no channel, eight chains). The lanes took the band's
 upper part from the west side gap to x = 1,464 um, 69.4% dense within their span at global
@@ -177,9 +181,9 @@ F draws 2.13 mW less than D with the workload. By group (``make power-groups``):
 
 The plan expected the macros to draw about 5 mW more, from the kit's read energy of 68.9 pJ
 against 49.6 pJ. Sign-off's power read 12.66 mW for the four macros against 12.91 mW for D's
-eight. We have not split the macros' power into reads, idle clock edges and leakage, so the
-reason is not established; half as many macros take idle clock edges, which would offset part of
-the higher read energy. The sequential group falls with 665 fewer registers, most of them the read-data
+eight. The review of F's section (design review, F11) split it: the banks' enables give 1.06 reads
+a cycle in both revisions, so reads take 7.00 mW in D and 9.71 mW in F, and the rest of each
+macro's power is the same, 5.91 mW over D's eight and 2.95 mW over F's four. The sequential group falls with 665 fewer registers, most of them the read-data
 registers of the four banks that F doesn't have, the combinational group with the shorter wires
 of a smaller die and a crossbar of four banks, and the clock group
 rises by 1.3 mW with the tree, whose 1,445 cells cover a lower and wider band.
