@@ -8,7 +8,9 @@ The review of revision D came before its layout, and its last column is as of re
 The review of the 150 MHz grade came after its first layout run, and its last column is as of
 release 1.3 (run 16). The review of release 1.3 came after that release, and its last column is
 as of release 1.3.1 (run 17). The review of the compact derivative's section came after its first
-layout run, and its last column is as of release 1.5 (run 23).
+layout run, and its last column is as of release 1.5 (run 23). Revision F's plan was reviewed
+before its section was written and again after its first layout run, and its last column is as
+of release 1.6 (run 25).
 
 .. list-table::
    :header-rows: 1
