@@ -1179,7 +1179,9 @@ D's patched sources in ``build/revision_f``, as E's is, and changes:
 - each lane's request and crossbar: pixel x of row r lies in bank x[4:3] at address {r, x[6:5]};
 - the sample tag's bank field, now two bits, so that the following bank wraps from 3 to 0, where
   the next word lies at the next address;
-- the top's request halves for each bank.
+- D's one-bit request half for each bank, which becomes the two-bit row quarter x[6:5]
+  (``request_quarter``) in the lanes, the arbiter and the top, and the arbiter compares row and
+  quarter to broadcast a granted word.
 
 The model is unchanged, and the testbench is D's with only the expected ``ID`` changed. The
 synthesis, scan-shift, testbench, reset, equivalence and layout scripts take the macro master and
