@@ -1447,3 +1447,11 @@ Release 1.5 adds the compact derivative (run 23) to revisions A to E and the 150
 are rebuilt unchanged from release 1.4's inputs. Revision E's testbench comment above the ``ID``
 constants now names revision E, which changes neither its RTL nor its netlist. Its figures are in
 the runs records (Release 1.5).
+
+Release 1.6
+-----------
+
+Release 1.6 adds revision F (run 25) to revisions A to E, the 150 MHz grade and the compact
+derivative, which are rebuilt unchanged from release 1.5's inputs. The compact derivative's pin
+table gives every frame-store pin's height, and its check holds every pin to 5 nm, with its
+layout unchanged. Its figures are in the runs records (Release 1.6).
