@@ -341,7 +341,7 @@ that synthesis gave.
      - 0 (0)
      - 0
      - 833,976
-     - `Revision F <revision_f.rst>`_
+     - `Revision F <revision_f.rst>`_, `Release 1.6 <release_1_6.rst>`_
    * - 7
      - 12 lanes, 35,525 cells
      - GDS and views
