@@ -289,14 +289,17 @@ clocks. A shorter pulse than the minimum below is outside the specification.
      - clears both frame-store stages, and beats held in them are lost. The engine and the
        register file keep running.
 
-While ``rst_n`` is low and for two ``clk`` cycles after it rises, ``img_ready``, ``res_valid`` and
-the AXI ready and valid outputs are 0. While ``fs_rst_n`` is low and for two ``fs_clk`` cycles
-after it rises, ``fs_in_ready`` and ``fs_out_valid`` are 0. The four ``clk`` cycles of ``rst_n``
-cover two ``axi_clk`` edges in either phase of ``axi_phase``. The chip's AXI master must be reset
-together with ``rst_n``, since a transfer that is open when ``rst_n`` falls is lost. The
-frame-store bus owner must drop its transfer when ``fs_rst_n`` falls. With ``test_mode`` high,
-each reset bypasses its synchronizer and its logic leaves reset in the cycle in which the input
-rises.
+While ``rst_n`` is low, and at the first three ``clk`` edges after it rises (the first only, with
+``test_mode`` high), ``img_ready``, ``res_valid`` and the AXI ready and valid outputs are 0. While
+``fs_rst_n`` is low, and at the first three ``fs_clk`` edges after it rises (the first only, with
+``test_mode`` high), ``fs_in_ready`` and ``fs_out_valid`` are 0. The four ``clk`` cycles of
+``rst_n`` cover two ``axi_clk`` edges in either phase of ``axi_phase``. The chip's AXI master must
+be reset together with ``rst_n``, since a transfer that is open when ``rst_n`` falls is lost. The
+frame-store bus owner must drop its transfer when ``fs_rst_n`` falls. Each reset clears the port
+handshakes asynchronously, so the warp block and the lane tracker must be reset together with
+``rst_n``, and the bus owner and the memory controller on the east side together with
+``fs_rst_n``. With ``test_mode`` high, each reset bypasses its synchronizer and its logic leaves
+reset in the cycle in which the input rises.
 
 Scan
 ----

@@ -55,14 +55,18 @@ Clocks and resets
 The AXI clock ``axi_clk`` is ``clk`` gated by ``axi_phase`` inside the block, so its rising edges
 are the rising edges of ``clk`` at the end of each cycle in which ``axi_phase`` was high. In normal
 operation ``axi_phase`` alternates 1, 0, 1, 0 and ``axi_clk`` runs at 66.5 MHz (75 MHz in the speed
-grade), in phase with the master. Every AXI input is sampled, and every AXI output changes, only on
-``axi_clk`` edges. The master is clocked on the same edges.
+grade), in phase with the master. ``axi_phase`` may also stay low for any number of ``clk`` cycles,
+which stops the AXI clock. The engine runs on, and every AXI transfer and command completes once the
+clock runs again. Every AXI input is sampled, and every AXI output changes, only on ``axi_clk``
+edges. The master is clocked on the same edges.
 
 Both resets are asserted asynchronously and released through a two-stage synchronizer of their own
-clock. While ``rst_n`` is low and for two ``clk`` cycles after it rises, ``img_ready``,
-``res_valid``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and ``axi_rvalid``
-are 0. While ``fs_rst_n`` is low and for two ``fs_clk`` cycles after it rises, ``fs_in_ready`` and
-``fs_out_valid`` are 0. No port accepts a transfer while the logic behind it is in reset.
+clock. While ``rst_n`` is low, and at the first three ``clk`` edges after it rises (the first only,
+with ``test_mode`` high), ``img_ready``, ``res_valid``, ``axi_awready``, ``axi_wready``,
+``axi_bvalid``, ``axi_arready`` and ``axi_rvalid`` are 0. While ``fs_rst_n`` is low, and at the
+first three ``fs_clk`` edges after it rises (the first only, with ``test_mode`` high),
+``fs_in_ready`` and ``fs_out_valid`` are 0. No port accepts a transfer while the logic behind it
+is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +85,9 @@ are 0. While ``fs_rst_n`` is low and for two ``fs_clk`` cycles after it rises, `
      - both frame-store stages; beats held in them are lost
      - the engine and the register file
 
+Either clock (``clk`` or ``fs_clk``) may stop while the other runs, with the stopped domain's reset
+held low. Its reset is released only after the minimum low time with its clock running again.
+
 With ``test_mode`` high, each reset bypasses its synchronizer, so its logic leaves reset in the
 cycle in which the reset input rises, two cycles earlier than in functional operation (the scan
 tester controls the reset directly). The clock gates stay under their functional enables while
@@ -92,7 +99,10 @@ the same reset, and the release through two synchronizer stages lands on a known
 whatever the state before. The frame-store stages hold no handshake with another clock, so two
 ``fs_clk`` edges are enough. A shorter pulse is outside the specification. The chip's AXI master
 must be reset together with ``rst_n`` (a transfer that is open when ``rst_n`` falls is lost), and
-the frame-store bus owner must drop its transfer when ``fs_rst_n`` falls.
+the frame-store bus owner must drop its transfer when ``fs_rst_n`` falls. Each reset clears the
+port handshakes asynchronously, so the warp block and the lane tracker must be reset together with
+``rst_n``, and the bus owner and the memory controller on the east side together with
+``fs_rst_n``.
 
 Image input
 -----------
@@ -118,26 +128,30 @@ An image is 2048 beats in raster order. Beat ``w`` (counted from 0 in the image)
 ``img_last`` in a correct image. ``img_data`` and ``img_last`` are read only in cycles where a beat
 is accepted, and ``img_valid`` may fall at any time.
 
-``img_ready`` is high only while the engine is idle with ``ENABLE`` set, or loading an image. It is
-low from the cycle after the last beat of an image is accepted until the cycle after the last result
-beat of that image is accepted. Beats offered during a sweep or while results are waiting therefore
-stay with the sender. While ``ENABLE`` is 0 and no image is loading, ``img_ready`` is low. Clearing
-``ENABLE`` while an image loads does not stop that image.
+``img_ready`` is high in every cycle of a load, the dropped beats of a long frame included. It is
+low from the cycle after the last beat of an image is accepted. While the engine is idle it follows
+``ENABLE`` one ``clk`` cycle later, and after an image it can first rise in the cycle after its last
+result beat is accepted. Beats offered during a sweep or while results are waiting therefore stay
+with the sender. Clearing ``ENABLE`` while an image loads does not stop that image.
 
 Frame errors
 ~~~~~~~~~~~~
 
 * Short frame: ``img_last`` on beat ``n`` with ``n < 2047``. The image ends with that beat. The
   engine sends only the header beat, with the short-frame flag set and a boundary count of 0,
-  and runs no sweep. The image memory then holds a mix of two images, which no later result
-  depends on, because every image is written whole before its sweep.
+  within 40 ``clk`` cycles of the beat with ``img_last``, and runs no sweep. The image memory then
+  holds a mix of two images, which no later result depends on, because every image is written
+  whole before its sweep.
 * Long frame: beat 2047 arrives without ``img_last``. The first 2048 beats form the image. Further
   beats are accepted and dropped up to and including the next beat with ``img_last``, and only
   then does the sweep start. The header carries the long-frame flag, and the boundaries are those
   of the first 2048 beats.
 
-Both set ``FRAME_ERROR`` in ``STATUS``. Either way the next image starts with the beat after the
-one that carried ``img_last``, so a frame with a lost or an extra beat costs only its own results.
+Both set ``FRAME_ERROR`` in ``STATUS`` on the ``clk`` edge that accepts the beat that shows the
+error, the short frame's ``img_last`` beat or the long frame's beat 2047. Either way the next image
+starts with the beat after the one that carried ``img_last``, so a frame with an extra beat, or with
+a lost beat other than its last, costs only its own results. A frame that loses its ``img_last``
+beat is completed by the next frame's first beat, and the next frame's results are lost with it.
 
 Result output
 -------------
@@ -160,8 +174,9 @@ Result output
 
 Once ``res_valid`` is high, it stays high and ``res_data`` and ``res_last`` stay unchanged until the
 beat is accepted. Every image sends one header beat, then its boundaries, with ``res_last`` on the
-last beat of the two. An image without boundaries (a blank image, a threshold above every score, or
-a short frame) therefore sends exactly one beat, the header, with ``res_last`` high.
+last beat of the two. An image without boundaries (a blank image at a ``THRESHOLD`` above 0, a
+threshold above every score, or a short frame) therefore sends exactly one beat, the header, with
+``res_last`` high.
 
 Header beat
 ~~~~~~~~~~~
@@ -461,7 +476,10 @@ image uses the committed set as it stands in the cycle in which its first beat i
 update that takes several writes can therefore never reach an image half done, whatever the
 timing of the images. After reset the committed set holds the reset values. A write or a
 ``COMMIT`` during a load, sweep or result transfer takes effect from the next image. ``ENABLE``
-acts at once, between images.
+acts at once, between images. A write of a setting, ``COMMIT`` or ``ENABLE`` acts on the
+``axi_clk`` edge that takes it, and ``CLEAR_IMAGE_COUNT`` and a ``STATUS`` clear on the ``clk`` edge
+after it. The cycle that ends on the edge on which a request acts is the one that the rules under
+Where requests meet call the same ``clk`` cycle.
 
 Handshakes
 ~~~~~~~~~~
@@ -471,7 +489,8 @@ order, holds each until its ready, and may hold ``BREADY`` and ``RREADY`` low. T
 a write only with both its address and data, and answers each write with one response and each
 read with one data beat, in order. It takes at most one outstanding write and one outstanding
 read. Ready and valid outputs change only on ``axi_clk`` edges. With ``BREADY`` and ``RREADY`` high,
-a write completes within 3 and a read within 3 ``axi_clk`` cycles of its valid signals.
+a write's response and a read's data are taken at the latest on the second ``axi_clk`` edge after
+the first edge at which the request's valid signals are all high.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -518,8 +537,10 @@ Frame-store bus
        are high
 
 Beats leave in the order in which they entered, unchanged (data, byte enables and ``last``), none
-lost or repeated. With ``fs_out_ready`` held high the bus passes one beat per ``fs_clk`` cycle, and a
-beat taken from the west at edge ``t`` can be taken at the east side at edge ``t + 2`` at the earliest,
-so the latency is two cycles. ``fs_in_ready`` is a
-register output and never depends on ``fs_out_ready`` in the same cycle. The stages hold at most
-four beats. With ``fs_out_ready`` held high, ``fs_in_ready`` stays high.
+lost or repeated. Once ``fs_out_valid`` is high, it and its beat stay unchanged until the beat is
+taken, and the bus owner holds ``fs_in_valid`` and its beat in the same way. With ``fs_out_ready``
+held high the bus passes one beat per ``fs_clk`` cycle, and a beat taken from the west at edge
+``t`` can be taken at the east side at edge ``t + 2`` at the earliest, so the latency is two
+cycles. ``fs_in_ready`` is a register output and never depends on ``fs_out_ready`` in the same
+cycle. The stages hold at most four beats. From the fourth ``fs_clk`` edge after ``fs_rst_n``
+rises, ``fs_in_ready`` is high at every edge whose two edges before had ``fs_out_ready`` high.
