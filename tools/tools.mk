@@ -14,10 +14,10 @@ define SYNTH_RUN
 	grep -A6 '^cells' $(1)/synth.log
 endef
 
-$(SYNTH_NETLIST): $(RTL) constraints/func.sdc tools/synth.tcl
-	$(call SYNTH_RUN,$(BUILD)/synth,rtl)
+$(SYNTH_NETLIST): $(REVISION_A)/applied constraints/func.sdc tools/synth.tcl
+	$(call SYNTH_RUN,$(BUILD)/synth,$(REVISION_A)/rtl)
 
-# Revision C's RTL is the frozen RTL with the patch of eco/ applied, in a folder of its own.
+# Revision C's RTL is the frozen RTL with its patch of eco/ applied, in a folder of its own.
 C_SYNTH_NETLIST = $(BUILD)/synth_c/bartin_lde.v
 C_SYNTH_STAGES = $(BUILD)/synth_c/stages
 
@@ -61,8 +61,8 @@ $(F_SYNTH_NETLIST): $(REVISION_F)/applied constraints/func_b.sdc tools/synth.tcl
 G150_SYNTH_NETLIST = $(BUILD)/synth_150/bartin_lde.v
 G150_SYNTH_STAGES = $(BUILD)/synth_150/stages
 
-$(G150_SYNTH_NETLIST): $(RTL) constraints/func_150.sdc tools/synth.tcl
-	$(call SYNTH_RUN,$(BUILD)/synth_150,rtl,constraints/func_150.sdc)
+$(G150_SYNTH_NETLIST): $(REVISION_A)/applied constraints/func_150.sdc tools/synth.tcl
+	$(call SYNTH_RUN,$(BUILD)/synth_150,$(REVISION_A)/rtl,constraints/func_150.sdc)
 
 # PLACE AND ROUTE
 PNR = /usr/local/bin/laypnr
