@@ -7,6 +7,7 @@ RTL = rtl/lde_pkg.sv $(filter-out rtl/lde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/bartin_lde/base
 LOGS = $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/bartin_lde/base
 REPORTS = $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/bartin_lde/base
+REVISION_A = build/revision_a
 REVISION_C = build/revision_c
 REVISION_D = build/revision_d
 REVISION_E = build/revision_e
@@ -24,7 +25,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route final gds doc-picture views eco eco-views ci-flow equiv early clean-flow bench ci signoff \
-    revision-c synth-c eco-c eco-c-views revision-d synth-d eco-d eco-d-views mask-compare mask-probe revision-e \
+    revision-a revision-c synth-c eco-c eco-c-views revision-d synth-d eco-d eco-d-views mask-compare mask-probe revision-e \
     revision-f bench-f
 
 # SRAM VIEWS
@@ -230,16 +231,41 @@ ECO_VIEWS = $(BUILD)/views_eco
 eco-views: eco
 	$(call VIEWS_RUN,b,$(ECO_RESULTS),$(ECO_LOGS),$(ECO_VIEWS),_b)
 
+# IMAGE COUNT
+# Every level's sources end with the image count's patch, which makes IMAGE_COUNT advance when a
+# header is built and adds its test to the testbench. A revision's own patch applies to the sources
+# of the revision before it with that patch taken back, so that each patch meets the text it was
+# made on. A's patch serves A, B and the grade, C's patch C, D, the compact derivative and F, and
+# E's patch E, whose count has a clock gate.
+COUNT_PATCH_A = eco/image_count_a.patch
+COUNT_PATCH_C = eco/image_count_c.patch
+COUNT_PATCH_E = eco/image_count_e.patch
+PATCH = patch -p1 --no-backup-if-mismatch --forward --fuzz 0
+
+# REVISION A
+# The frozen RTL, model and testbench with the image count's patch, in a folder of their own.
+$(REVISION_A)/applied: $(COUNT_PATCH_A) $(RTL) model/lde_model.sv tb/lde_tb.sv tb/lde_tb_pkg.sv
+	rm -rf $(REVISION_A)
+	mkdir -p $(REVISION_A)
+	cp -r rtl model tb $(REVISION_A)/
+	$(PATCH) -d $(REVISION_A) < $(COUNT_PATCH_A)
+	touch $@
+
+revision-a: $(REVISION_A)/applied
+
+A_RTL = $(patsubst rtl/%,$(REVISION_A)/rtl/%,$(RTL))
+
 # REVISION C
 # Revision C changes the function by a patch of the frozen RTL, model and testbench, applied to a
-# copy of them. The frozen files build revisions A and B unchanged.
+# copy of them.
 REVISION_C_PATCH = eco/revision_c.patch
 
-$(REVISION_C)/applied: $(REVISION_C_PATCH) $(RTL) model/lde_model.sv tb/lde_tb.sv tb/lde_tb_pkg.sv
+$(REVISION_C)/applied: $(REVISION_C_PATCH) $(COUNT_PATCH_C) $(RTL) model/lde_model.sv tb/lde_tb.sv tb/lde_tb_pkg.sv
 	rm -rf $(REVISION_C)
 	mkdir -p $(REVISION_C)
 	cp -r rtl model tb $(REVISION_C)/
-	patch -d $(REVISION_C) -p1 --no-backup-if-mismatch --forward < $(REVISION_C_PATCH)
+	$(PATCH) -d $(REVISION_C) < $(REVISION_C_PATCH)
+	$(PATCH) -d $(REVISION_C) < $(COUNT_PATCH_C)
 	touch $@
 
 revision-c: $(REVISION_C)/applied
@@ -303,7 +329,9 @@ $(REVISION_D)/applied: $(REVISION_C)/applied $(REVISION_D_PATCH)
 	rm -rf $(REVISION_D)
 	mkdir -p $(REVISION_D)
 	cp -r $(REVISION_C)/rtl $(REVISION_C)/model $(REVISION_C)/tb $(REVISION_D)/
-	patch -d $(REVISION_D) -p1 --no-backup-if-mismatch --forward < $(REVISION_D_PATCH)
+	$(PATCH) -d $(REVISION_D) -R < $(COUNT_PATCH_C)
+	$(PATCH) -d $(REVISION_D) < $(REVISION_D_PATCH)
+	$(PATCH) -d $(REVISION_D) < $(COUNT_PATCH_C)
 	touch $@
 
 revision-d: $(REVISION_D)/applied
@@ -382,11 +410,13 @@ eco-d-views: eco-d
 REVISION_E_PATCH = eco/revision_e.patch
 E_RTL = $(patsubst rtl/%,$(REVISION_E)/rtl/%,$(RTL))
 
-$(REVISION_E)/applied: $(REVISION_D)/applied $(REVISION_E_PATCH)
+$(REVISION_E)/applied: $(REVISION_D)/applied $(REVISION_E_PATCH) $(COUNT_PATCH_E)
 	rm -rf $(REVISION_E)
 	mkdir -p $(REVISION_E)
 	cp -r $(REVISION_D)/rtl $(REVISION_D)/model $(REVISION_D)/tb $(REVISION_E)/
-	patch -d $(REVISION_E) -p1 --no-backup-if-mismatch --forward < $(REVISION_E_PATCH)
+	$(PATCH) -d $(REVISION_E) -R < $(COUNT_PATCH_C)
+	$(PATCH) -d $(REVISION_E) < $(REVISION_E_PATCH)
+	$(PATCH) -d $(REVISION_E) < $(COUNT_PATCH_E)
 	touch $@
 
 revision-e: $(REVISION_E)/applied
@@ -401,7 +431,9 @@ $(REVISION_F)/applied: $(REVISION_D)/applied $(REVISION_F_PATCH)
 	rm -rf $(REVISION_F)
 	mkdir -p $(REVISION_F)
 	cp -r $(REVISION_D)/rtl $(REVISION_D)/model $(REVISION_D)/tb $(REVISION_F)/
-	patch -d $(REVISION_F) -p1 --no-backup-if-mismatch --forward < $(REVISION_F_PATCH)
+	$(PATCH) -d $(REVISION_F) -R < $(COUNT_PATCH_C)
+	$(PATCH) -d $(REVISION_F) < $(REVISION_F_PATCH)
+	$(PATCH) -d $(REVISION_F) < $(COUNT_PATCH_C)
 	touch $@
 
 revision-f: $(REVISION_F)/applied
@@ -432,7 +464,7 @@ bank-conflicts: $(REVISION_D)/applied $(REVISION_F)/applied
 	    | tee build/bank_conflicts/f.txt
 
 # SPEED GRADE
-# The 150 MHz grade is the frozen RTL synthesized against its own constraints and laid out anew
+# The 150 MHz grade is A's RTL synthesized against its own constraints and laid out anew
 # as a flow variant of its own, in the released outline with the released pins.
 G150_RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/bartin_lde/g150
 G150_LOGS = $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/bartin_lde/g150
@@ -548,7 +580,7 @@ g150-eco: $(G150_RESULTS)/6_final.odb
 	grep -h -A5 '^TIMING' $(G150_ECO_REPORTS)/final_timing_*.rpt
 	grep -h '^TREE' $(G150_ECO_REPORTS)/final_tree_*.rpt
 	grep -h '^FINAL' $(G150_ECO_LOGS)/6_report.log
-	$(call EQUIV_RUN,$(G150_ECO_RESULTS)/6_final.odb,$(RTL),$(G150_SYNTH_STAGES),$(EQUIV_DIR_150))
+	$(call EQUIV_RUN,$(G150_ECO_RESULTS)/6_final.odb,$(A_RTL),$(G150_SYNTH_STAGES),$(EQUIV_DIR_150))
 
 # WORST PATH OF EACH CLASS
 # Each stage of the grade at the slow corner: placement with ideal clocks, the tree and global
@@ -1229,7 +1261,7 @@ f-floorplan-probe:
 # clock gate enables and inputs of the stage's database, the rest propagated by the layout tool.
 POWER = build/power
 POWER_MODE ?= gates
-POWER_RTL ?= rtl
+POWER_RTL ?= $(REVISION_A)/rtl
 POWER_PERIOD ?= 7.518
 POWER_CLOCK_PORTS = clk fs_clk
 POWER_SOURCES = $(patsubst %rtl,%,$(POWER_RTL))
@@ -1238,10 +1270,10 @@ POWER_SAIF = $(POWER_ACTIVITY_DIR)/workload.saif
 POWER_KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_SRAM_MODELS = $(POWER_KIT_MODELS)/sg13g2_sram/verilog/$(SRAM).v \
     $(POWER_KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+DESIGN_FILES = $(notdir $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+BENCH_FILES = $(patsubst $(REVISION_A)/%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
 POWER_BENCH_FILES = $(addprefix $(POWER_SOURCES),$(BENCH_FILES)) scripts/workload_dump.sv
-POWER_SIM_FILES = $(patsubst rtl/%,$(POWER_RTL)/%,$(DESIGN_FILES)) $(POWER_SRAM_MODELS) \
+POWER_SIM_FILES = $(addprefix $(POWER_RTL)/,$(DESIGN_FILES)) $(POWER_SRAM_MODELS) \
     -v $(POWER_KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     -v $(POWER_KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(POWER_BENCH_FILES)
 POWER_VERILATOR = timeout 1800 verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint \
@@ -1417,7 +1449,7 @@ ci-flow: synth
 
 equiv:
 	test -f $(RESULTS)/3_3_place_gp.odb || (echo "no global placement: run make ci-flow first"; exit 1)
-	$(call EQUIV_RUN,$(RESULTS)/3_3_place_gp.odb,$(RTL),$(SYNTH_STAGES),$(EQUIV_DIR))
+	$(call EQUIV_RUN,$(RESULTS)/3_3_place_gp.odb,$(A_RTL),$(SYNTH_STAGES),$(EQUIV_DIR))
 
 early:
 	timeout 1800 signoff run signoff/bartin_lde.toml --early $(RESULTS)/3_place.def
@@ -1426,8 +1458,8 @@ clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
 
 # TESTBENCH
-# Every run of design.json in the project's own simulator, four-state.
-bench:
+# Every run of design.json in the project's own simulator, four-state, on A's sources.
+bench: revision-a
 	tools/run_bench.sh build/bench_runs
 
 # Revision F's runs in the same simulator, on the patched copy as it stands (make revision-f first).
@@ -1436,7 +1468,7 @@ bench-f:
 	SRAM=$(F_SRAM) tools/run_bench.sh build/bench_runs_f 1 eco/revision_f.json
 
 # CONTINUOUS INTEGRATION
-# The function checks of sign-off (with coverage since the RTL freeze) for the frozen RTL of
+# The function checks of sign-off (with coverage since the RTL freeze) for the RTL of
 # revisions A and B and for the patched RTL of revisions C and D, the design file and bench runs of
 # the 150 MHz grade, then the flow through global placement, the equivalence of its netlist with
 # the RTL and the early sign-off of its constraints on the placed DEF. The grade is placed too, and
@@ -1450,7 +1482,7 @@ SIGNOFF_E = timeout 5400 signoff run signoff/bartin_lde_e.toml
 SIGNOFF_COMPACT = timeout 5400 signoff run signoff/bartin_lde_compact.toml
 SIGNOFF_F = timeout 5400 signoff run signoff/bartin_lde_f.toml
 
-ci: revision-c revision-d revision-e revision-f
+ci: revision-a revision-c revision-d revision-e revision-f
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 	$(SIGNOFF_C) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function_c
 	$(SIGNOFF_D) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function_d

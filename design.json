@@ -1,20 +1,20 @@
 {
   "top": "bartin_lde",
   "files": [
-    "rtl/lde_pkg.sv",
-    "rtl/lde_clock_gate.sv",
-    "rtl/lde_reset_sync.sv",
-    "rtl/lde_sram_256x64.sv",
-    "rtl/lde_fs_stage.sv",
-    "rtl/lde_bank.sv",
-    "rtl/lde_bank_arbiter.sv",
-    "rtl/lde_gather_lane.sv",
-    "rtl/lde_image_writer.sv",
-    "rtl/lde_sweep_sequencer.sv",
-    "rtl/lde_peak_finder.sv",
-    "rtl/lde_result_sender.sv",
-    "rtl/lde_axi_regs.sv",
-    "rtl/bartin_lde.sv"
+    "build/revision_a/rtl/lde_pkg.sv",
+    "build/revision_a/rtl/lde_clock_gate.sv",
+    "build/revision_a/rtl/lde_reset_sync.sv",
+    "build/revision_a/rtl/lde_sram_256x64.sv",
+    "build/revision_a/rtl/lde_fs_stage.sv",
+    "build/revision_a/rtl/lde_bank.sv",
+    "build/revision_a/rtl/lde_bank_arbiter.sv",
+    "build/revision_a/rtl/lde_gather_lane.sv",
+    "build/revision_a/rtl/lde_image_writer.sv",
+    "build/revision_a/rtl/lde_sweep_sequencer.sv",
+    "build/revision_a/rtl/lde_peak_finder.sv",
+    "build/revision_a/rtl/lde_result_sender.sv",
+    "build/revision_a/rtl/lde_axi_regs.sv",
+    "build/revision_a/rtl/bartin_lde.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,9 +44,9 @@
   "bench": {
     "top": "lde_tb",
     "files": [
-      "model/lde_model.sv",
-      "tb/lde_tb_pkg.sv",
-      "tb/lde_tb.sv"
+      "build/revision_a/model/lde_model.sv",
+      "build/revision_a/tb/lde_tb_pkg.sv",
+      "build/revision_a/tb/lde_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -66,7 +66,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/lde_model.sv",
+  "model": "build/revision_a/model/lde_model.sv",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],

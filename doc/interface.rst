@@ -499,8 +499,9 @@ Where requests meet
   value from before the write, whatever the addresses.
 * A ``STATUS`` write of 1 to a bit and an event that sets that bit in the same ``clk`` cycle leave the
   bit set: the event wins.
-* ``CLEAR_IMAGE_COUNT`` in the same ``clk`` cycle as a header acceptance: the header carries the old
-  number, and the next header carries 0.
+* ``CLEAR_IMAGE_COUNT`` in the ``clk`` cycle in which a header is built (the cycle that ends on the
+  edge at which its ``res_valid`` rises), while it waits, or in the cycle of its acceptance: the
+  header keeps its number, and the next header carries 0.
 * A register write during an image is seen from the next image (above).
 * A ``COMMIT`` in the same ``clk`` cycle as the acceptance of an image's first beat: that image
   uses the settings committed before, and the next image uses the new ones.

@@ -895,7 +895,7 @@ Gates
    * - sender ``u_time_gate``, ``u_count_gate``
      - ``image_cycles``; ``image_count``
      - ``clk``
-     - ``image_done``; the count's clear or the header's accept; each or reset
+     - ``image_done``; the count's clear or ``sweep_done``; each or reset
      - 0.3
 
 That is 80 gates beside A's 45, 125 in all. The gates under a lane's step or sample gate sit in

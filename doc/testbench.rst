@@ -76,7 +76,7 @@ Runs
        AXI write open at ``rst_n``, both resets together in both AXI phases, inputs offered in the
        first cycle after release, and ``test_mode`` shortening each release by two edges
    * - ``+test=frames``
-     - 1,875,496
+     - 1,875,762
      - short frames ending on beats 0, 1, 15, 16, 1000 and 2046, a long frame, settings written
        around a first beat without ``COMMIT``, ``COMMIT`` during a sweep and on the edge of a first
        beat, and hand values for the wide marking, the centre marking, column 127, the shoulder of
@@ -108,6 +108,12 @@ Runs
      - images with exactly 16 and 17 local peaks in each half under vertical slopes, with hand
        counts and hand values of header bits 22 and 23 (Revision C), as a long frame, under
        result backpressure, before a short frame and after ``rst_n`` in a sweep
+
+After its short frames the frames run holds ``res_ready`` low behind two frames of one beat and
+reads ``IMAGE_COUNT`` while each header waits, when it must already give the next header's number,
+and again once the header is taken. A ``CLEAR_IMAGE_COUNT`` written while the second header waits
+must leave that header its number, and ``IMAGE_COUNT`` then reads 0 until the next header, which
+carries 0.
 
 Pinned figures
 --------------
