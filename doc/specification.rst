@@ -272,7 +272,8 @@ Floorplan
 
 The outline is a rectangle 1.4 times as wide as tall at 46% starting utilization (cells and macros
 over the core area). With 0.745 mm2 of macros and 0.75 to 0.9 mm2 of cells the core is 3.2 to
-3.6 mm2, about 2.15 x 1.55 mm. The outline is fixed at RTL freeze from the synthesized area.
+3.6 mm2, about 2.15 x 1.55 mm. The outline was sized at RTL freeze from the synthesized area (2120.64 x 1534.68 um) and is fixed
+since, so a netlist made after the freeze is laid out in the same die with the same pins.
 
 ::
 

@@ -23,7 +23,11 @@ export CORNERS = slow fast
 export BLOCK_UTILIZATION = 0.46
 export BLOCK_ASPECT = 1.4
 export BLOCK_MARGIN = 20
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+
+# The outline was sized at RTL freeze by outline.tcl from the synthesized area and is fixed since,
+# so a netlist made after the freeze keeps the released core and die, and with them every pin.
+export DIE_AREA = 0 0 2120.64 1534.68
+export CORE_AREA = 20.16 22.68 2100.48 1512.00
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/layers.tcl
 export MIN_ROUTING_LAYER = Metal2
