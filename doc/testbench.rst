@@ -51,11 +51,12 @@ Runs
      - clk cycles
      - what it checks
    * - ``+test=workload``
-     - 378,102
+     - 378,104
      - the workload image (four markings, two dashed, two curved, with noise) straight after reset,
-       with no input gaps and ``res_ready`` high; ``STATUS`` and ``CYCLES`` during the sweep,
-       ``CYCLES`` against the bench's image time after it, and the image time against the
-       specification's limit of 738,888 cycles; prints the image time as a figure
+       with no input gaps and ``res_ready`` high, and the frame-store bus at full rate with random
+       data and its checks on; ``STATUS`` and ``CYCLES`` during the sweep, ``CYCLES`` against the
+       bench's image time after it, and the image time against the specification's limit of
+       738,888 cycles; prints the image time as a figure and the beats that crossed the bus
    * - ``+test=random +seed=1``
      - 377,658
      - one random image with random settings (a third of the time any bit pattern under random
@@ -149,8 +150,9 @@ its first cycle (``ERROR 1000 cycle 0: clk period of 1.500 ns asked for, the ben
 40.0 ns``). ``fs_clk`` keeps its own 10 ns at every ``+period_ns``, because it is asynchronous to
 ``clk`` and its checks count its own edges. The frames, directed, engine and peaks runs stop ``fs_clk``
 once both resets have been applied, because they neither drive nor check the frame-store bus.
-The runs with frame-store traffic (random, resets, fs and start) and the workload run, whose
-activity gives the power figure, keep it running.
+The runs with frame-store traffic (random, resets, fs and start) keep it running, and so does the
+workload run, whose activity gives the power figure and which streams the bus at full rate
+(284,066 beats in and 284,064 out), so that the power includes both stages and the bus wires.
 
 Up to release 1.3 the bench ran ``clk`` at a constant 7.518 ns and failed a run asked for any
 other period, so the grade's workload could not run at 6.666 ns for its power. The clock process
