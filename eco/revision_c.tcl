@@ -221,7 +221,10 @@ foreach iterm $reused {
 # NEW REGISTERS
 # A new register joins the nearest leaf net of its clock's tree that has room under the fanout
 # limit of 8, and becomes a scan flop on the nearest chain, between a chain register and the one
-# before it. Its scan enable comes from the nearest net of the scan_en tree.
+# before it. Its scan enable comes from the nearest net of the scan_en tree even when that net is
+# full, because the timer still holds the base's extraction for a net that the patch lengthens,
+# and a far net with room would leave its new wire unseen by the repair. The repair below splits
+# a net that the new load takes over the fanout limit.
 proc sinks {net pin} {
     llength [lsearch -all -inline [lmap iterm [$net getITerms] { [$iterm getMTerm] getName }] $pin]
 }
@@ -258,7 +261,7 @@ foreach iterm $clock_pins {
     set point [center $inst]
     set leaf [nearest_net $clock_leaves $point CLK 8]
     $iterm connect $leaf
-    [$inst findITerm SCE] connect [nearest_net $enable_nets $point SCE 8]
+    [$inst findITerm SCE] connect [nearest_net $enable_nets $point SCE 1000]
 
     set next NULL
     foreach candidate $chain_registers {
