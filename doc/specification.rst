@@ -618,8 +618,8 @@ Revision E is the stepping after D. It carries D's function and pins, reads 0x4C
 signed off as level ``bartin_lde_e`` at the B stepping's targets: 133 MHz, setup uncertainty 3% of
 each period, hold uncertainty 60 ps, signal transition 0.9 ns, clock-path transition 0.6 ns, the
 released port budgets, A's outline and every pin where A has it. Its workload power at the typical
-corner, with the core clock at 7.518 ns, must be at most 50.0 mW, against 59.79 mW for A in release
-1.3.1. Hold buffers stay under 8% of cell area, and the workload's image time does not change,
+corner, with the core clock at 7.518 ns, must be at most 50.0 mW, against 67.19 mW for A (run 26),
+both with the workload's frame-store bus at full rate. Hold buffers stay under 8% of cell area, and the workload's image time does not change,
 because nothing in the schedule does.
 
 The change is ``eco/revision_e.patch``, applied to a copy of D's patched files in
@@ -629,9 +629,12 @@ testbench, only the expected ``ID``. The reference model is unchanged.
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-A's sign-off power table of release 1.3.1 (run 12's layout, typical corner, workload) splits the
-59.79 mW into 27.91 mW of flip-flops, 12.91 mW of macros, 11.18 mW of clock tree and gates, and
-7.78 mW of other logic. A flip-flop whose clock runs in every cycle draws about 4.4 uW even when
+A's sign-off power table of release 1.3.1 (run 12's layout, typical corner, a workload with the
+frame-store bus idle) splits the 59.79 mW into 27.91 mW of flip-flops, 12.91 mW of macros, 11.18 mW
+of clock tree and gates, and 7.78 mW of other logic. The plan below rests on that table. The bus
+at full rate, as the workload now runs it, adds 7.53 mW on A's layout of run 26 (67.19 against
+59.65 mW): 4.47 mW in the two stages, 1.60 mW in the bus repeaters and 1.46 mW in the clock tree,
+whose ``fs_clk`` branches then run. The plan leaves the stages as they are. A flip-flop whose clock runs in every cycle draws about 4.4 uW even when
 its data never changes, and a clock gate about 4.9 uW.
 
 The table below lists the register groups that hold their value in most cycles. The share of
@@ -909,9 +912,10 @@ an image, which no accept follows, is written like every other.
 
 The flip-flop savings add up to about 11.2 mW after the gates' own 0.4 mW. With the macros' data
 inputs held still (about 5.7 mW) and the clock buffers under closed gates, revision E is expected
-at about 41 mW, 9 mW under the goal. These figures are estimates from A's table and the
-simulated load rates. Each change is measured with the flow's own power report at placement and
-after the tree, and the final figure is sign-off's.
+at about 41 mW with the bus idle, 9 mW under the goal, and about 48.5 mW with the bus at full
+rate. These figures are estimates from A's table and the simulated load rates. Each change is
+measured with the flow's own power report at placement and after the tree, and the final figure
+is sign-off's.
 
 Two changes of the plan are left out. The bank address registers load in 13.3% of the cycles and
 would save about 0.3 mW, but they drive the macro address inputs, whose hold is closed at the slow
@@ -1219,8 +1223,8 @@ bank of a row has about 3 ns of setup left by the estimate, and run 25 gave it 5
 
 A read costs about 68.9 pJ at the typical corner against 49.6 pJ, and the count of reads is D's.
 The plan first took that to mean about 5 mW more than D's 12.9 mW, as if the macros drew nothing
-else, and sign-off's workload power of run 25 contradicts it: 12.66 mW for F's four macros
-against 12.91 mW for D's eight. With the workload's 1.06 reads a cycle over all banks, reads take
+else, and sign-off's workload power of run 32 contradicts it: 12.66 mW for F's four macros
+against 12.91 mW for D's eight (run 28). With the workload's 1.06 reads a cycle over all banks, reads take
 7.00 mW in D and 9.71 mW in F, and the rest, 5.91 mW over eight macros and 2.95 mW over four, is
 the same for each macro. Half as many macros thus take back what the dearer reads cost. F has no
 power goal. Its power by group is recorded against D's and the compact derivative's (runs
@@ -1456,3 +1460,12 @@ Release 1.6 adds revision F (run 25) to revisions A to E, the 150 MHz grade and 
 derivative, which are rebuilt unchanged from release 1.5's inputs. The compact derivative's pin
 table gives every frame-store pin's height, and its check holds every pin to 5 nm, with its
 layout unchanged. Its figures are in the runs records (Release 1.6).
+
+Release 1.7
+-----------
+
+Release 1.7 makes ``IMAGE_COUNT`` read the next header's number while a header waits, in every
+level, by the image count's patches on each level's sources (interface note, Register file). Every
+level is laid out again from them, A, the grade and E in A's released die with every pin where it
+was (runs 26 to 32). The workload run streams the frame-store bus at full rate, so every power
+figure includes the bus's two stages and wires. Its figures are in the runs records (Release 1.7).
