@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Bartin-LDE is placed in the camera processor as one flat hard block with eight SRAM macros
-inside, on a die of 2120.64 x 1534.68 um (run 12). Four revisions are delivered to the chip's top
+inside, on a die of 2120.64 x 1534.68 um (run 26). Four revisions are delivered to the chip's top
 level: revision A (the base), revision B, an ECO on A's routed layout for 60 ps of hold
 uncertainty and a 0.9 ns transition limit, revision C, a functional ECO on B's routed layout
 that adds two header flags and spare cells (Revision C below), and revision D, a metal-only ECO on
@@ -16,12 +16,12 @@ the eight 256x64, laid out anew in a slot of 2,060.00 x 1,160.00 um, is delivere
 floorplan (Revision F below). The ports and their behaviour are in the interface note (Bartin-LDE
 interface).
 
-Every figure names the run that made it. Run 12 is the layout of release 1.0 in revisions A and
-B, run 13 adds revision C on it for release 1.1, and run 14 adds revision D on run 13 for release
-1.2. Run 16 is the speed grade of release 1.3, and run 17 is its routed layout with the timing
-ECO at the hold margin of release 1.3.1. Run 19 is revision E of release 1.4, run 23 the compact
-derivative of release 1.5, and run 25 revision F of release 1.6. The sign-off figures come from
-the whole sign-off of each revision (runs records, Release 1.0 to Release 1.6).
+Every figure names the run that made it. Run 26 is the layout of release 1.7 in revision A, and
+run 26b is revision B on it. Run 27 adds revision C on run 26b, and run 28 adds revision D on
+run 27. Run 29 is the speed grade, both its routed layout and that layout with its timing ECO.
+Run 30 is revision E, run 31 the compact derivative and run 32 revision F. The hold figures at
+sign-off come from the sign-off timing of these runs, and the other sign-off figures from the whole
+sign-off of each revision (runs records, Release 1.0 to Release 1.6).
 
 Hand-off views
 --------------
@@ -102,10 +102,10 @@ these with A's. It differs from A in the following.
    * - maximum signal transition
      - 1.2 ns
      - 0.9 ns
-   * - cells (run 12)
+   * - cells (run 26b)
      - as synthesized and repaired by the flow
-     - A's cells and 38 buffers added by the ECO (37 for slew, one for hold), none resized,
-       moved or removed
+     - A's cells and 66 buffers added by the ECO, all of them for slew, none resized, moved or
+       removed
 
 The two sets of files are told apart by their constraints. Revision B's SDC has
 ``set_clock_uncertainty -hold 0.060`` on every clock and ``set_max_transition 0.9`` on the design,
@@ -166,7 +166,7 @@ driver is outside. A model has one set of arcs for each clock pin, so the block'
 not compared, and the two resets are compared as recovery with an input delay of 0 on their
 clock, for the reason above.
 
-On run 12 the models agree with the block within 3.5 ps:
+On run 26 the models agree with the block within 3.6 ps:
 
 .. list-table::
    :header-rows: 1
@@ -175,24 +175,24 @@ On run 12 the models agree with the block within 3.5 ps:
      - revision A
      - revision B
    * - ``func_slow``
-     - -3.5 ps (``axi_awvalid``, setup)
-     - -2.7 ps (``res_data[54]``, earliest clock to output)
+     - -3.6 ps (``axi_awvalid``, setup)
+     - -2.8 ps (``axi_awvalid``, setup)
    * - ``func_typ``
-     - -2.5 ps (``axi_awvalid``, setup)
-     - -2.0 ps (``axi_awvalid``, setup)
+     - -2.9 ps (``axi_awvalid``, setup)
+     - -2.3 ps (``axi_awvalid``, setup)
    * - ``func_fast``
      - -1.4 ps (``axi_awvalid``, setup)
-     - -1.3 ps (``axi_araddr[5]``, setup)
+     - +1.2 ps (``fs_out_data[71]``, latest clock to output)
    * - ``shift_slow``
-     - -3.5 ps (``scan_out[6]``, earliest clock to output)
-     - -3.5 ps (``scan_out[6]``, earliest clock to output)
+     - -3.6 ps (``axi_awvalid``, setup)
+     - -3.3 ps (``scan_out[6]``, earliest clock to output)
    * - ``shift_fast``
-     - -1.5 ps (``scan_out[2]``, earliest clock to output)
-     - -1.5 ps (``scan_out[6]``, earliest clock to output)
+     - -1.4 ps (``scan_out[0]``, earliest clock to output)
+     - -1.4 ps (``scan_out[0]``, earliest clock to output)
 
 A difference is the model's time less the block's. The models follow the flow's timer. OpenSTA
-times some gates behind the AXI write strobes slower (an ``sg13g2_a22oi_1`` at 0.11 ns against
-0.08 ns on run 12), so for ``axi_wstrb[1]`` and ``axi_wstrb[2]`` it lets data arrive up to 33 ps
+times some gates behind the AXI write strobes slower (an ``sg13g2_a22oi_1`` at 0.194 ns against
+0.165 ns on run 26), so for ``axi_wstrb[1]`` and ``axi_wstrb[2]`` it lets data arrive up to 33 ps
 earlier than the models do at the slow corner, and 15 ps at the fast one. A top timed in OpenSTA
 is that much pessimistic on those two holds.
 
@@ -233,7 +233,7 @@ clock pins, with the SDC's 5% derate, from the flow's final tree reports, which 
 own parasitics. The ECO left the tree untouched, and revision B's reports give the same figures
 within 1 ps.
 
-.. list-table:: Clock insertion delay in ns, run 12
+.. list-table:: Clock insertion delay in ns, run 26
    :header-rows: 1
 
    * - corner
@@ -242,23 +242,23 @@ within 1 ps.
      - SRAM clock pins, mean
      - ``fs_clk`` registers, min, mean, max
    * - slow
-     - 1.967, 2.107, 2.204
-     - 2.119
-     - 1.254
-     - 1.367, 1.419, 1.459
+     - 1.692, 1.806, 1.955
+     - 1.798
+     - 0.976
+     - 1.560, 1.602, 1.646
    * - typ
-     - 1.195, 1.316, 1.396
-     - 1.336
-     - 0.771
-     - 0.852, 0.896, 0.922
+     - 1.086, 1.166, 1.275
+     - 1.156
+     - 0.643
+     - 0.968, 1.003, 1.032
    * - fast
-     - 0.741, 0.869, 0.942
-     - 0.894
-     - 0.504
-     - 0.547, 0.591, 0.612
+     - 0.722, 0.799, 0.919
+     - 0.787
+     - 0.454
+     - 0.616, 0.661, 0.684
 
 The project's layout check, which averages over the registers and the SRAM clock pins of
-``core_clk`` at the slow corner, gives 2.111 ns on run 12.
+``core_clk`` at the slow corner, gives 1.815 ns on run 26.
 
 The eight SRAM clock pins are built 0.8 ns ahead of the registers around them at the slow corner,
 and the lead shrinks with the tree's delay at the faster corners. The lead meets the SRAM inputs'
@@ -307,9 +307,9 @@ Scan
 The block has eight scan chains with their own ports. No chain mixes the two clocks. Chains 0 to
 6 hold the ``core_clk`` registers, the AXI registers among them, and chain 7 the ``fs_clk``
 registers. The chains shift on the rising edge. Revision C adds its two new registers to chain 2,
-which then holds 1,039 (run 13).
+which then holds 1,039 (run 27).
 
-.. list-table:: Scan chains, run 12 (revisions A and B)
+.. list-table:: Scan chains, run 26 (revisions A and B)
    :header-rows: 1
 
    * - chain
@@ -317,16 +317,16 @@ which then holds 1,039 (run 13).
      - registers
      - input
      - output
-   * - 0 to 5
+   * - 0
+     - ``clk``
+     - 1,036
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+   * - 1 to 6
      - ``clk``
      - 1,037 each
-     - ``scan_in[0]`` to ``scan_in[5]``
-     - ``scan_out[0]`` to ``scan_out[5]``
-   * - 6
-     - ``clk``
-     - 1,038
-     - ``scan_in[6]``
-     - ``scan_out[6]``
+     - ``scan_in[1]`` to ``scan_in[6]``
+     - ``scan_out[1]`` to ``scan_out[6]``
    * - 7
      - ``fs_clk``
      - 584
@@ -366,7 +366,7 @@ Signal pins stand on the north and south edges on Metal2, 0.96 um apart, and on 
 edges on Metal5. Each group is listed below from its first pin, in order. Positions are pin
 centres along the edge from the die's south-west corner, the same in both revisions.
 
-.. list-table:: Signal pins, run 12
+.. list-table:: Signal pins, run 26
    :header-rows: 1
 
    * - interface
@@ -416,7 +416,7 @@ the west edge faces ``fs_out_ready`` on the east edge. The bits sit on the 0.42 
 that the SRAM supply stripes leave free, so the spacing is uneven (0.42 to 4.20 um). The LEF
 gives every pin's height.
 
-.. list-table:: Frame-store bus heights, both edges, run 12
+.. list-table:: Frame-store bus heights, both edges, run 26
    :header-rows: 1
 
    * - bits
@@ -435,10 +435,11 @@ Each of the 286 input ports, the clocks, resets and test controls included, has 
 (``sg13g2_antennanp``, 2.0154 um2 of diffusion) on its net inside the block, beside its pin, so
 the charge of a long chip wire into the port is drained at the block's edge. On the north and south
 edges, whose pins are on Metal2, each diode stands under its pin's track ahead of the port buffer,
-so that the block's wires join it to the pin on Metal2. On run 12 this holds for 134 of the 137
-inputs there. The wires of ``axi_araddr[5]``, ``axi_araddr[6]`` and ``test_mode`` climb to Metal3
-or Metal4 on their way from the pin and join the diode and the port buffer on the same metal, so
-the diode still guards the gate. The frame-store pins are on Metal5, and every cell pin on their
+so that the block's wires join it to the pin on Metal2. On run 26 this holds for 133 of the 137
+inputs there. The wires of ``axi_arvalid``, ``img_data[26]`` and ``img_data[27]`` climb to Metal3
+or Metal4 on their way from the pin and join the diode on the port buffer's metal or below it, so
+the diode still guards the gate. The wire of ``axi_araddr[7]`` joins its port buffer on Metal3 and
+its diode only on Metal4 (below). The frame-store pins are on Metal5, and every cell pin on their
 nets joins them on Metal5.
 
 The abstract gives each of the 549 signal pins its gate and diffusion areas (``ANTENNAGATEAREA``
@@ -446,12 +447,13 @@ and ``ANTENNADIFFAREA``), each on the metal at which the block's wires join that
 pin, and the partial metal areas of those wires. The diffusion is the diode's on an input and the
 driver's on an output. A gate listed on a lower metal than any diffusion is not guarded while the
 chip's wire on that metal is etched, and the chip's router must then treat the pin as unguarded
-there. On run 12 no input of either revision has such a gate.
+there. On run 26 one input of each revision has such a gate, ``axi_araddr[7]``, whose gate is
+listed on Metal3 and its diode on Metal4.
 
 The kit's antenna deck counts a diode on a net as guarding every layer of it, even one below the
 metal that joins the diode. The chip's GDS should also be checked with the stricter copy of the
 deck that ``make antenna-strict`` builds, in which a ratio up to 220 against the limit of 200 may
-stand. On run 12 the strict deck found no marker in the GDS of either revision, nor in revision
+stand. On run 26 the strict deck found no marker in the GDS of either revision, nor in revision
 A's with a 500 um wire added on each input pin's own metal, as a chip's router might draw it.
 
 Power
@@ -497,53 +499,53 @@ density deck counts it
    :header-rows: 1
 
    * - layer
-     - covered, A, run 12
-     - covered, B, run 12b
-     - covered, C, run 13
-     - covered, D, run 14
-     - lowest 800 um window, A, run 9
+     - covered, A, run 26
+     - covered, B, run 26b
+     - covered, C, run 27
+     - covered, D, run 28
+     - lowest 800 um window, A, run 26
    * - Activ
-     - 32.16%
-     - 32.16%
-     - 32.17%
-     - 32.17%
+     - 32.18%
+     - 32.18%
+     - 32.19%
+     - 32.19%
      -
    * - GatPoly
-     - 23.10%
-     - 23.10%
-     - 23.08%
-     - 23.08%
+     - 23.07%
+     - 23.07%
+     - 23.06%
+     - 23.06%
      -
    * - Metal1
-     - 25.70%
-     - 25.71%
      - 25.73%
-     - 25.73%
-     - 22.24%
+     - 25.74%
+     - 25.76%
+     - 25.76%
+     - 22.90%
    * - Metal2
-     - 13.19%
-     - 13.19%
-     - 13.19%
-     - 13.20%
+     - 13.15%
+     - 13.16%
+     - 13.16%
+     - 13.16%
      - 5.74%
    * - Metal3
      - 16.16%
      - 16.16%
      - 16.17%
      - 16.17%
-     - 7.09%
+     - 8.24%
    * - Metal4
-     - 16.47%
-     - 16.48%
-     - 16.48%
-     - 16.48%
-     - 4.68%
+     - 16.58%
+     - 16.58%
+     - 16.59%
+     - 16.59%
+     - 5.18%
    * - Metal5
-     - 11.54%
-     - 11.54%
-     - 11.56%
-     - 11.56%
-     - 4.57%
+     - 11.60%
+     - 11.60%
+     - 11.62%
+     - 11.62%
+     - 5.05%
    * - TopMetal1
      - 6.59%
      - 6.59%
@@ -578,11 +580,11 @@ windows stepping by 400 um.
    * - Metal1
      - 35% to 60% (M1.j, M1.k)
      - 25% to 75% (M1Fil.h, M1Fil.k)
-     - M1.j fails, M1Fil.h fails in 5 of 15 windows (run 9)
+     - M1.j fails, M1Fil.h fails in 5 of 15 windows (run 26)
    * - Metal2 to Metal5
      - 35% to 60% (Mn.j, Mn.k)
      - 25% to 75% (MnFil.h, MnFil.k)
-     - M2.j to M5.j fail, M2Fil.h to M5Fil.h fail in all 15 windows (run 9)
+     - M2.j to M5.j fail, M2Fil.h to M5Fil.h fail in all 15 windows (run 26)
    * - TopMetal1
      - 25% to 70% (TM1.c, TM1.d)
      -
@@ -593,15 +595,15 @@ windows stepping by 400 um.
      - TM2.c fails
 
 On the block alone 13 rules fail, all of them minimum densities, and every maximum passes. The
-window figures come from a run of the kit's density deck on run 9, whose layer coverage is within
-0.13 point of run 12's on every layer (Metal5 11.67% against 11.54%).
+window figures come from a run of the kit's density deck on A's GDS of run 26, which gives the same
+coverage of the whole die as the table.
 
 The chip's fill must therefore do the following.
 
 * Fill Metal1 to Metal5 inside the block's outline. Many 800 um windows lie wholly within the
   block, where the chip has no wiring of its own below TopMetal2, so only fill between the block's
-  wires can bring them to 25%. The lowest windows need about 3 points more on Metal1 and up to
-  21 points more on Metal2 to Metal5.
+  wires can bring them to 25%. The lowest windows need about 2 points more on Metal1 and up to
+  20 points more on Metal2 to Metal5.
 * Bring Activ to 35%, Metal1 to Metal5 to 35%, and TopMetal1 and TopMetal2 to 25% over the whole
   chip, with active fill and TopMetal1 fill over the block where the chip's own area cannot make up
   the block's shortfall.
@@ -628,30 +630,30 @@ binds.
      - made by
    * - A
      - 40 ps
-     - +0.097 ns
-     - ``fs_in_data[63]`` to ``u_fs_stage1.skid_data[63]``
-     - whole sign-off of run 12
+     - +0.100 ns
+     - ``fs_in_data[17]`` to ``u_fs_stage1.skid_data[17]``
+     - sign-off timing of run 26
    * - B
      - 60 ps
-     - +0.077 ns
-     - ``fs_in_data[63]`` to ``u_fs_stage1.skid_data[63]``
-     - whole sign-off of run 12b
+     - +0.080 ns
+     - ``fs_in_data[17]`` to ``u_fs_stage1.skid_data[17]``
+     - sign-off timing of run 26b
    * - C
      - 60 ps
-     - +0.077 ns
-     - ``fs_in_data[63]`` to ``u_fs_stage1.skid_data[63]``
-     - whole sign-off of run 13
+     - +0.080 ns
+     - ``fs_in_data[17]`` to ``u_fs_stage1.skid_data[17]``
+     - sign-off timing of run 27
    * - D
      - 60 ps
-     - +0.077 ns
-     - ``fs_in_data[63]`` to ``u_fs_stage1.skid_data[63]``
-     - whole sign-off of run 14
+     - +0.080 ns
+     - ``fs_in_data[17]`` to ``u_fs_stage1.skid_data[17]``
+     - sign-off timing of run 28
 
-Revision A therefore keeps about 90 ps and revisions B, C and D about 70 ps beyond the loss seen in
-flat timing. The worst internal hold end of revisions C and D is the write data of bank 0's SRAM,
-from ``u_writer.write_data[1]``, at +0.110 ns in their sign-off reports. The worst internal end of each is an SRAM address at +0.126 ns (A) and +0.106 ns (B).
-Revision B's ECO repairs hold to its 60 ps with no further margin, and found no end to repair
-beyond one, because the base flow repairs hold to 0.1 ns after routing. A's worst
+Revision A therefore keeps about 95 ps and revisions B, C and D about 75 ps beyond the loss seen in
+flat timing. The worst internal hold end of every revision is the second stage of the frame-store
+reset synchronizer (``u_fs_reset_sync.second_stage``), at +0.121 ns in A and +0.101 ns in B, C and
+D in their sign-off reports. Revision B's ECO repairs hold to its 60 ps with no further margin, and
+found no end to repair, because the base flow repairs hold to 0.1 ns after routing. A's worst
 end starts at an input port, whose hold at the chip also depends on the chip's own path to the
 pin. The SDC assumes that the input changes no earlier than the block's mean ``fs_clk`` arrival.
 
@@ -664,22 +666,22 @@ database (specification, Revision C). For the chip it changes the following.
 * Header beat bits 22 and 23 now flag an image half with more than 16 local peaks (interface
   note, Header beat). No pin, port budget, clock or reset changes, and the result stream's
   handshake and timing stay as they are.
-* Two registers are added to the peak finder. Both are scan flops on chain 2, between
-  ``u_regs.threshold`` registers, which makes chain 2 1,039 registers long. A shift pattern for
-  revision C must allow for the two extra bits, and the chain order that ``make own-checks``
-  writes (``checks_c/scan_shift/chains.order``) gives their places.
-* The timing models differ from revision B's at two ports (run 13 against run 12b, the port times
+* Two registers are added to the peak finder. Both are scan flops on chain 2, one on each side of
+  ``u_bank[6].u_unit.memory_address[7]``, which makes chain 2 1,039 registers long. A shift
+  pattern for revision C must allow for the two extra bits, and the chain order that ``make
+  own-checks`` writes (``checks_c/scan_shift/chains.order``) gives their places.
+* The timing models differ from revision B's at two ports (run 27 against run 26b, the port times
   that ``make eco-c-views`` and ``make eco-views`` compute in their view checks). The latest
-  arrival that ``res_ready`` may have comes 0.183 ns earlier at slow, 0.112 ns at typ and 0.069 ns
+  arrival that ``res_ready`` may have comes 0.336 ns earlier at slow, 0.197 ns at typ and 0.117 ns
   at fast, because the new multiplexer of header bits 22 and 23 follows the logic that
-  ``res_ready`` feeds. The latest arrival of ``rst_n`` comes 0.021 ns earlier in ``func`` and
-  0.310 ns earlier in ``shift`` at slow (0.122 ns at fast), from the recovery check of the two
-  new registers. Every other port time is within 9 ps of revision B's. The port budgets of the
+  ``res_ready`` feeds. The latest arrival of ``rst_n`` comes 0.018 ns earlier in ``func`` and
+  0.057 ns earlier in ``shift`` at slow (0.023 ns at fast), from the recovery check of the two
+  new registers. Every other port time is within 14 ps of revision B's. The port budgets of the
   specification still hold, and sign-off passes at them.
 * 112 spare cells stand in seven islands, each with one tie cell that holds every input low. They
   are not on a chain and have no clock, so test and timing tools see them as tied-off logic.
 
-.. list-table:: Spare-cell islands, run 13 (die coordinates, um)
+.. list-table:: Spare-cell islands, run 27 (die coordinates, um)
    :header-rows: 1
 
    * - island
@@ -688,32 +690,32 @@ database (specification, Revision C). For the chip it changes the following.
      - y
    * - ``spare_lanes_low_*``
      - lanes 0 to 5
-     - 1184 to 1213
-     - 911 to 930
+     - 977 to 1012
+     - 919 to 971
    * - ``spare_lanes_high_*``
      - lanes 6 to 11
-     - 1083 to 1106
-     - 699 to 718
+     - 973 to 1011
+     - 764 to 794
    * - ``spare_arbiter_*``
      - bank arbiter
-     - 906 to 943
-     - 990 to 1013
+     - 717 to 775
+     - 945 to 983
    * - ``spare_peaks_*``
      - peak finder
-     - 310 to 336
-     - 578 to 601
+     - 1036 to 1074
+     - 495 to 525
    * - ``spare_sequencer_*``
      - sweep sequencer
-     - 664 to 688
-     - 578 to 612
+     - 473 to 512
+     - 590 to 631
    * - ``spare_registers_*``
      - register file
-     - 396 to 426
-     - 408 to 438
+     - 229 to 271
+     - 427 to 446
    * - ``spare_sender_*``
      - result sender
-     - 829 to 851
-     - 193 to 204
+     - 603 to 676
+     - 374 to 393
 
 Each island has two ``sg13g2_sdfrbpq_1`` flops, two each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
 ``sg13g2_inv_4`` and ``sg13g2_buf_4``, and one each of ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``,
@@ -730,26 +732,26 @@ routed database (specification, Revision D). For the chip it changes the followi
   software tells D from the others by ``ID``, but it can't tell C from A and B that way. C differs
   from A and B only in header bits 22 and 23, which A and B always send as 0 (interface note,
   Header beat), and a 0 flag on a part that reads ``STEPPING`` 0 may come from any of the three.
-* Eight masks change against C: Via1 to Via4 and Metal2 to Metal5 (run 14, ``make
+* Eight masks change against C: Via1 to Via4 and Metal2 to Metal5 (run 28, ``make
   mask-compare``). Metal1, TopVia1, TopMetal1, TopMetal2 and every base layer are C's, and no cell
   is added, removed, moved or resized. No pin, port budget, clock, reset or scan chain changes.
 * Two spare cells of the register file's island are used, ``spare_registers_4`` (``nand2_2``)
-  and ``spare_registers_13`` (``and2_2``), and six nets have new wires. The island keeps 14 spare
-  cells and every other island all 16 (table below). C's spare-cell islands table gives their
-  places.
+  and ``spare_registers_13`` (``and2_2``). Seven nets have new wires, the six that the fix joins
+  and one neighbour (``net8568``), whose short Metal2 jog moved to Metal3. The island keeps 14
+  spare cells and every other island all 16 (table below). C's spare-cell islands table gives
+  their places.
 * Scan capture sees the new gates: with ``test_mode`` at 1 and ``scan_en`` at 0, a capture of a
   read of ``ID`` loads 1 into ``axi_rdata[8]`` where C loads 0. Test patterns for D must be made
   from D's hand-off netlist. Shift is unchanged.
-* The timing models differ from revision C's at the AXI read address inputs (run 14 against run
-  13, the port times that ``make eco-d-views`` and ``make eco-c-views`` compute in their view
-  checks). The latest arrival that ``axi_arvalid`` may have comes 0.836 ns earlier at slow,
-  0.417 ns at typ and 0.251 ns at fast, because the read fire now also runs about 560 um to the
-  register file's island and back through the two spare gates to ``axi_rdata[8]``. That of
-  ``axi_araddr[0]`` to ``axi_araddr[3]`` comes up to 40 ps earlier at slow. Every other port time
-  is within 17 ps of C's. ``axi_arvalid`` may still arrive 12.501 ns after the AXI clock edge at
-  slow, against the specification's budget of 7.5 ns, and sign-off passes at the budgets.
+* The timing models differ from revision C's at ``axi_arvalid`` (run 28 against run 27, the port
+  times that ``make eco-d-views`` and ``make eco-c-views`` compute in their view checks). The
+  latest arrival that ``axi_arvalid`` may have comes 0.431 ns earlier at slow, 0.222 ns at typ and
+  0.125 ns at fast, because the read fire now also runs about 370 um to the register file's island
+  and back through the two spare gates to ``axi_rdata[8]``. Every other port time is within 10 ps
+  of C's. ``axi_arvalid`` may still arrive 12.574 ns after the AXI clock edge at slow, against the
+  specification's budget of 7.5 ns, and sign-off passes at the budgets.
 
-.. list-table:: Spare cells left after revision D (run 14)
+.. list-table:: Spare cells left after revision D (run 28)
    :header-rows: 1
 
    * - island
@@ -779,19 +781,19 @@ for the chip it differs from A in the following.
   (``bartin_lde_150_func.sdc``, ``bartin_lde_150_shift.sdc``).
 * Pins: every signal and supply pin stands where A has it, on the same layer, with the same shape,
   and in the same order along each edge. ``make g150-pins`` compares the two abstracts and found
-  all 551 pins and 608 shapes equal (runs 16 and 17), and ``make g150-pin-probe`` shows it failing on a
+  all 551 pins and 608 shapes equal (run 29), and ``make g150-pin-probe`` shows it failing on a
   copy with ``res_ready`` moved by one pitch. The outline is A's die of 2120.64 x 1534.68 um, the
   supply pins are on TopMetal1, and TopMetal2 is empty.
-* Scan: eight chains, as in A, of 1,037 to 1,038 registers on chains 0 to 6 and 584 on chain 7
-  (runs 16 and 17, which share the routed layout). The chain order differs from A's, since the cells stand elsewhere, so test patterns
+* Scan: eight chains, as in A, of 1,036 to 1,037 registers on chains 0 to 6 and 584 on chain 7
+  (run 29). The chain order differs from A's, since the cells stand elsewhere, so test patterns
   must be made from the grade's netlist. ``make checks-150`` writes the order.
 * The hand-off set is in ``build/flow/views_150`` (``make g150-views``), with the file names of
-  A and the suffix ``150`` in place of the letter, and its view check passes (run 17).
+  A and the suffix ``150`` in place of the letter, and its view check passes (run 29).
 
 The grade's timing models differ from A's at every port by the shorter periods. The table gives
 the latest arrival that the models allow at an input, and the latest output time, at the slow
-corner, from the block's clock pin edge (so they include the tree's insertion of about 1.9 ns),
-for the worst bit of each group (run 17 against run 12, the port times that ``make g150-views``
+corner, from the block's clock pin edge (so they include the tree's insertion of about 1.8 ns),
+for the worst bit of each group (run 29 against run 26, the port times that ``make g150-views``
 and ``make views`` compute in their view checks).
 
 .. list-table:: Timing models, functional mode, slow corner (ns)
@@ -803,56 +805,57 @@ and ``make views`` compute in their view checks).
      - grade
    * - ``img_data``, latest input
      - ``core_clk``
-     - 8.041
-     - 7.005
+     - 8.053
+     - 6.872
    * - ``img_valid``, latest input
      - ``core_clk``
-     - 6.346
-     - 5.782
+     - 6.117
+     - 5.717
    * - ``res_ready``, latest input
      - ``core_clk``
-     - 6.888
-     - 6.244
+     - 6.637
+     - 6.191
    * - ``axi_phase``, latest input
      - ``core_clk``
-     - 8.023
-     - 6.895
+     - 7.704
+     - 6.914
    * - ``axi_araddr``, latest input
      - ``axi_clk``
-     - 11.677
-     - 10.873
+     - 11.937
+     - 10.926
    * - ``axi_wdata``, latest input
      - ``axi_clk``
-     - 13.498
-     - 12.180
+     - 13.821
+     - 12.145
    * - ``fs_in_valid``, latest input
      - ``fs_clk``
-     - 7.636
-     - 8.177
+     - 8.504
+     - 8.040
    * - ``res_data``, latest output
      - ``core_clk``
-     - 3.446
-     - 3.154
+     - 3.003
+     - 3.249
    * - ``img_ready``, latest output
      - ``core_clk``
-     - 3.112
-     - 3.470
+     - 2.702
+     - 2.792
    * - ``axi_rdata``, latest output
      - ``axi_clk``
-     - 2.948
-     - 2.648
+     - 2.666
+     - 2.684
    * - ``fs_out_data``, latest output
      - ``fs_clk``
-     - 2.135
-     - 2.451
+     - 2.441
+     - 2.422
 
 Over all bits, inputs timed against ``core_clk`` must arrive up to 1.4 ns earlier than in A and
-those on ``axi_clk`` 0.5 to 2.2 ns earlier, mostly because of the shorter periods. The frame-store
-bus keeps its period, and its times moved by up to 0.55 ns either way with the new placement.
-Outputs on ``core_clk`` leave up to 1.3 ns earlier, but ``img_ready`` 0.36 ns later. Every port
-still meets the specification's budget, and sign-off passes at the budgets (run 17). In the table,
-run 16's models differed only in the image and frame-store inputs, whose hold buffers run 17
-left out (``img_data`` 6.915 ns, ``fs_in_valid`` 8.096 ns).
+those on ``axi_clk`` 0.8 to 2.1 ns earlier, mostly because of the shorter periods. The frame-store
+bus keeps its period, and its times moved by up to 0.33 ns either way with the new placement,
+except that ``fs_out_ready`` must arrive 1.14 ns earlier and ``fs_in_valid`` 0.46 ns earlier.
+Outputs on ``core_clk`` leave up to 0.53 ns later (``res_data[24]``) and at most 0.17 ns earlier.
+Every port still meets the specification's budget, and sign-off passes at the budgets (run 29).
+The grade's timing ECO changed one cell, and the routed layout before it gives the same port
+times in functional mode at the slow corner.
 
 Sign-off measures the grade's power and static drop with the workload at 6.666 ns (run 17). The
 release 1.3 estimates stand beside the measured figures:
@@ -901,7 +904,7 @@ included. Activity comes from a simulation without cell delays, so glitch power 
      - 59.79
      - 71.51
 
-.. list-table:: Spare-cell islands of the grade, runs 16 and 17 (die coordinates, um)
+.. list-table:: Spare-cell islands of the grade, run 29 (die coordinates, um)
    :header-rows: 1
 
    * - island
@@ -909,37 +912,37 @@ included. Activity comes from a simulation without cell delays, so glitch power 
      - x
      - y
    * - ``spare_read_data_*``
-     - the register file's read-data registers (``axi_rdata``, x 122 to 169, y 132 to 359)
-     - 150 to 171
+     - the register file's read-data registers (``axi_rdata``, x 120 to 186, y 166 to 318)
+     - 162 to 186
      - 249 to 276
    * - ``spare_registers_*``
      - register file
-     - 314 to 328
-     - 412 to 435
+     - 300 to 335
+     - 412 to 442
    * - ``spare_lanes_low_*``
      - lanes 0 to 5
-     - 971 to 991
-     - 835 to 854
+     - 1028 to 1073
+     - 1013 to 1040
    * - ``spare_lanes_high_*``
      - lanes 6 to 11
-     - 1030 to 1052
-     - 801 to 820
+     - 1003 to 1035
+     - 745 to 771
    * - ``spare_arbiter_*``
      - bank arbiter
-     - 798 to 817
-     - 1047 to 1070
+     - 717 to 764
+     - 983 to 1013
    * - ``spare_peaks_*``
      - peak finder
-     - 777 to 798
-     - 507 to 529
+     - 891 to 921
+     - 503 to 525
    * - ``spare_sequencer_*``
      - sweep sequencer
-     - 530 to 568
-     - 609 to 627
+     - 519 to 546
+     - 605 to 635
    * - ``spare_sender_*``
      - result sender
-     - 795 to 827
-     - 374 to 404
+     - 682 to 744
+     - 374 to 389
 
 Each island holds the 16 spare kinds of revision C's islands and five ``sg13g2_tielo`` cells,
 each of which holds at most eight spare inputs low. The spares are not on a chain, have no clock
@@ -961,23 +964,23 @@ following.
   limit, with A's port budgets. The chip times E with its own views, which take B's constraint
   files (``bartin_lde_e_func.sdc``, ``bartin_lde_e_shift.sdc``).
 * Pins: every signal and supply pin stands where A, and so D, has it. ``make e-pins`` found all 551
-  pins and 608 shapes of E's abstract equal to A's (run 19), and ``make e-pin-probe`` shows the
+  pins and 608 shapes of E's abstract equal to A's (run 30), and ``make e-pin-probe`` shows the
   comparison failing on a copy with ``res_ready`` moved by one pitch. The outline is A's die, the
   supply pins are on TopMetal1, and TopMetal2 is empty.
 * Every mask is new, since E is a new base-layer database. Its cells stand elsewhere, so the
   spare-cell islands are E's own: eight islands of 16 spare cells, as the grade's (specification,
   150 MHz speed grade).
-* Scan: eight chains, of 1,037 to 1,038 registers on chains 0 to 6 and 584 on chain 7 (run 19),
+* Scan: eight chains, of 1,037 to 1,038 registers on chains 0 to 6 and 584 on chain 7 (run 30),
   and the order differs from D's. Test patterns must be made from E's hand-off netlist. The 80 new
   clock gates are held open by ``scan_en`` in shift, and in capture they load as in mission mode.
 * Power: 37.56 mW with the workload at the typical corner, against D's 59.82 mW, and a static drop
   of 0.089% on VDD and 0.092% on VSS (run 19).
 * The hand-off set is in ``build/flow/views_e`` (``make e-views``), with the file names of D and
-  the letter ``e``, and its view check passes (run 19).
+  the letter ``e``, and its view check passes (run 30).
 
 E's timing models differ from D's by the new placement. The table gives the latest arrival that
 the models allow at an input, and the latest output time, at the slow corner, from the block's
-clock pin edge, for the worst bit of each group (run 19 against run 14, the port times that ``make
+clock pin edge, for the worst bit of each group (run 30 against run 28, the port times that ``make
 e-views`` and ``make eco-d-views`` compute in their view checks).
 
 .. list-table:: Timing models, functional mode, slow corner (ns)
@@ -989,59 +992,61 @@ e-views`` and ``make eco-d-views`` compute in their view checks).
      - revision E
    * - ``img_data``, latest input
      - ``core_clk``
-     - 8.041
-     - 7.575
+     - 8.053
+     - 7.547
    * - ``img_valid``, latest input
      - ``core_clk``
-     - 6.346
-     - 6.315
+     - 6.119
+     - 6.013
    * - ``res_ready``, latest input
      - ``core_clk``
-     - 6.706
-     - 6.669
+     - 6.301
+     - 6.855
    * - ``axi_phase``, latest input
      - ``core_clk``
-     - 8.024
-     - 7.431
+     - 7.703
+     - 7.519
    * - ``axi_araddr``, latest input
      - ``axi_clk``
-     - 11.796
-     - 12.344
+     - 11.935
+     - 12.591
    * - ``axi_arvalid``, latest input
      - ``axi_clk``
-     - 12.501
-     - 14.795
+     - 12.574
+     - 14.685
    * - ``axi_wdata``, latest input
      - ``axi_clk``
-     - 13.490
-     - 14.694
+     - 13.823
+     - 14.760
    * - ``fs_in_valid``, latest input
      - ``fs_clk``
-     - 7.637
-     - 8.615
+     - 8.504
+     - 8.390
    * - ``res_data``, latest output
      - ``core_clk``
-     - 3.446
-     - 3.060
+     - 3.010
+     - 3.129
    * - ``img_ready``, latest output
      - ``core_clk``
-     - 3.112
-     - 2.662
+     - 2.703
+     - 3.030
    * - ``axi_rdata``, latest output
      - ``axi_clk``
-     - 2.949
-     - 2.780
+     - 2.670
+     - 2.645
    * - ``fs_out_data``, latest output
      - ``fs_clk``
-     - 2.135
-     - 2.616
+     - 2.441
+     - 2.297
 
-Inputs on ``core_clk`` must arrive up to 0.78 ns earlier than in D (``img_data[13]``), and
-``axi_phase`` 0.59 ns earlier. The AXI inputs may arrive later, ``axi_arvalid`` 2.29 ns later,
-because D's metal fix no longer runs to the register file's island. ``fs_out_data`` leaves up to
-0.48 ns later. Every port still meets the specification's budget, and sign-off passes at the
-budgets (run 19). A chip that closed its paths to D with less margin than these differences must
-time them again with E's models.
+Inputs on ``core_clk`` must arrive up to 0.70 ns earlier than in D (``img_data[9]``), and
+``axi_phase`` 0.18 ns earlier, while ``res_ready`` may arrive 0.55 ns later. Most AXI inputs may
+arrive later, ``axi_arvalid`` 2.11 ns later, because D's metal fix no longer runs to the register
+file's island, but ``axi_wstrb[1]`` must arrive 0.81 ns earlier. ``fs_out_ready`` must arrive
+0.59 ns earlier. ``res_data`` leaves up to 0.54 ns later and ``img_ready`` 0.33 ns later. Every
+port still meets the specification's budget, and sign-off passes at the budgets (run 30). A chip
+that closed its paths to D with less margin than these differences must time them again with E's
+models.
 
 Compact derivative
 ------------------
@@ -1055,7 +1060,7 @@ chip it differs from D in the following.
   The supply ring, the TopMetal1 supply pins and the grid keep D's structure, the supply pins are
   on TopMetal1, and TopMetal2 is empty.
 * Pins: the sides and the order along each edge are D's, the positions are new. The pin table
-  below is what ``make compact-pins`` holds the derivative's abstract to (run 23: 549 signal pins
+  below is what ``make compact-pins`` holds the derivative's abstract to (run 31: 549 signal pins
   pass), and ``make compact-pin-probe`` shows the check failing on a copy with ``res_ready`` moved
   by one pitch and on one with a frame-store bit moved one track at both edges.
 * Clocks, budgets and limits are revision B's, as for revision E: ``clk`` at 7.518 ns, ``axi_clk``
@@ -1063,13 +1068,13 @@ chip it differs from D in the following.
   0.9 ns transition limit, with A's port budgets. The chip times the derivative with its own views,
   which take B's constraint files.
 * Every mask is new, with eight islands of 16 spare cells, as the grade's and E's.
-* Scan: eight chains, of 1,037 to 1,038 registers on chains 0 to 6 and 584 on chain 7 (run 23), in
+* Scan: eight chains, of 1,037 to 1,038 registers on chains 0 to 6 and 584 on chain 7 (run 31), in
   an order of their own. Test patterns must be made from the derivative's hand-off netlist.
 * Power: 60.60 mW with the workload at the typical corner, against D's 59.82 mW, and a static drop
   of 0.100% on VDD and 0.099% on VSS (run 23). The runs records (Compact derivative) give the
   cause of the 0.78 mW.
 * The hand-off set is in ``build/flow/views_compact`` (``make compact-views``), named
-  ``bartin_lde_compact*``, and its view check passes (run 23).
+  ``bartin_lde_compact*``, and its view check passes (run 31).
 
 .. csv-table:: Pins of the compact derivative, in um from the die's south-west corner
    :file: pins_compact.csv
@@ -1077,12 +1082,11 @@ chip it differs from D in the following.
 
 Each group stands on its edge within from and to, every pin at its position to 5 nm. North and
 south pins stand at a pitch of 0.96 um from the first, in the order listed, west to east. The
-frame-store pins stand at the heights given, the same on the west and east edges, bit 0
-southmost. Release 1.6 adds those heights to the table, and the derivative's layout is unchanged.
+frame-store pins stand at the heights given, the same on the west and east edges, bit 0 southmost.
 
 The timing models differ from D's by the new placement. The table gives, as for revision E, the
 latest arrival that the models allow at an input and the latest output time, at the slow corner,
-from the block's clock pin edge, for the worst bit of each group (run 23 against run 14, from the
+from the block's clock pin edge, for the worst bit of each group (run 31 against run 28, from the
 port times of the view checks).
 
 .. list-table:: Timing models, functional mode, slow corner (ns)
@@ -1094,58 +1098,59 @@ port times of the view checks).
      - compact derivative
    * - ``img_data``, latest input
      - ``core_clk``
-     - 8.041
-     - 7.774
+     - 8.053
+     - 7.761
    * - ``img_valid``, latest input
      - ``core_clk``
-     - 6.346
-     - 6.255
+     - 6.119
+     - 6.127
    * - ``res_ready``, latest input
      - ``core_clk``
-     - 6.706
-     - 6.124
+     - 6.301
+     - 6.475
    * - ``axi_phase``, latest input
      - ``core_clk``
-     - 8.024
-     - 7.760
+     - 7.703
+     - 7.809
    * - ``axi_araddr``, latest input
      - ``axi_clk``
-     - 11.796
-     - 12.430
+     - 11.935
+     - 12.485
    * - ``axi_arvalid``, latest input
      - ``axi_clk``
-     - 12.501
-     - 13.481
+     - 12.574
+     - 13.737
    * - ``axi_wdata``, latest input
      - ``axi_clk``
-     - 13.490
-     - 14.005
+     - 13.823
+     - 14.242
    * - ``fs_in_valid``, latest input
      - ``fs_clk``
-     - 7.637
-     - 7.014
+     - 8.504
+     - 7.846
    * - ``res_data``, latest output
      - ``core_clk``
-     - 3.446
-     - 2.784
+     - 3.010
+     - 2.879
    * - ``img_ready``, latest output
      - ``core_clk``
-     - 3.112
-     - 3.414
+     - 2.703
+     - 3.275
    * - ``axi_rdata``, latest output
      - ``axi_clk``
-     - 2.949
-     - 2.596
+     - 2.670
+     - 2.608
    * - ``fs_out_data``, latest output
      - ``fs_clk``
-     - 2.135
-     - 2.075
+     - 2.441
+     - 2.185
 
-``res_ready`` must arrive up to 0.58 ns earlier than in D, ``fs_in_valid`` 0.62 ns earlier and
-``img_data`` 0.27 ns earlier, and ``img_ready`` leaves up to 0.30 ns later. The AXI inputs may
-arrive later. Every port still meets the specification's budget, and sign-off passes at the
-budgets (run 23). A chip that closed its paths to D with less margin than these differences must
-time them again with the derivative's models.
+``fs_out_ready`` must arrive 1.09 ns earlier than in D, ``fs_in_valid`` 0.66 ns earlier and
+``img_data`` up to 0.47 ns earlier, and ``img_ready`` leaves 0.57 ns later. The AXI read address
+inputs may arrive later (``axi_arvalid`` 1.16 ns later), but some write inputs must arrive up to
+0.45 ns earlier (``axi_wstrb[2]``). Every port still meets the specification's budget, and
+sign-off passes at the budgets (run 31). A chip that closed its paths to D with less margin than
+these differences must time them again with the derivative's models.
 
 Revision F
 ----------
@@ -1165,20 +1170,20 @@ the chip it differs from D and from the compact derivative in the following.
   and ``A_DLY`` is tied to 1. The chip's memory test doesn't reach them, as in every level.
 * Pins: the sides and the order along each edge are D's and the compact derivative's, the
   positions are F's own. The pin table below is what ``make f-pins`` holds F's abstract to,
-  every pin to 5 nm (run 25: 549 signal pins pass). ``make f-pin-probe`` shows the check failing
+  every pin to 5 nm (run 32: 549 signal pins pass). ``make f-pin-probe`` shows the check failing
   on a copy with ``res_ready`` moved by one pitch and on one with a frame-store bit moved one track
   at both edges. The frame-store pins stand over the north macro row, which is 191.34 um high, so
   the bus spans 188 um of the west and east edges (the compact derivative's: 115 um).
 * Clocks, budgets and limits are revision B's, as for E and the compact derivative. The chip
   times F with its own views, which take B's constraint files.
 * Every mask is new, with eight islands of 16 spare cells, as the compact derivative's.
-* Scan: eight chains, of 942 to 943 registers on chains 0 to 6 and 584 on chain 7 (run 25), in an
+* Scan: eight chains, of 941 to 942 registers on chains 0 to 6 and 584 on chain 7 (run 32), in an
   order of their own. Test patterns must be made from F's hand-off netlist.
 * Power: 57.69 mW with the workload at the typical corner, against D's 59.82 mW and the compact
   derivative's 60.60 mW, and a static drop of 0.102% on VDD and 0.110% on VSS (run 25). The runs
   records (Revision F) give the power by group.
 * The hand-off set is in ``build/flow/views_f`` (``make f-views``), named ``bartin_lde_f*``, and
-  its view check passes (run 25).
+  its view check passes (run 32).
 
 .. csv-table:: Pins of revision F, in um from the die's south-west corner
    :file: pins_f.csv
@@ -1190,8 +1195,8 @@ given, the same on the west and east edges, bit 0 southmost.
 
 The timing models differ from D's and the compact derivative's by the new placement. The table
 gives the latest arrival that the models allow at an input and the latest output time, at the
-slow corner, from the block's clock pin edge, for the worst bit of each group (run 25 against
-runs 14 and 23, from the port times of the view checks).
+slow corner, from the block's clock pin edge, for the worst bit of each group (run 32 against
+runs 28 and 31, from the port times of the view checks).
 
 .. list-table:: Timing models, functional mode, slow corner (ns)
    :header-rows: 1
@@ -1203,67 +1208,67 @@ runs 14 and 23, from the port times of the view checks).
      - revision F
    * - ``img_data``, latest input
      - ``core_clk``
-     - 8.041
-     - 7.774
-     - 7.818
+     - 8.053
+     - 7.761
+     - 7.588
    * - ``img_valid``, latest input
      - ``core_clk``
-     - 6.346
-     - 6.255
-     - 5.950
+     - 6.119
+     - 6.127
+     - 5.978
    * - ``res_ready``, latest input
      - ``core_clk``
-     - 6.706
-     - 6.124
-     - 5.902
+     - 6.301
+     - 6.475
+     - 6.382
    * - ``axi_phase``, latest input
      - ``core_clk``
-     - 8.024
-     - 7.760
-     - 7.521
+     - 7.703
+     - 7.809
+     - 7.560
    * - ``axi_araddr``, latest input
      - ``axi_clk``
-     - 11.796
-     - 12.430
-     - 12.703
+     - 11.935
+     - 12.485
+     - 12.361
    * - ``axi_arvalid``, latest input
      - ``axi_clk``
-     - 12.501
-     - 13.481
-     - 13.600
+     - 12.574
+     - 13.737
+     - 13.309
    * - ``axi_wdata``, latest input
      - ``axi_clk``
-     - 13.490
-     - 14.005
-     - 14.105
+     - 13.823
+     - 14.242
+     - 14.154
    * - ``fs_in_valid``, latest input
      - ``fs_clk``
-     - 7.637
-     - 7.014
-     - 7.817
+     - 8.504
+     - 7.846
+     - 7.485
    * - ``res_data``, latest output
      - ``core_clk``
-     - 3.446
-     - 2.784
-     - 2.613
+     - 3.010
+     - 2.879
+     - 2.549
    * - ``img_ready``, latest output
      - ``core_clk``
-     - 3.112
-     - 3.414
-     - 2.900
+     - 2.703
+     - 3.275
+     - 2.590
    * - ``axi_rdata``, latest output
      - ``axi_clk``
-     - 2.949
-     - 2.596
-     - 2.252
+     - 2.670
+     - 2.608
+     - 2.245
    * - ``fs_out_data``, latest output
      - ``fs_clk``
-     - 2.135
-     - 2.075
-     - 2.593
+     - 2.441
+     - 2.185
+     - 2.223
 
-``res_ready`` must arrive up to 0.80 ns earlier than in D, ``img_valid`` 0.40 ns earlier and
-``axi_phase`` 0.50 ns earlier, and ``fs_out_data`` leaves up to 0.46 ns later. Every port still
-meets the specification's budget, and sign-off passes at the budgets (run 25). A chip that closed
-its paths to D or to the compact derivative with less margin than these differences must time
-them again with F's models.
+``fs_in_valid`` must arrive 1.02 ns earlier than in D, ``fs_out_ready`` 0.93 ns earlier and
+``img_data`` up to 0.60 ns earlier, and ``fs_in_ready`` leaves 0.20 ns later. Every other output
+leaves at most 0.10 ns later than in D. Every port still meets the specification's budget, and
+sign-off passes at the budgets (run 32). A chip that closed its paths to D or to the compact
+derivative with less margin than these differences must time them again with F's models.
