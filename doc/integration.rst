@@ -465,23 +465,27 @@ as upright shapes that span the core ring from south to north: straps 2.2 um wid
 30. TopMetal2 over the block belongs to the chip, which joins the straps from its own TopMetal2
 grid where the two cross.
 
-.. list-table:: Power and static drop, run 12
+.. list-table:: Power and static drop, run 26
    :header-rows: 1
 
    * - figure
      - value
    * - power, ``func``, workload run, typical corner
-     - 59.8 mW (each revision, run 12, 12b and 13)
+     - 67.19 mW (A; B 67.20 mW, C and D 67.21 mW, runs 26b to 28)
    * - static drop, ``VDD``
-     - 0.10% (1.19 mV)
+     - 0.31% (3.69 mV, at the frame-store bus repeaters in the north middle gap)
    * - static drop, ``VSS``
-     - 0.10% (1.25 mV)
+     - 0.20% (2.40 mV)
    * - left to the chip's grid of the specification's 2% a rail
-     - 1.89%
+     - 1.69%
 
-The drop was computed with every TopMetal1 pin shape held at the supply, so the chip's grid must
-reach every strap for the figures to hold. The block and the chip's grid share the 2%, because
-their drops add.
+The workload run streams the frame-store bus at full rate with random data, and the bus takes
+7.53 mW of A's power: on run 26 the same workload with the bus idle gives 59.65 mW. Of the 7.53 mW,
+4.47 mW is in the two stages, 1.60 mW in the bus repeaters and 1.46 mW in the clock tree, whose
+``fs_clk`` branches run while beats cross. A chip that writes the frame store less than at full
+rate can take the difference off. The drop was computed with every TopMetal1 pin shape held at the
+supply, so the chip's grid must reach every strap for the figures to hold. The block and the
+chip's grid share the 2%, because their drops add.
 
 The block places no shape on TopMetal2. The chip's own TopMetal2, over the block and elsewhere,
 must keep the kit's rule TM2.bR, which asks 5.0 um between TopMetal2 lines where one of them is
@@ -857,26 +861,20 @@ Every port still meets the specification's budget, and sign-off passes at the bu
 The grade's timing ECO changed one cell, and the routed layout before it gives the same port
 times in functional mode at the slow corner.
 
-Sign-off measures the grade's power and static drop with the workload at 6.666 ns (run 17). The
-release 1.3 estimates stand beside the measured figures:
+Sign-off measures the grade's power and static drop with the workload at 6.666 ns (run 29):
 
 .. list-table:: Power and static drop of the grade, workload at the typical corner
    :header-rows: 1
 
    * - figure
-     - estimate (release 1.3)
-     - measured (run 17)
+     - measured (run 29)
    * - workload power at 150 MHz
-     - at most 70.8 mW (62.79 mW at 7.518 ns, scaled with the clock)
-     - 71.51 mW
+     - 78.14 mW
    * - static drop, VDD and VSS
-     - about 0.12% a rail (A's 0.10% scaled to 70.8 mW)
-     - 0.127% and 0.143%, against the specification's 2%
+     - 0.25% (3.00 mV) and 0.16% (1.90 mV), against the specification's 2%
 
-The measured power is 1% over the estimate, which scaled an earlier layout's 62.79 mW. Run 16's
-layout drew 63.61 mW at 7.518 ns, and its clock tree is larger than A's (1,547 buffers and
-inverters, 26,031 um2, against A's 1,348 and 19,817 um2), so the clock group grows faster than
-the frequency. The groups
+The grade's clock tree is larger than A's (1,609 buffers and inverters, 25,215 um2, against A's
+1,328 and 19,227 um2), so its clock group grows faster than the frequency. The groups
 below come from the sign-off power run's table of instances (``make power-groups``). Sequential
 cells are the flip-flops and latches, macros the eight SRAMs, clock the tree's buffers and
 inverters and the clock gates, and combinational the rest, hold and repair buffers and tie cells
@@ -886,23 +884,23 @@ included. Activity comes from a simulation without cell delays, so glitch power 
    :header-rows: 1
 
    * - group
-     - revision A at 133 MHz (run 12)
-     - grade at 150 MHz (run 17)
+     - revision A at 133 MHz (run 26)
+     - grade at 150 MHz (run 29)
    * - sequential
-     - 27.91
-     - 31.58
+     - 32.42
+     - 35.71
    * - macros
      - 12.91
      - 14.56
    * - clock
-     - 11.18
-     - 15.86
+     - 12.31
+     - 16.42
    * - combinational
-     - 7.78
-     - 9.51
+     - 9.54
+     - 11.46
    * - total
-     - 59.79
-     - 71.51
+     - 67.19
+     - 78.14
 
 .. list-table:: Spare-cell islands of the grade, run 29 (die coordinates, um)
    :header-rows: 1
@@ -973,8 +971,8 @@ following.
 * Scan: eight chains, of 1,037 to 1,038 registers on chains 0 to 6 and 584 on chain 7 (run 30),
   and the order differs from D's. Test patterns must be made from E's hand-off netlist. The 80 new
   clock gates are held open by ``scan_en`` in shift, and in capture they load as in mission mode.
-* Power: 37.56 mW with the workload at the typical corner, against D's 59.82 mW, and a static drop
-  of 0.089% on VDD and 0.092% on VSS (run 19).
+* Power: 45.27 mW with the workload at the typical corner, against D's 67.21 mW, and a static drop
+  of 0.25% on VDD and 0.15% on VSS (run 30).
 * The hand-off set is in ``build/flow/views_e`` (``make e-views``), with the file names of D and
   the letter ``e``, and its view check passes (run 30).
 
@@ -1070,9 +1068,10 @@ chip it differs from D in the following.
 * Every mask is new, with eight islands of 16 spare cells, as the grade's and E's.
 * Scan: eight chains, of 1,037 to 1,038 registers on chains 0 to 6 and 584 on chain 7 (run 31), in
   an order of their own. Test patterns must be made from the derivative's hand-off netlist.
-* Power: 60.60 mW with the workload at the typical corner, against D's 59.82 mW, and a static drop
-  of 0.100% on VDD and 0.099% on VSS (run 23). The runs records (Compact derivative) give the
-  cause of the 0.78 mW.
+* Power: 69.50 mW with the workload at the typical corner, against D's 67.21 mW, and a static drop
+  of 0.21% on VDD and 0.23% on VSS (run 31). The 2.29 mW over D are in the clock tree (1.85 mW)
+  and the combinational cells (1.20 mW), whose causes the runs records (Compact derivative) give,
+  less 0.77 mW in the flip-flops.
 * The hand-off set is in ``build/flow/views_compact`` (``make compact-views``), named
   ``bartin_lde_compact*``, and its view check passes (run 31).
 
@@ -1179,9 +1178,9 @@ the chip it differs from D and from the compact derivative in the following.
 * Every mask is new, with eight islands of 16 spare cells, as the compact derivative's.
 * Scan: eight chains, of 941 to 942 registers on chains 0 to 6 and 584 on chain 7 (run 32), in an
   order of their own. Test patterns must be made from F's hand-off netlist.
-* Power: 57.69 mW with the workload at the typical corner, against D's 59.82 mW and the compact
-  derivative's 60.60 mW, and a static drop of 0.102% on VDD and 0.110% on VSS (run 25). The runs
-  records (Revision F) give the power by group.
+* Power: 65.84 mW with the workload at the typical corner, against D's 67.21 mW and the compact
+  derivative's 69.50 mW, and a static drop of 0.21% on VDD and 0.20% on VSS (run 32). The runs
+  records (Release 1.7) give the power by group.
 * The hand-off set is in ``build/flow/views_f`` (``make f-views``), named ``bartin_lde_f*``, and
   its view check passes (run 32).
 
