@@ -504,7 +504,7 @@ none was needed (Release 1.2).
 -------------------
 
 The speed grade is revision A's function for a chip whose core runs at 150 MHz. It is a new
-base-layer database of A's frozen RTL, not an ECO, and it drops into the place of the released
+base-layer database of A's RTL, not an ECO, and it drops into the place of the released
 block: same outline, same pins, same supply pins and routing layers. ``ID`` reads A's 0x4C44_0001,
 and every port behaves as in A, cycle for cycle.
 
@@ -567,7 +567,7 @@ A's release record names what limited it at 133 MHz: the one-cycle arbitration l
 lanes' step clock gates, whose clock arrives about 0.85 ns before the launching register's
 (+0.808 ns), ``res_ready`` into the result sender, and the register file's read multiplexer behind
 the AXI budget. Scaled to 150 MHz the loop would end at -0.019 ns and ``res_ready`` 0.25 to 0.35
-ns short. The plan therefore closes the grade by synthesis and layout alone: the frozen RTL is
+ns short. The plan therefore closes the grade by synthesis and layout alone: A's RTL is
 synthesized against the grade's own constraints (39,078 cells, A's netlist has 39,031), and the
 floorplan, tree, grid and repair of A are kept. An RTL change would be made only where placed or
 routed paths show that layout can't close a path, as a patch on a copy. None was needed (run 16).
@@ -590,7 +590,7 @@ The layout ends with a timing ECO on the routed database (``flow/timing_eco.tcl`
 and slew are repaired on the extracted wires of the slow and fast corners: setup with 0.1 ns in
 hand for the wires that the repair reroutes, hold with 0.02 ns, and slews 20% under the 0.9 ns
 limit. Only new, resized or moved cells move, and only their nets are routed
-again. The grade's netlist is proved equivalent to the frozen RTL after the ECO.
+again. The grade's netlist is proved equivalent to A's RTL after the ECO.
 
 The hold margin covers the amount by which the flow's timer can read a hold end better than
 sign-off does. The runs records give that amount at the fast corner, where hold binds:
