@@ -1585,7 +1585,8 @@ checks-e:
 	    CHECK_SYNTH=$(E_SYNTH_NETLIST) CHECK_RTL="$(E_RTL)" CHECK_ID=4c440201 CHECK_SDC_SUFFIX=_b
 
 # The derivative's own checks add the hold cells' share of the cell area, against the routed
-# database before its timing ECO.
+# database before its timing ECO, and the whole RC network of every loaded net in the flow's
+# extraction at each corner, which stands in for sign-off's parasitics check (signoff/pending).
 checks-compact:
 	status=0; \
 	$(MAKE) own-checks CHECKS=build/checks_compact CHECK_LAYOUT=$(COMPACT_CHECK_LAYOUT) \
@@ -1593,6 +1594,12 @@ checks-compact:
 	    CHECK_CONFIG=flow/config_compact.mk || status=1; \
 	python3 scripts/eco_budget.py --base $(COMPACT_RESULTS)/6_final.def --eco $(COMPACT_CHECK_LAYOUT)/6_final.def \
 	    --lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef --changed-pct 4 --hold-pct 8 || status=1; \
+	for corner in slow typ fast; do \
+	    LAYOUT_ODB=$(CURDIR)/$(COMPACT_CHECK_LAYOUT)/6_final.odb LAYOUT_SPEF=$(CURDIR)/$(COMPACT_CHECK_LAYOUT)/6_final_$$corner.spef \
+	        LAYOUT_CORNER=$$corner LAYOUT_SDC=$(CURDIR)/constraints/func_b.sdc SRAM_LIB_DIR=$(CURDIR)/$(BUILD)/kit \
+	        $(PNR_RUN) flow/report_annotation.tcl > build/checks_compact/annotation_$$corner.log || status=1; \
+	    grep -h '^ANNOTATION' build/checks_compact/annotation_$$corner.log || status=1; \
+	done; \
 	exit $$status
 
 # F's own checks run with its macro master, and add the hold cells' share as the derivative's do.
