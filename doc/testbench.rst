@@ -653,9 +653,9 @@ with the value in its messages. The reference model is unchanged. The id run the
 E's design file (``eco/revision_e.json``) runs the twelve runs of D's, with the random run at seed
 121 in place of seed 1. Seed 121 draws an image and settings in which a family's best member has
 ``curve2`` of 8, the one value that mutant 2 of the sign-off's draw turns off (Mutants below). The
-design file allows twelve runs, so seed 1 gave way. All twelve pass in Verilator (run 19, bench
-``16 of 16 items``, 37 s of simulation) and in the project's simulator, four-state, with the
-workload at 377,846 cycles as in D. Coverage is 99.75% of lines and 98.83% of branches.
+design file allows twelve runs, so seed 1 gave way. All twelve pass in Verilator (run 30, bench
+``16 of 16 items``, 36 s of simulation) and in the project's simulator, four-state, with the
+workload at 377,846 cycles as in D. Coverage is 99.75% of lines and 98.81% of branches.
 
 Faults of the new logic
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -663,7 +663,7 @@ Faults of the new logic
 The faults are patches of the copy in ``build/revision_e`` (``tests/cases/fault_e_*.patch``). Each
 one is a gate enable that misses a load that the function needs, or opens on the wrong edge, with
 at least one in every changed unit. Twelve are listed in E's sign-off configuration, and all
-twelve were caught in run 19 (``faults 12 of 12``). The table gives the runs that failed in each
+twelve were caught in run 30 (``faults 12 of 12``). The table gives the runs that failed in each
 fault's copy in the project's simulator (seed 1 of the random run):
 
 .. list-table::
@@ -716,7 +716,7 @@ fault's copy in the project's simulator (seed 1 of the random run):
    * - ``count_no_clear``
      - sender
      - the image count's gate loses the count's clear
-     - phase, regs
+     - frames, phase, regs
    * - ``time_late``
      - sender
      - the image time's gate opens a cycle after ``image_done``
@@ -741,7 +741,7 @@ Mutants
 ~~~~~~~
 
 The sign-off's draw over E's RTL holds 30 mutants, of which the twelve runs catch 25, against the
-bar of 26, and all 20 of the control-logic draw (run 19). The five survivors change no port:
+bar of 26, and all 20 of the control-logic draw (run 30). The five survivors change no port:
 
 .. list-table::
    :header-rows: 1
@@ -759,8 +759,9 @@ bar of 26, and all 20 of the control-logic draw (run 19). The five survivors cha
    * - 15
      - ``lde_gather_lane.sv:147``, lane 1's inside test ignores position bit 27
      - as A's survivor 14: no position reaches 2^27
-   * - 19
-     - ``lde_peak_finder.sv:546``, bit 3 of pick slot 1's slope inverted on its hold path
+   * - 20
+     - ``lde_peak_finder.sv:546``, bit 3 of pick slot 1's slope (``peak_slope_index[9]``) inverted
+       on its hold path
      - the bit flips at every edge of the pick clock that does not write slot 1. The pick clock
        runs only in the pick state, in turns of 32 edges, and slot 1 is written at the end of the
        second turn, so from then on it flips an even number of times before the picks end and is
@@ -772,7 +773,7 @@ bar of 26, and all 20 of the control-logic draw (run 19). The five survivors cha
 Mutant 2, bit 3 of ``curve2`` inverted in the velocity gate's enable, keeps the gate closed on a
 path whose ``curve2`` is 8. Only a family whose best member has that curvature shows it, and of the
 random run's seeds 1 to 400 only seed 121 gives one, which the design file now runs. The
-sign-off's own proof left 5, 10, 15 and 19 undecided at its bound of eight frames and read 26 as
+sign-off's own proof left 5, 10, 15 and 20 undecided at its bound of eight frames and read 26 as
 not equivalent, so the five count as survivors, one more than the bar allows, and the item stands
 open in ``signoff/pending``.
 
