@@ -342,6 +342,86 @@ that synthesis gave.
      - 0
      - 833,976
      - `Revision F <revision_f.rst>`_, `Release 1.6 <release_1_6.rst>`_
+   * - 26
+     - A's sources with the image count's patch, 12 lanes, 39,123 cells
+     - GDS and views, whole sign-off at the release bars (release 1.7)
+     - +0.659
+     - 0
+     - +0.100
+     - 17 (not counted)
+     - 0
+     - 930,989
+     - `Image count <image_count.rst>`_, `Release 1.7 <release_1_7.rst>`_
+   * - 26b
+     - run 26, revision B ECO
+     - GDS and views, whole sign-off at the release bars (release 1.7)
+     - +0.668
+     - 0
+     - +0.080 (60 ps uncertainty)
+     - incremental
+     - 0
+     - 931,502
+     - `Image count <image_count.rst>`_, `Release 1.7 <release_1_7.rst>`_
+   * - 27
+     - run 26b, revision C ECO, 39,087 cells
+     - GDS and views, whole sign-off at the release bars (release 1.7)
+     - +0.652
+     - 0
+     - +0.080 (60 ps uncertainty)
+     - incremental
+     - 0
+     - 934,022
+     - `Image count <image_count.rst>`_, `Release 1.7 <release_1_7.rst>`_
+   * - 28
+     - run 27, revision D metal-only ECO
+     - GDS and views, whole sign-off at the release bars (release 1.7)
+     - +0.652
+     - 0
+     - +0.080 (60 ps uncertainty)
+     - incremental
+     - 0
+     - 934,022
+     - `Image count <image_count.rst>`_, `Release 1.7 <release_1_7.rst>`_
+   * - 29
+     - the grade from A's sources, 39,146 cells
+     - GDS and views after the timing ECO, whole sign-off at 6.666 ns
+     - +0.277
+     - 0
+     - +0.094 (60 ps uncertainty)
+     - 114 (not counted)
+     - 0
+     - 954,578
+     - `Image count <image_count.rst>`_, `Release 1.7 <release_1_7.rst>`_
+   * - 30
+     - revision E with its image count's patch, 36,483 cells
+     - GDS and views after the timing ECO, whole sign-off
+     - +0.526
+     - 0
+     - +0.106 (60 ps uncertainty)
+     - 133 (not counted)
+     - 0
+     - 935,147
+     - `Image count <image_count.rst>`_, `Release 1.7 <release_1_7.rst>`_
+   * - 31
+     - the compact derivative from D's sources, 39,077 cells
+     - GDS and views after the timing ECO, whole sign-off
+     - +0.697
+     - 0
+     - +0.099 (60 ps uncertainty)
+     - 46 (not counted)
+     - 0
+     - 954,672
+     - `Image count <image_count.rst>`_, `Release 1.7 <release_1_7.rst>`_
+   * - 32
+     - revision F with the image count's patch, 33,855 cells
+     - GDS and views after the timing ECO, whole sign-off
+     - +0.666
+     - 0
+     - +0.104 (60 ps uncertainty)
+     - 5 (not counted)
+     - 0
+     - 835,422
+     - `Image count <image_count.rst>`_, `Release 1.7 <release_1_7.rst>`_
    * - 7
      - 12 lanes, 35,525 cells
      - GDS and views
@@ -376,4 +456,7 @@ speed grade in A's outline, and run 16 joins runs 12 to 14 in release 1.3. The g
 the sign-off's at 6.666 ns, with the grade's own uncertainties. Runs 18 and 19 lay out revision E anew
 in A's outline, and run 19 joins runs 12 to 14 and 17 in release 1.4. Runs 20 to 24 lay out D's RTL
 anew as the compact derivative in the chip's smaller slot, and run 23 joins runs 12 to 14, 17 and
-19 in release 1.5.
+19 in release 1.5. Run 25 is revision F, and
+joins them in release 1.6. Runs 26 to 32 lay out every level again from the image count's
+patches, with A in its released die, and make release 1.7. Their overflow is the global route's
+total after the repairs, and the edges short of real tracks were not counted.
