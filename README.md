@@ -10,50 +10,57 @@ the same outline, a compact derivative of revision D in a smaller slot, and revi
 function on four 512x64 SRAMs in a slot smaller again. It also carries the chip's frame-store write
 bus from west to east through two register stages.
 
-![Layout of the base database, run 12, with its cells coloured by unit](doc/layout.png)
+![Layout of the base database, run 26, with its cells coloured by unit](doc/layout.png)
 
-This is **release 1.6** of the block. Its figures come from runs 12 to 14, 17, 19, 23 and 25,
-built by `make signoff` from a clean checkout of commit 4067e50 with an empty home folder in
-218 minutes ([release record](runs/release_1_6.rst)). Revisions A, B, C and D, the 150 MHz
-speed grade, the compact derivative and revision F are **signed off**: each gave SIGNOFF PASS with
-`--release`, the final DEFs of A to D, the grade and the compact derivative equal release 1.5's,
-and the project's own checks passed on each. Revision E, the low-power stepping, is **not signed
-off**, as in releases 1.4 and 1.5: sign-off passes every check on it but the mutants, 25 of 30
-caught against the bar of 26, where its draw holds five mutants that change no port, one more
-than the bar allows. The item stands open in `signoff/pending`, and the release run ended with
-`SIGNOFF RUN FAIL: signoff-e`. E's final DEF equals release 1.5's, and its workload power is
-37.56 mW against the goal of 50.0 mW.
+This is **release 1.7** of the block. In every level `IMAGE_COUNT` now reads the next header's
+number while a header waits, as the interface note gives it, and every level was laid out again
+from the patched sources (runs 26 to 32). The workload run that gives the power streams the
+frame-store bus at full rate, so every power figure includes the bus's two stages and wires (7.53
+mW of A's 67.19 mW). The figures come from `make signoff` from a clean checkout of commit 968567c
+with an empty home folder (268 minutes), and from a second clean run of commit 65f55df
+for revisions C and D, whose ECO was mended after the first run ([release record](runs/release_1_7.rst)).
+Revisions A and B, the 150 MHz grade and revision F gave SIGNOFF PASS with `--release` in the
+first run, and revisions C and D in the second, and the project's own checks passed on each:
+they are **signed off**, C and D by a run of their own steps rather than by the one run of every
+level. Revision E, the low-power stepping, is **not signed off**, as in releases 1.4 to 1.6: its
+mutants stand at 25 of 30 against the bar of 26, where its draw holds five mutants that change no
+port. The compact derivative is **not signed off**: sign-off passes every check on it but
+`parasitics`, where the command's extraction from the DEF splits one spare tie net that LVS and
+the flow's own extraction find whole. Both items stand open in `signoff/pending`, the
+derivative's as a fault of the command, with an own check in its place. E's workload power is
+45.27 mW against the goal of 50.0 mW.
 
-* Revision A (the base) and revision B, the ECO on A's routed database for 60 ps of hold
-  uncertainty and a 0.9 ns transition limit, are release 1.0's. Revision C, a functional ECO on
-  B's routed database that flags an image half with more than 16 local peaks in header bits 22
-  and 23 and carries 112 spare cells, is release 1.1's. Revision D, a metal-only ECO on C's routed
-  database that makes `ID` read 0x4C44_0101 with the stepping in bits 15:8, is release 1.2's. All
-  four are rebuilt from their own inputs, and their final DEFs equal release 1.2's.
-* The 150 MHz grade (release 1.3, run 16; run 17 in 1.3.1) is A's frozen RTL synthesized against
+* Revision A (the base, run 26) and revision B, the ECO on A's routed database for 60 ps of hold
+  uncertainty and a 0.9 ns transition limit (run 26b), date from release 1.0. Revision C (run 27),
+  a functional ECO on B's routed database that flags an image half with more than 16 local peaks
+  in header bits 22 and 23 and carries 112 spare cells, dates from release 1.1. Revision D (run
+  28), a metal-only ECO on C's routed database that makes `ID` read 0x4C44_0101 with the stepping
+  in bits 15:8, dates from release 1.2. A is laid out in its released die with every pin where it
+  was, and the three ECOs are made again on it.
+* The 150 MHz grade (release 1.3, run 29) is A's RTL synthesized against
   its own constraints and laid out anew at 6.666 ns, with 60 ps of hold uncertainty and a 0.9 ns
   transition limit, in A's die with every pin where A has it. It carries 128 spare cells in eight
   islands, one beside the register file's read-data registers, and ends with a timing ECO on its
   routed database, whose hold margin of 0.02 ns comes from the flow's correlation with sign-off.
-  `ID` reads A's value. No RTL change was needed ([record](runs/speed_grade_150.rst)).
+  `ID` reads A's value, and its RTL is A's ([record](runs/speed_grade_150.rst)).
 * Release 1.3.1 changes only the testbench's clock, which now follows `+period_ns` (2 to 40 ns,
   constant delays, as fast as before at 7.518 ns), the grade's design file, which runs the bench
   at 6.666 ns, and the grade's ECO hold margin. Sign-off then measures the grade's workload power
-  and IR drop, and the grade's ECO adds 4 cells where run 16's added 603.
-* Revision E (release 1.4, run 19) is D's function with 80 clock gates on the registers that hold
+  and IR drop.
+* Revision E (release 1.4, run 30) is D's function with 80 clock gates on the registers that hold
   their value in most cycles, among them the image writer's data, so that the macros' data inputs
   hold still while the image is swept. It is laid out anew in A's die with every pin where A has
   it, against revision B's targets, and carries the grade's spare-cell islands and a timing ECO.
-  `ID` reads 0x4C44_0201. Its workload power is 37.56 mW, 37% under D's 59.82 mW
+  `ID` reads 0x4C44_0201. Its workload power is 45.27 mW, 33% under D's 67.21 mW
   ([record](runs/revision_e.rst)).
-* The compact derivative (release 1.5, run 23) is revision D's RTL synthesized against B's
+* The compact derivative (release 1.5, run 31) is revision D's RTL synthesized against B's
   constraints and laid out anew in the camera processor's next slot, a die of 2,060.00 x
   1,360.00 um, 13.9% under A's. Its pins keep A's sides and order at new positions, given by the
   pin table in the integration notes. Its function and `ID` (0x4C44_0101) are D's, it ships on the
   B stepping's targets, and it carries the grade's spare-cell islands and a timing ECO. Each
   frame-store bit stands at one level in both stages, so the bus runs over the macros and not along
   the north channel ([record](runs/compact_derivative.rst)).
-* Revision F (release 1.6, run 25) is D's function on four 512x64 SRAM macros in place of the
+* Revision F (release 1.6, run 32) is D's function on four 512x64 SRAM macros in place of the
   eight 256x64, synthesized against B's constraints and laid out anew in a slot of 2,060.00 x
   1,160.00 um, 26.6% under A's die, with one macro row along each of the north and south edges and
   no channel. `ID` reads 0x4C44_0301, and its ports and reports are D's. The image time is D's at
@@ -67,17 +74,23 @@ The layout pictures of the grade, revision E, the compact derivative and revisio
 unit, are [doc/layout_150.png](doc/layout_150.png), [doc/layout_e.png](doc/layout_e.png),
 [doc/layout_compact.png](doc/layout_compact.png) and [doc/layout_f.png](doc/layout_f.png).
 
-The repository keeps each revision's inputs apart. `rtl/`, `model/`, `tb/`, `constraints/func.sdc`
-and `shift.sdc`, `flow/config.mk` with its hooks in `flow/` and `signoff/bartin_lde.toml` are
-revision A's and stay frozen (the testbench's clock process changed in release 1.3.1, and its runs
-print the same lines at 7.518 ns), and a shared script that changes must leave A's final DEF as it was,
-which the release run compares. Revision
+The repository keeps each revision's inputs apart. `rtl/`, `model/` and `tb/` are the frozen
+sources, and every level is built from a copy with patches applied. A's sources, in
+`build/revision_a`, are the frozen ones with `eco/image_count_a.patch`, the image count's patch,
+which also adds its test to the testbench. `constraints/func.sdc` and `shift.sdc`,
+`flow/config.mk` with its hooks in `flow/`, `design.json` and `signoff/bartin_lde.toml` are
+revision A's. `flow/config.mk` gives A's released die and core, which `flow/outline.tcl` sized at
+RTL freeze from the synthesized area. That script is no longer run, and it last ran at commit
+4909266. Revision
 B adds `eco/eco.tcl`, its own constraints (`constraints/func_b.sdc`, `shift_b.sdc`) and
 `signoff/bartin_lde_b.toml`. Revision C adds the patch `eco/revision_c.patch`, which make applies
-to a copy of the frozen RTL, model and testbench in `build/revision_c`, the script
-`eco/revision_c.tcl` and `signoff/bartin_lde_c.toml`. Revision D adds `eco/revision_d.patch`,
-applied to a copy of C's patched files in `build/revision_d`, `eco/revision_d.tcl` and
-`signoff/bartin_lde_d.toml`. Each ECO starts from the routed database of the revision before it.
+to a copy of the frozen RTL, model and testbench in `build/revision_c` before
+`eco/image_count_c.patch`, the script `eco/revision_c.tcl` and `signoff/bartin_lde_c.toml`.
+Revision D adds `eco/revision_d.patch`, applied to a copy of C's files in `build/revision_d`,
+`eco/revision_d.tcl` and `signoff/bartin_lde_d.toml`. Each ECO starts from the routed database of
+the revision before it. A revision's own patch is applied with the image count's patch taken back,
+so that it meets the text it was made on, and that patch is applied again after it
+(`eco/image_count_e.patch` for E, C's for the others).
 The 150 MHz grade adds its constraints (`constraints/func_150.sdc`, `shift_150.sdc`), its flow
 settings (`flow/config_150.mk`, which takes A's and changes the clock, the outline's source and the
 spare-cell hook), `flow/spares.tcl`, `flow/timing_eco.tcl`, `design_150.json` and
@@ -96,49 +109,48 @@ the slot), its pin table `doc/pins_f.csv`, its faults in `tests/cases/fault_f_*.
 `signoff/bartin_lde_f.toml`. The scripts that name the macro master or the banks take them as
 settings, with A's as the default.
 
-| target (specification) | limit | A, run 12 | B, run 12b | C, run 13 | D, run 14 | 150 MHz grade, run 17 | E, run 19 | compact, run 23 | F, run 25 |
+| target (specification) | limit | A, run 26 | B, run 26b | C, run 27 | D, run 28 | 150 MHz grade, run 29 | E, run 30 | compact, run 31 | F, run 32 |
 |---|---|---|---|---|---|---|---|---|---|
 | core clock | 133 MHz (A to D, E, compact, F), 150 MHz (grade) | 7.518 ns | 7.518 ns | 7.518 ns | 7.518 ns | 6.666 ns | 7.518 ns | 7.518 ns | 7.518 ns |
 | image time, workload run | at most 738,888 cycles | 377,846 cycles | same RTL | 377,846 cycles | 377,846 cycles | 377,846 cycles (bench at 6.666 ns) | 377,846 cycles | 377,846 cycles | 377,846 cycles (engine run 756,334, D 755,898) |
-| setup, slow corner, 5% OCV, 3% uncertainty, every clock and mode | slack at least 0 | +0.808 ns (`core_clk`) | +0.808 ns | +0.802 ns | +0.802 ns | +0.383 ns at 6.666 ns | +0.762 ns | +0.494 ns (the arbitration loop) | +0.534 ns (`res_ready` to the sender's image count); arbitration loop +0.564 ns, read path +0.929 ns |
-| hold, slow and fast corners | slack at least 0 at 40 ps (A), 60 ps (B, C, D, grade, E, compact, F) | +0.277 ns slow, +0.097 ns fast | +0.257 ns slow, +0.077 ns fast | +0.257 ns slow, +0.077 ns fast | +0.257 ns slow, +0.077 ns fast | +0.366 ns slow, +0.112 ns fast (60 ps) | +0.347 ns slow, +0.109 ns fast (60 ps) | +0.319 ns slow, +0.112 ns fast (60 ps) | +0.310 ns slow, +0.085 ns fast (60 ps) |
+| setup, slow corner, 5% OCV, 3% uncertainty, every clock and mode | slack at least 0 | +0.659 ns | +0.668 ns | +0.652 ns | +0.652 ns | +0.277 ns at 6.666 ns | +0.526 ns | +0.697 ns | +0.666 ns |
+| hold, slow and fast corners | slack at least 0 at 40 ps (A), 60 ps (B, C, D, grade, E, compact, F) | +0.286 ns slow, +0.100 ns fast | +0.265 ns slow, +0.080 ns fast | +0.266 ns slow, +0.080 ns fast | +0.266 ns slow, +0.080 ns fast | +0.305 ns slow, +0.094 ns fast (60 ps) | +0.340 ns slow, +0.106 ns fast (60 ps) | +0.304 ns slow, +0.099 ns fast (60 ps) | +0.345 ns slow, +0.104 ns fast (60 ps) |
 | port budgets: image 3.0, results 3.8, AXI4-Lite 7.5, frame-store 4.5 ns | budgets in the SDC | every port path meets setup and hold | same | same | same | same budgets at 6.666 ns; every port path meets setup and hold | same; every port path meets setup and hold | same; every port path meets setup and hold | same; every port path meets setup and hold |
-| maximum transition, signals | 1.2 ns (A), 0.9 ns (B, C, D, grade, E, compact, F) | worst 0.903 ns | worst 0.843 ns | worst 0.836 ns | worst 0.836 ns | worst 0.676 ns (limit 0.9 ns) | worst 0.681 ns (limit 0.9 ns) | worst 0.707 ns (limit 0.9 ns) | worst 0.696 ns (limit 0.9 ns) |
-| maximum transition, clock paths | 0.6 ns | 0.344 ns, 0.057 ns at the SRAM clock pins (own check) | same tree | 0.344 ns, 0.057 ns (own check) | 0.344 ns, 0.057 ns (own check) | 0.355 ns, 0.113 ns at the SRAM clock pins (own check) | 0.401 ns, 0.106 ns at the SRAM clock pins (own check) | 0.327 ns, 0.062 ns at the SRAM clock pins (own check) | 0.296 ns, 0.085 ns at the SRAM clock pins (own check) |
-| static IR drop | 2% a rail | 0.10% VDD, 0.10% VSS | 0.10%, 0.10% | 0.10%, 0.10% | 0.10%, 0.10% | 0.127% VDD, 0.143% VSS at 150 MHz | 0.089% VDD, 0.092% VSS | 0.100% VDD, 0.099% VSS | 0.102% VDD, 0.110% VSS |
+| maximum transition, signals | 1.2 ns (A), 0.9 ns (B, C, D, grade, E, compact, F) | worst 0.878 ns | worst 0.726 ns | worst 0.726 ns | worst 0.726 ns | worst 0.685 ns | worst 0.660 ns | worst 0.663 ns | worst 0.686 ns |
+| maximum transition, clock paths | 0.6 ns | 0.426 ns, 0.108 ns at the SRAM clock pins (own check) | same tree | 0.425 ns, 0.108 ns (own check) | 0.425 ns, 0.108 ns (own check) | 0.343 ns, 0.106 ns at the SRAM clock pins (own check) | 0.219 ns, 0.051 ns at the SRAM clock pins (own check) | 0.323 ns, 0.095 ns at the SRAM clock pins (own check) | 0.223 ns, 0.149 ns at the SRAM clock pins (own check) |
+| static IR drop | 2% a rail | 0.31% VDD, 0.20% VSS | 0.31%, 0.20% | 0.31%, 0.20% | 0.31%, 0.20% | 0.25% VDD, 0.16% VSS at 150 MHz | 0.25% VDD, 0.15% VSS | 0.21% VDD, 0.23% VSS | 0.21% VDD, 0.20% VSS |
 | DRC, LVS, antennas | no marker | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0; strict deck 0 markers | 0, clean, 0; strict deck 0 markers | 0, clean, 0; strict deck 0 markers | 0, clean, 0; strict deck 0 markers | 0, clean, 0; strict deck 0 markers |
-| hold buffers | under 8% of cell area (B, C, D, E, compact, F) | 0.99% | 0.99% | 0.99% | 0.99% | 1.88% | 2.69% | 1.91% | 1.75% |
-| instances changed by the ECO | at most 4% | | 38 added (0.07% of A's) | 137 added, none resized, moved or removed (0.24% of B's), spares included | none added, resized, moved or removed; 2 spare cells wired in, 6 nets routed again | (its own timing ECO: 4 cells new, resized or moved) | (its own timing ECO: 2 cells new, resized or moved) | (its own timing ECO: no cell changed) | (its own timing ECO: 4 cells new, resized or moved) |
+| hold buffers | under 8% of cell area (B, C, D, E, compact, F) | 1.35% | 1.35% | 1.35% | 1.35% | 2.01% | 1.95% | 1.89% | 1.71% |
+| instances changed by the ECO | at most 4% | | 66 added (0.12% of A's) | 140 added, none resized, moved or removed (0.25% of B's), spares included | none added, resized, moved or removed; 2 spare cells wired in, 7 nets with new wires | (its own timing ECO: 1 cell new, resized or moved) | (its own timing ECO: no cell changed) | (its own timing ECO: no cell changed) | (its own timing ECO: no cell changed) |
 | base layers | unchanged by a metal-only ECO (D) | | | | unchanged: frozen base_layers, and no base layer in the GDS comparison | |  |  |  |
-| ECO netlist | equivalent to its RTL | | equivalent to the frozen RTL | equivalent to the patched RTL | equivalent to the patched RTL | equivalent to the frozen RTL | equivalent to its patched RTL | equivalent to D's patched RTL | equivalent to its patched RTL |
-| cells | about 39,000 at 12 lanes (planned size) | 39,023 synthesized | same netlist plus 38 cells | 39,213 synthesized from the patched RTL; B plus 137 cells | 39,125 synthesized from the patched RTL; C's cells | 39,070 synthesized against its own constraints | 36,548 synthesized from its patched RTL | 39,125 synthesized from D's patched RTL against B's constraints | 33,845 synthesized from its patched RTL against B's constraints |
-| outline | aspect 1.4, 46% starting utilization (A to E, grade); the 2,060 x 1,360 um slot (compact), the 2,060 x 1,160 um slot (F) | 2120.64 x 1534.68 um die (3,254,504 um2) | same outline | same outline | same outline | A's die, every pin equal to A's (551 pins, 608 shapes) | A's die, every pin equal to A's (551 pins, 608 shapes) | the slot: 2060.00 x 1360.00 um die (2,801,600 um2), 53.7% starting utilization; 549 signal pins as the pin table gives them | the slot: 2060.00 x 1160.00 um die (2,389,600 um2), 53.4% starting utilization; four 512x64 macros in two rows; 549 signal pins as the pin table gives them |
+| ECO netlist | equivalent to its RTL | | equivalent to A's RTL | equivalent to the patched RTL | equivalent to the patched RTL | equivalent to A's RTL | equivalent to its patched RTL | equivalent to D's patched RTL | equivalent to its patched RTL |
+| cells | about 39,000 at 12 lanes (planned size) | 39,123 synthesized | same netlist plus 66 cells | 39,087 synthesized from the patched RTL; B plus 140 cells | 39,077 synthesized from the patched RTL; C's cells | 39,146 synthesized against its own constraints | 36,483 synthesized from its patched RTL | 39,077 synthesized from D's patched RTL against B's constraints | 33,855 synthesized from its patched RTL against B's constraints |
+| outline | aspect 1.4, 46% starting utilization (A to E, grade); the 2,060 x 1,360 um slot (compact), the 2,060 x 1,160 um slot (F) | 2120.64 x 1534.68 um die (3,254,504 um2), 45.90% starting utilization | same outline | same outline | same outline | A's die, every pin equal to A's (551 pins, 608 shapes) | A's die, every pin equal to A's (551 pins, 608 shapes) | the slot: 2060.00 x 1360.00 um die (2,801,600 um2), 53.7% starting utilization; 549 signal pins as the pin table gives them | the slot: 2060.00 x 1160.00 um die (2,389,600 um2), 53.4% starting utilization; four 512x64 macros in two rows; 549 signal pins as the pin table gives them |
 | scan | full scan, shift at 25 MHz | 8 chains, shift simulation passes | same chains | chain 2 has 1,039 registers; shift simulation passes | C's chains; shift simulation passes | 8 chains, shift simulation passes | 8 chains, shift simulation passes | 8 chains, shift simulation passes | 8 chains, shift simulation passes with the 512x64 model |
 | TopMetal2 | empty, TM2.bR spacing kept | empty; spacing check passes | same | same | same | empty; spacing check passes | empty; spacing check passes | empty; spacing check passes | empty; spacing check passes |
-| power, workload at the typical corner | at most 50.0 mW (E) | 59.8 mW | 59.8 mW | 59.8 mW | 59.8 mW | 71.5 mW at 150 MHz (the release 1.3 estimate was at most 70.8 mW) | 37.56 mW (goal at most 50.0 mW) | 60.60 mW (no goal; D 59.82 mW) | 57.69 mW (no goal; D 59.82 mW, compact 60.60 mW) |
+| power, workload with the frame-store bus at full rate, typical corner | at most 50.0 mW (E) | 67.19 mW (59.65 mW with the bus idle) | 67.20 mW | 67.21 mW | 67.21 mW | 78.14 mW at 150 MHz | 45.27 mW (goal at most 50.0 mW) | 69.50 mW (no goal; D 67.21 mW) | 65.84 mW (no goal; D 67.21 mW, compact 69.50 mW) |
 
-What is closed: every target above in revisions A to D, in the 150 MHz grade, in the compact
-derivative and in revision F, the grade's power and IR drop and the slots and pin tables of the
-derivative and F included; every target above in revision E, its power goal of 50.0 mW, pins and
-image time included; F's memory set, bank conflicts and faults (25 of 25); the hand-off views of
-each level and their checks; the grade's and E's pins against A's, and the pins of the derivative
-and F against their tables, every pin to 5 nm; the stricter antenna deck of the sign-off
-command's closing notes on the GDS of all four revisions, the grade, E, the derivative and F
-(0 markers each). The kit's extra DRC rules ran once on revision D's GDS (run 14), on the grade's
-(runs 16 and 17), on E's (run 19), on the compact derivative's (run 23) and on F's (run 25),
-outside the release runs, which leave them out above 10,000 cells, and found no marker (71
-minutes on D, 79 on run 16, 73 on run 17, 73 on run 19, 26 on run 23 and 71 on run 25).
+What is closed: every target above in revisions A to D, in the 150 MHz grade and in revision F,
+the grade's power and IR drop and F's slot and pin table included; every target above in revision
+E, its power goal of 50.0 mW, pins and image time included, and in the compact derivative, its
+slot and pin table included; the image count in every level, with its test; F's memory set, bank
+conflicts and faults (25 of 25); the hand-off views of each level and their checks; the grade's
+and E's pins against A's, and the pins of the derivative and F against their tables, every pin to
+5 nm; the stricter antenna deck of the sign-off command's closing notes on the GDS of D, the
+grade, E, the derivative and F (0 markers each). The kit's extra DRC rules, which the release
+runs leave out above 10,000 cells, ran beside them on A's GDS (run 26, 110 minutes) and on F's
+(run 32, 55 minutes) and found no marker.
 
 What is open:
 
-* Revision E is not signed off. Sign-off passes every check on run 19 but the mutants: 25 of the
+* Revision E is not signed off. Sign-off passes every check on run 30 but the mutants: 25 of the
   30 drawn are caught, against the bar of 26, and all 20 in control logic. The random run takes
   seed 121, which catches one survivor, and the other five change no port (testbench note,
   Revision E), one more than the bar allows. The item stands in `signoff/pending`. Two of E's 14
   planted gate faults are also missed by the bench, whose only change in E is its expected `ID`,
   and they stay out of the sign-off configuration as listed misses.
 * The block carries no metal or active fill, so the kit's density rules fail on the block alone
-  (13 minimum-density rules, measured on run 9). Sign-off leaves density out, and the chip's fill
+  (13 minimum-density rules, measured on run 26). Sign-off leaves density out, and the chip's fill
   must supply it.
 * The block is 26% above the requirements' 31,000 cells, because the peak finder that the second
   design review asked for is larger than the plan's.
@@ -156,15 +168,34 @@ What is open:
 * The review of the grade's plan came after its first layout run (design review, S1 to S5), and
   those of the compact derivative's and F's sections after their first layout runs (K8 to K13,
   F9 to F14).
-* The compact derivative draws 60.60 mW, 0.78 mW over D, in hold, repair and clock cells that its
-  layout at the B stepping's targets and its denser band add (runs records, Compact derivative).
-  Its global route leaves 210 tracks over the router's adjusted capacity after the repairs, none
-  short of tracks, most at the band's top beside the middle gap, where the frame-store bits that
-  the band holds in stage 2 and the crossbar meet. Routing ends with no violation.
+* The compact derivative is not signed off. Sign-off passes every check on run 31 but
+  `parasitics`: its extraction, made from the DEF read into a new database, splits the tie net
+  `spare_registers_low_0` of one spare-cell island in two RC trees, where the net's short Metal3
+  jog ends on another of its Metal3 wires. LVS, the routing check and the flow's own extraction
+  find the net whole. The item stands in `signoff/pending` as a fault of the command (`tool:`),
+  and `make checks-compact` holds every loaded net of the flow's extraction to a whole RC network
+  at each corner in its place.
+* The compact derivative draws 69.50 mW, 2.29 mW over D, in the clock tree and the repair and hold
+  cells that its layout at the B stepping's targets and its denser band add (runs records, Compact
+  derivative). Its global route leaves 46 tracks over the router's adjusted capacity after the
+  repairs (run 31), and routing ends with no violation.
 * In F, 57 of the 100 frame-store bits at the inner level run along the band's top on Metal5 to the
   middle gap (64.1 mm of the bus's wire), as in the compact derivative, and its side gaps keep
-  about 2 um of the stage's need once the stage is repaired (design review, F9 and F10). Neither
-  overflowed in run 25.
+  about 2 um of the stage's need once the stage is repaired (design review, F9 and F10), both
+  measured on run 25. Neither overflowed in run 32.
+* Every power figure is the workload's with the frame-store bus at full rate, 284,066 beats in
+  the image's 377,846 cycles, which takes 7.53 mW of A's 67.19 mW (59.65 mW with the bus idle,
+  run 26). A chip that writes the frame store less can take a share of it off (integration notes,
+  Power). The static drop's worst point on every level is now among the bus repeaters in the
+  north middle gap (at most 0.31%).
+* In A to D, `axi_araddr[7]` is joined to its antenna diode only on Metal4 while its gate is
+  listed on Metal3, so the chip's router must treat that pin as unguarded on Metal3 (integration
+  notes, Antennas). The strict antenna deck finds no marker, with or without 500 um of chip wire
+  on every input.
+* The timing ECOs keep their hold margin of 0.02 ns from the flow's correlation with sign-off on
+  runs 16, 19, 23 and 25, which was not measured again on the new layouts. The kit's extra DRC
+  rules ran only on A's and F's new GDS, and the gcell edges short of real tracks after global
+  route were not counted on the new layouts.
 
 The locked planned size of 62,000 cells, in the limits of revision E, of the compact derivative and of revision F too, is twice the requirements'
 31,000, so each configuration tightens the size bar to 1.5 times 31,000. The cells row gives
@@ -187,7 +218,8 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench, coverage and mutants) on the
-frozen RTL of revisions A and B and on the patched RTL of revisions C and D, the design files and
+sources of revisions A and B (the frozen RTL with the image count's patch) and on the patched RTL
+of revisions C and D, the design files and
 bench runs of the grade and of revision E, the lock and design checks of the compact derivative,
 synthesis and the flow through global placement with its checks, the equivalence of the placed
 netlist with the RTL, the early sign-off of the constraints on the placed DEF, and the placements
@@ -197,7 +229,8 @@ mutants), placement, floorplan check and its probe, and early sign-off. Other ta
 
 | target | result |
 |---|---|---|---|
-| `make bench` | every testbench run in the project's simulator, four-state |
+| `make revision-a` | A's RTL, model and testbench (the image count's patch applied to a copy of the frozen ones) in `build/revision_a` |
+| `make bench` | every testbench run of A in the project's simulator, four-state |
 | `make place`, `make cts`, `make route`, `make final` | the layout up to that stage, in `build/flow` |
 | `make views` | the base's GDS, LEF, netlist, SPEF, an SDC for each mode and a Liberty model for each mode and corner in `build/flow/views`, then their check |
 | `make eco`, `make eco-views` | revision B on the base's routed database, and its views and their check in `build/flow/views_eco` |
